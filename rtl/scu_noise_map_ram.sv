@@ -1,0 +1,27 @@
+// Noise-map register file, written from the AXI side and read by the readout sweep
+
+module scu_noise_map_ram (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
