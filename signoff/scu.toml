@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Forwarding broken in one bank must fail the back-to-back run.
+[[fault]]
+patch = "tests/faults/forward_bank5.patch"
+fails = "bench:run/test=forward2000"
