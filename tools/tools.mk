@@ -1,0 +1,13 @@
+# Tools of the flow and their settings. Synthesis is gatesyn, the layout steps run in laypnr, which
+# takes OpenROAD's commands.
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+
+SYNTHESIS = gatesyn tools/synth.tcl
+ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+ROUTER_HOOKS = tools/laypnr_hooks.tcl
+SYNTHESIS_SCRIPTS = tools/synth.tcl
+ROUTER_SCRIPTS = $(ROUTER_HOOKS)
+
+include tools/eqcheck.mk
