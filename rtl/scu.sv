@@ -3,7 +3,7 @@
 // After the run the same banks are swept through the readout stages, which send one record per peak on
 // the stream. Both resets are registered here once and used synchronously in their own domain.
 module scu #(
-  parameter int SMOOTH_TAPS = 5
+  parameter int SMOOTH_TAPS = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -122,8 +122,9 @@ module scu_axi_regs #(
     end
   end
 
-  // Ready and valid go low on the first edge that sees the port reset, one edge before the flops are
-  // reset. Without this, a response left from before a one-cycle reset reaches the restarted master.
+  // Ready and valid go low on the first edge that samples the reset port, one edge before the flops are
+  // reset, as AXI asks of a slave in reset. Otherwise a response from before a one-cycle reset would
+  // reach the restarted master.
   assign s_axi_awready = write_ready_q && !axi_rst;
   assign s_axi_wready = write_ready_q && !axi_rst;
   assign s_axi_bvalid = bvalid_q && !axi_rst;

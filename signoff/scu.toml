@@ -34,3 +34,47 @@ reason = "scan chains are stitched by location after the first global placement"
 [[fault]]
 patch = "tests/faults/forward_bank5.patch"
 fails = "bench:run/test=forward2000"
+
+# Ports that the locked limits leave out, held to the budgets that the SDC gives them.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
