@@ -1,0 +1,127 @@
+=========================
+Hessite-SCU design review
+=========================
+
+The architecture was reviewed against the requirements by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults they
+could show. Each finding below was fixed in the specification before design work
+began, and the fix column describes it as built. Each is covered by a named
+testbench run, Murphi model or sign-off check. The testbench runs are named by
+their ``+test`` argument, and the two models are described in the Hessite-SCU
+model checking notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-cycle drop of ``pk_tready`` stalls the sweep for one cycle. Banks 0
+       to 3 read at edge 10 with their zero write due at 13, the sweep resumes at
+       13 and must read those banks on their write slot, so bins stay uncleared
+       or a read is lost. The read in flight at the stall edge is also
+       overwritten in ``rd_q`` before the next stage takes it.
+     - high
+     - The stage enable changes only on group A's read edges, so the sweep
+       pauses for whole pairs of cycles, and a bank reads only on an enabled
+       edge. Each bank has its own ``rd_q``, which holds its read until the next
+       stage takes it. The four-entry FIFO stops the sweep at two records, which
+       leaves room for the two that can still arrive.
+     - ``stalls`` (``pk_tready`` low for 1, 2 and 3 cycles at each phase and for
+       long stretches), ``tworuns`` (the second run holds only its own records),
+       the bank pipeline model with stalls
+   * - R2
+     - The kit's bank model ORs each write into the old word. A clear writes 0
+       and leaves the old sum (and X after power-up), and 7 + 1 stores 15.
+     - high
+     - Own models of both macros from their Liberty views (plain write, old word
+       on a read during a write, unknown data when the enable is low), named as
+       the macro models.
+     - ``tworuns`` (the second run checked alone), sign-off's macro check of
+       each model's pins against its LEF and Liberty
+   * - R3
+     - With a fixed LENGTH of one unit, bins 8 to 15 of a 16-bin record are
+       dropped. With two units, the strobe of a following 8-bin record is
+       ignored and two records are summed as one.
+     - high
+     - Every strobe starts a new record and LENGTH is only the longest record. A
+       record of an odd number of cycles is a framing error, and the record that
+       it starts is dropped and counted.
+     - ``mixed`` (8, 16 and 24-bin records back to back, and a 12-bin record with
+       its counter and the dropped record)
+   * - R4
+     - A synchronous reset behind a closed clock gate does nothing. An AXI reset
+       leaves LENGTH unchanged, power-up leaves the command bits X, and a core
+       reset during a stalled stream leaves the divider's valid bits set, so
+       stale peaks leave after the reset.
+     - high
+     - Every clock gate is held open while its domain is in reset.
+     - ``core_reset`` (reset while the stream is stalled, then no record until
+       the next readout), ``axi_reset`` (every register reads its reset value
+       after values were written). The four-state reset simulation is not
+       written yet.
+   * - R5
+     - The core enters readout on an AXI edge. A noise-map write handshaking on
+       that edge still sees the old state, gets OKAY and lands two cycles later,
+       in the middle of the segment being read.
+     - high
+     - A lock level raised before the sweep. The AXI side refuses map writes from
+       then on and acknowledges once no write is in flight, and the sweep waits
+       for the acknowledge.
+     - ``maprace`` (map writes back to back around the start of readout at three
+       offsets, checked against the model), the command and lock model
+   * - R6
+     - A run of 10,000 records with an offset of 512 x 10,000 latched at START is
+       stopped after 4,000 records. Every bin saturates to 0 and no peak is sent.
+     - high
+     - OFFSET is the per-record mid-scale code, added into a 39-bit offset sum
+       for every record summed.
+     - ``stop`` (run stopped midway, peaks found and checked against the model)
+   * - R7
+     - With 16-bin records, bank 0 reads address 0 at edge 0, 1 at edge 2 and 0
+       at edge 4. Comparing with the previous access (the write of address 0 at
+       edge 3) forwards bin 8's sum into bin 0.
+     - medium
+     - The compare is against the previous read of the bank, two cycles earlier,
+       whose write is pending.
+     - ``mixed`` (16 and 24-bin records back to back), ``forward2000``, the bank
+       pipeline model, and sign-off's fault check, in which bank 5 without
+       forwarding must fail ``forward2000``
+   * - R8
+     - With peaks only at the two ends of the spectrum, the first record waits
+       for the last peak to decide ``pk_tlast``, so the throughput figure reads 1
+       at any rate.
+     - medium
+     - The workload spectrum has two peaks in its first 64 bins and one that ends
+       at bin 16,383, and the figure is bounded below as well as above.
+     - ``workload`` (``FIGURE readout_cycles`` between 4,000 and 4,096)
+   * - R9
+     - A core reset during a stalled stream withdraws ``pk_tvalid`` before its
+       handshake and leaves the packet without ``pk_tlast``.
+     - medium
+     - ``rst_n`` is the stream's reset, as with a shared ARESETn, and the
+       integration notes require the receiver to share it.
+     - ``core_reset`` (reset mid-stream, then the next spectrum streams complete
+       and correct)
+   * - R10
+     - In functional mode the scan outputs have no output delay, so 16 endpoints
+       are unconstrained and the constrained check fails.
+     - medium
+     - The scan ports have delays in both modes, with ``scan_en`` held low by
+       case analysis in functional mode.
+     - sign-off's constrained check in both modes, and ``signoff run --early``
+       on the placed design
+
+The reviewers found these parts sound: the sum widths (1,023 x 2^29 < 2^39,
+area below 2^46, moment below 2^60, quotient below 2^22 after rounding), at most
+one peak ending per cycle, the bank schedule and forwarding with back-to-back
+8-bin records, the parity register across gaps of either parity, the outline of
+about 277 x 231 um at 53%, the pin counts per edge, the loop timing (about
+0.58 ns at SS against 1.22 ns), the macro interface and raw bus timing, the
+crossings at one core period, the static drop estimate, the scan chain lengths,
+the SLVT share and the cell estimate. The macros' hold of about 55 ps at every
+input needs about 1,250 hold buffers in the channels, which fit.

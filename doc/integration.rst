@@ -1,0 +1,123 @@
+=============================
+Hessite-SCU integration notes
+=============================
+
+The chip carries two instances of ``scu``, one for each detector gain channel.
+Each is a flat hard block with a core of about 277 x 231 um, fixed at RTL
+freeze, and a row of eight SRAM banks along its south edge. The ports and
+registers are specified in the Hessite-SCU interface specification.
+
+Clocks
+======
+
+``clk`` runs at 800 MHz. ``axi_clk`` must be ``clk`` divided by two in the chip
+clock controller and phase-aligned with it, so that every rising edge of
+``axi_clk`` coincides with a rising edge of ``clk`` at our pins. We time every
+path between the two domains as one core period and have no synchronizers, so
+``axi_clk`` must not come from an unrelated or free-running source. Inside the
+block the AXI tree is balanced to the core tree at the registers on both sides
+of the crossing. Any skew between the two clock pins at the chip level comes out
+of that core period, so the chip tree must deliver both with the latencies that
+our Liberty views assume.
+
+Port budgets count from the mean clock arrival at our port registers. The
+Liberty views carry our insertion delay in their arcs, and the chip's tree is
+balanced against them. In scan shift both clock ports carry the same 100 MHz
+scan clock.
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` come from the chip's reset controller, asserted and
+released synchronously to ``clk`` and ``axi_clk``. They are timed as inputs of
+their clocks. Each must be held low for at least two cycles of its clock, and
+either may be asserted alone. After power-up both must be asserted. The block
+then clears its spectrum (about 4,100 core cycles), and software must write all
+128 noise-map entries before the first readout.
+
+``rst_n`` is also the reset of the peak stream, as a shared ARESETn is in
+AXI4-Stream. A core reset can withdraw ``pk_tvalid`` before its handshake and
+leave a spectrum without ``pk_tlast``. The stream's receiver must therefore be
+reset by the same ``rst_n`` and ignore ``pk_tvalid`` while it is low. Likewise
+the AXI4-Lite master should share ``axi_rst_n``, because an access in flight at
+an AXI reset gets no response.
+
+Raw record bus
+==============
+
+The 256-bit raw record bus from the ADC interface to the capture buffer crosses
+our outline from west to east. ``raw_in`` enters on the west edge and
+``raw_out`` leaves on the east edge, both on M4. Inside, the bus is registered
+twice, once in the west column and once in the east column, and runs on M6 over
+the macro field with repeaters in the channels between the banks. Pin to pin it
+takes two ``clk`` cycles, within the three allowed. The bus has no reset. Each
+side has a budget of 450 ps at our pins.
+
+Pins and edges
+==============
+
+The ADC port, ``raw_in`` and ``scan_in`` are on the west edge, ``raw_out``, the
+peak stream and ``scan_out`` on the east edge, and the register port, clocks,
+resets and ``scan_en`` in the middle of the north edge. West and east
+pins are on M4 and north pins on M5. The specification, section Floorplan, gives
+the count on each edge. The south edge has no pins. The supply pins ``VDD`` and
+``VSS`` are the M9 straps of the block's mesh.
+
+Signals use M1 to M7 inside the outline. M8 and M9 carry the supply mesh, so the
+chip routes no signal over the block on those layers.
+
+Scan
+====
+
+The scan ports are ``scan_in[15:0]`` on the west edge, ``scan_out[15:0]`` on the
+east edge and ``scan_en`` on the north edge. Each of the 16 chains holds flops of
+one clock domain only, and the netlist's chain list gives which chains belong to
+``axi_clk``. The chains invert, so a chain of odd length delivers its input
+inverted. ``scan_en`` must be held low in functional mode, because it opens
+every clock gate and selects the scan path of every flop. The chain lengths are
+to be measured at the first synthesis.
+
+Power and IR drop
+=================
+
+The block's static drop limit is 2% per rail, judged from our M9 supply pins at
+the typical corner with 3 mW for each bank and 0.5 mW for the noise map on top
+of the workload's power. Drops add through the hierarchy, so the chip's own grid,
+from its bumps to our pins, must stay within the chip's total allowance less our
+2%. The chip's M9 straps over the block must continue ours, at the pitch and
+positions of our LEF. The specification, section Derived sizes and margins,
+gives our estimate of the drop inside the block.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout, merged with the kit's cell layouts. The kit has no layout
+       for its SRAMs, so their cells are empty.
+   * - LEF
+     - abstract with pins, supply straps and routing obstructions
+   * - netlist
+     - final Verilog netlist with stitched scan chains
+   * - Liberty
+     - timing models at SS, TT and FF, each written with its corner alone and
+       without a driving cell at the ports
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints of the functional and scan shift modes
+
+The macro timing in these views rests on typical-only SRAM models with a 10%
+derate, so the macro paths in them are estimates.
+
+Status
+======
+
+The block has not passed sign-off yet. The README lists what is open.

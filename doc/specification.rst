@@ -1,0 +1,905 @@
+=========================
+Hessite-SCU specification
+=========================
+
+Hessite-SCU (top module ``scu``) sums the records of our time-of-flight mass
+spectrometer into a spectrum of 16,384 time bins. After a programmed number of
+records it reads the spectrum out, finds its peaks and sends one centroid
+record per peak. The chip carries two instances, one for each detector gain
+channel.
+
+The ADC delivers four 10-bit offset-binary samples per core cycle
+(3.2 GS/s) together with a record-start strobe. Each sample is added into its
+bin. A bin is an unsigned 39-bit sum, and since 1,023 x 2^29 < 2^39 it cannot
+wrap within the longest run of 2^29 records. The bins are interleaved over
+eight single-port 2048x39 SRAM banks. Readout sweeps the spectrum at four bins
+per cycle, clears it behind itself and passes the bins through baseline
+subtraction, binomial smoothing and a threshold. Runs of four or more bins above
+threshold are peaks. A pipelined divider computes each peak's centroid, and the
+records leave on an AXI4-Stream master. Software sets up each run and writes the
+per-segment noise map through an AXI4-Lite slave.
+
+The block is flat on ASAP7 and closes at 800 MHz at SS (0.63 V, 100 C) with 5%
+OCV, with hold also met at FF. What is seen at the ports and registers is
+specified in the Hessite-SCU interface specification, and what the chip must
+provide in the Hessite-SCU integration notes.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Contents
+   * - ``scu``
+     - top level, ``SMOOTH_TAPS`` parameter, reset registers, clock gates
+   * - ``scu_adc_in``
+     - input registers, record framing, parity alignment
+   * - ``scu_run_ctrl``
+     - run state, bank sweep, offset sum, counters, status
+   * - ``scu_bank_pair`` (four)
+     - two bank wrappers, lane adder, forwarding, ``rd_q`` and ``sum_q`` of each bank
+   * - ``scu_spectrum_ram``, ``scu_noise_map_ram``
+     - macro wrappers
+   * - ``scu_baseline``, ``scu_smooth``, ``scu_peak_detect``, ``scu_centroid_div``, ``scu_peak_out``
+     - readout stages, output FIFO and stream master
+   * - ``scu_axi_regs``
+     - AXI4-Lite slave, registers, noise-map write port, lock acknowledge
+   * - ``scu_raw_pipe``
+     - 256-bit two-stage pass-through
+   * - ``scu_clock_gate``
+     - clock gate wrapper with test enable
+
+Clocks and resets
+=================
+
+``clk`` (1.25 ns) runs the ADC port, summing, readout and the peak stream.
+``axi_clk`` (2.5 ns) runs the register port and the write side of the noise map.
+The chip clock controller divides ``axi_clk`` from the core clock, so its rising
+edges coincide with every second rising edge of ``clk`` at our pins. We time
+all paths between the two domains as ordinary paths of one core period and
+use no synchronizers. Because the AXI side samples only on alternate core edges,
+a core signal that it reads is either a level or held for at least two core
+cycles. The AXI clock tree is balanced to the core tree at the registers on both
+sides of the crossing.
+
+Both resets are active low and synchronous to their own clocks. Each is
+registered once in ``scu`` (``core_rst_q`` and ``axi_rst_q``, which have no reset
+themselves), and the logic uses these registered copies as a synchronous,
+active-high reset. A domain is therefore in reset from the edge after the one
+that first samples its reset port low, through the first edge that samples it
+high again. All
+flops use synchronous reset because ASAP7 scan flops have no reset pin. Only
+control state is reset. Datapath registers are not, and the raw pass-through is
+unaffected by either reset. A clock gate is held open while its domain is in
+reset, because a synchronous reset cannot reach flops behind a closed gate.
+
+The two resets are independent. The table gives what each does alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - Core reset (``rst_n``) alone
+     - AXI reset (``axi_rst_n``) alone
+   * - Core domain
+     - Summing, readout and the stream go idle and ``pk_tvalid`` drops. The ADC
+       port is ignored. STATUS and the counters return to their reset values and
+       ``map_lock`` drops. When the reset ends, the clear sweep (state CLEARING,
+       4,096 steps) zeroes the spectrum and the block goes to IDLE.
+     - A run in progress continues with the RECORD_COUNT, LENGTH and OFFSET
+       that it latched at START. A core waiting for ``map_lock_ack`` waits until
+       the AXI side is out of reset.
+   * - AXI domain
+     - The registers keep their values. Accesses to core-owned registers
+       (CONTROL, STATUS and the counters) are held off until the core reset has
+       ended. Other registers and noise-map writes are served as usual.
+     - The slave and its registers return to their reset values, it accepts
+       nothing while in reset, and an access in flight gets no response.
+       ``map_lock_ack`` is low.
+   * - Noise map
+     - contents kept
+     - contents kept
+   * - Spectrum
+     - cleared by the clear sweep
+     - untouched
+
+Commands (START and STOP) cross from the AXI side as pulses one AXI cycle long.
+The core registers each command line once and compares it with its value one
+edge earlier. Both registers of the edge detector reset to 1 ("seen high"), so a
+reset on either side never creates a command. When a command and the other
+register effects show at the ports is given in the interface specification,
+section Timing at the register port.
+
+``core_in_reset``, which holds off the AXI accesses to core-owned registers, is
+a flop loaded with ``~rst_n | core_rst_q``. It rises with ``core_rst_q`` and
+falls one edge after it. The AXI side samples it only on alternate core edges,
+and the extra edge makes even a one-cycle core reset visible there.
+
+Summing
+=======
+
+Bin ``i`` lives in bank ``i mod 8`` at address ``i / 8`` (division is integer
+division throughout this document). Cycle ``c`` of a record, counted from 0 in the
+strobe cycle, carries bins ``4c`` to ``4c+3`` in lanes 0 to 3. Even cycles go to
+banks 0 to 3 and odd cycles to banks 4 to 7, in both cases at address ``c / 2``.
+Banks ``k`` and ``k+4`` form bank pair ``k``. They do not add in the same cycle,
+so they share lane adder ``k``.
+
+Bank schedule
+-------------
+
+Each access follows the same schedule in core edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Action
+   * - ``r-1``
+     - request loaded into the bank's pin registers, forwarding select computed
+   * - ``r``
+     - read address applied to the bank
+   * - ``r+1``
+     - read data registered in the bank's ``rd_q``, lane adder works in the following cycle
+   * - ``r+2``
+     - result registered in the bank's ``sum_q``
+   * - ``r+3``
+     - ``sum_q`` written back
+
+A bank therefore reads on edges of one parity and writes on the other. The core
+keeps a phase that alternates each cycle and resets to 0, so the first edge
+after a core reset is even. Banks 0 to 3 (group A) read on even edges and write
+on odd ones, and banks 4 to 7 (group B) do the reverse.
+
+The ADC inputs are registered at edge ``t``, the strobe is classified at
+``t+1``, and the cycle's samples enter the lane stream at ``t+2`` (``t+3``
+through the extra parity register described below). They reach the pin
+registers one edge later, so the bank reads at ``r = t+4`` (``t+5``).
+
+The next read of a bank can come at ``r+2``, one edge before the previous write
+lands. If its address equals that of the previous read of the same bank, that
+write is still pending and the macro returns the old word, so the lane adder
+takes ``sum_q`` in place of ``rd_q``. A read four or more edges after the
+previous read of the bank sees the written value in the macro. The forwarding
+select compares a summing request with the request of the same group two edges
+earlier. Any pending write counts, the zero of a sweep included. The select is
+registered twice more and reaches the adder together with ``rd_q``. The
+accumulate loop is therefore a one-hot AND-OR select among the pair's two
+``rd_q`` and two ``sum_q`` words and a 39-bit add of a 10-bit sample, in one
+cycle. The select registers are duplicated for each half of the word to keep
+their fanout near 20. The loop cannot be pipelined, since each add needs the
+result of the one before.
+
+Example: 8-bin records back to back
+-----------------------------------
+
+Each record touches address 0 of all eight banks. The table follows bank 0, where
+``M`` is the old word and ``s1``, ``s2`` and ``s3`` are bin 0 of three records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 18 14 26
+
+   * - Edge
+     - Bank 0
+     - ``rd_q``
+     - Select
+     - ``sum_q``
+   * - 0
+     - read address 0 (record 1)
+     -
+     -
+     -
+   * - 1
+     -
+     - ``M``
+     - ``rd_q``
+     -
+   * - 2
+     - read address 0 (record 2)
+     -
+     -
+     - ``M+s1``
+   * - 3
+     - write ``M+s1``
+     - ``M`` (stale)
+     - ``sum_q``
+     -
+   * - 4
+     - read address 0 (record 3)
+     -
+     -
+     - ``M+s1+s2``
+   * - 5
+     - write ``M+s1+s2``
+     - ``M+s1`` (stale)
+     - ``sum_q``
+     -
+   * - 6
+     -
+     -
+     -
+     - ``M+s1+s2+s3``
+
+Each read comes two edges after the previous one at the same address, so all
+accesses on all banks forward. The testbench's ``forward2000`` run sends 2,000
+such records and checks the spectrum bit for bit.
+
+Example: 16-bin records back to back
+------------------------------------
+
+Bank 0 now reads address 0 at edge 0, address 1 at edge 2 and address 0 again at
+edge 4 for the next record. Its writes land at edges 3 (address 0) and 5 (address
+1). The read at edge 4 does not forward, because the previous read of bank 0
+(edge 2) had address 1, and the macro already holds the write of edge 3. Had we
+compared with the previous access of the bank, which is the write of address 0
+at edge 3, the read would have forwarded ``sum_q``. At that moment ``sum_q``
+holds the sum of bin 8, so bin 0 would have received bin 8's sum. That is why the
+compare is against the previous read.
+
+Framing and parity alignment
+----------------------------
+
+A record's even cycles must reach the banks on group A's read edges. The ADC
+inputs are registered, and each record then goes to the banks either directly or
+through one extra register, whichever aligns its strobe cycle with group A. The
+choice is made at each accepted strobe.
+
+LENGTH (``L``, in 8-bin units) is the longest record. A summed record is open
+from its strobe until the next strobe or for ``2L`` cycles, whichever ends it
+first, and bins ``8L`` and above are not summed. Strobes are judged against the
+last accepted strobe of the run, also after a framing error has ended its
+record. Let ``d`` be the number of cycles from the last accepted strobe to a new
+strobe. While the run takes records, a strobe is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - no accepted strobe yet, or ``d > 2L``
+     - The strobe starts a record on the path that aligns it.
+   * - ``d <= 2L``, ``d`` even
+     - The open record, if there is one, ends after ``d`` cycles, and the new
+       one starts on the same path.
+   * - ``d < 2L``, ``d`` odd
+     - Framing error. The open record, if there is one, is summed through cycle
+       ``d-1`` and ends. The new record is dropped and its samples are ignored.
+       FRAMING_ERRORS counts it and STATUS.FRAMING is set. The next strobe is
+       again judged against the same accepted strobe.
+
+The odd case has to drop a record because accepting it would switch the path
+while the previous record is still arriving, and two records would reach the
+same banks in one cycle. The path therefore changes only at a strobe more than
+``2L`` cycles after the last accepted one, when that record has left both paths.
+A dropped record does not count toward RECORD_COUNT. Samples outside an open
+summed record are ignored. A summed record that reaches ``2L`` cycles without a
+strobe in cycle ``2L`` ends by length and counts in TRUNCATED_RECORDS, whether or
+not samples follow. This holds for the last record of a run as well. A record
+ended by a strobe, and a dropped record, are not counted.
+
+For example, take LENGTH = 3 (24 bins, 6 cycles) and strobes at cycles 0, 3, 5,
+6, 11 and 17. The strobe at 3 is a framing error, so the record from 0 is summed
+for 12 bins and the record from 3 is dropped. The strobe at 5 is five cycles
+after the accepted strobe at 0, so it is a framing error as well, although no
+summed record is open. The strobe at 6 is six cycles after 0 and starts a record
+on the same path. The strobe at 11 ends that record after 20 bins and is dropped.
+The strobe at 17 comes 11 cycles after the one at 6, beyond the window, and
+starts a record on the other path. Three records are summed and three framing
+errors are counted.
+
+Run sequence
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - State
+     - What the block does
+   * - 0
+     - IDLE
+     - waits for START, ignores the ADC port
+   * - 1
+     - CLEARING
+     - after a core reset, writes zero to all bins in one sweep, sends nothing
+   * - 2
+     - SUMMING
+     - sums records
+   * - 3
+     - DRAINING
+     - waits for the last bank write, raises ``map_lock``, waits for ``map_lock_ack``
+   * - 4
+     - READOUT
+     - sweeps the spectrum through the readout pipeline and streams the peaks
+
+START starts a run in IDLE and is ignored in the other states. On the edge where
+the core acts on it, the core latches RECORD_COUNT, LENGTH and OFFSET, clears the
+counters and STATUS bits 4 to 7, and enters SUMMING. The spectrum is all zero at
+this point, because the clear sweep or the previous readout cleared it. Each
+accepted record increments RECORDS_SUMMED and adds OFFSET into a 39-bit offset
+sum, so at readout the offset sum is OFFSET x RECORDS_SUMMED. A strobe is
+classified one edge after it is sampled, and the counters, STATUS.FRAMING and
+the end of summing follow on the edge after that.
+
+Summing ends in one of three ways:
+
+* RECORD_COUNT records have been accepted and the last one has ended, by the
+  next strobe or on reaching ``8L`` bins.
+* STOP has been seen while a record is open, and that record has ended.
+* STOP is seen while no record is open (in a gap, after a dropped record or
+  before the first record), and summing ends at once.
+
+From the moment the last record is accepted or STOP is seen, strobes start no
+record and count in IGNORED_RECORDS. They are not judged for framing. STOP sets
+STATUS.STOPPED whenever it meets SUMMING, also when the count ends the run at the
+same time, and is ignored in the other states. START and STOP in one write meet
+the same state, so only one of them can act. A stopped run is read out with the
+offset sum of the records that it holds.
+
+When DRAINING is entered at edge ``d``, a countdown runs over the next seven
+edges. That covers the way of the last summing request from the record stage to
+its bank write, and the edge that returns the macro enables to low. The core
+raises ``map_lock`` at ``d+8`` and starts the sweep once it sees
+``map_lock_ack`` (section `Noise map and its lock`_).
+
+READOUT ends in the first cycle in which the readout pipeline reports that it
+holds nothing (``ro_busy`` low), at least two cycles after the edge that took the
+last step. On the next edge the core returns to IDLE, drops ``map_lock``, sets
+DONE and writes NO_PEAKS (set when no record was sent). The spectrum is then
+cleared for the next run.
+
+A core reset in any state ends the run without a readout. The clear sweep that
+follows has the readout's schedule without the reads. Its 4,096 steps start at
+the second edge after the reset ends, one step per edge, and each writes zeros
+into the bins of its step on its group's write edge. The core goes IDLE eight
+edges after the last step, when the last zero has landed.
+
+Readout
+=======
+
+Sweep step ``j`` (0 to 4,095) reads bins ``4j`` to ``4j+3``, that is banks 0 to 3
+at address ``j / 2`` for even ``j`` and banks 4 to 7 for odd ``j``, and writes
+zero back three edges later. Segment ``j / 32`` covers 128 bins. Its noise-map
+entry is read together with each even step. The baseline and threshold words
+are loaded on the even step's enabled edge and held for the odd step that
+follows, which lies in the same segment, so the map is read once per pair of
+steps. The step's sums reach the baseline stage (``ro_sum``) two enabled edges
+after the read.
+
+Stalls
+------
+
+All readout stages move on one registered stage enable, ``ro_en``. At an edge
+where it is high every stage takes one step, from the bank reads to the output
+FIFO, and where it is low all of them hold. A bank reads only at an edge where
+``ro_en`` is high. ``ro_en`` changes only on even edges, where it is loaded with
+READOUT and ``ro_room``. The enabled edges therefore come in pairs of an odd and
+an even edge, and a resumed read never falls on a write slot. The first
+pair of a sweep leaves its odd edge empty, and step 0 reads on the first enabled
+even edge. Each bank keeps its read in its own ``rd_q`` until the stage behind
+takes it, because the macro's read data does not hold once its enable falls.
+
+The output FIFO has four entries. ``ro_room`` is registered low once the FIFO
+holds two or more records after an edge. ``ro_en`` follows one or two edges
+later, depending on the pair boundary, so at most two more records arrive, and
+the two free entries take them.
+
+With ``pk_tready`` held high the sweep does not stop and takes 4,096 cycles. The
+testbench's ``workload`` run measures the cycles from the first to the last peak
+record of a spectrum with two peaks in its first 64 bins and one that ends at
+bin 16,383, and prints ``FIGURE readout_cycles N``. The second early peak
+releases the first record at once, so four bins per cycle put the figure
+between 4,000 and 4,096.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Operation
+   * - read
+     - four bins from the banks, and with each even step the segment's noise-map entry
+   * - baseline
+     - subtracts the offset sum and the segment's baseline, saturates to 32 bits.
+       A step without ``ro_valid`` gives zeros, which supply the bins past 16,383.
+   * - smoothing
+     - binomial filter as a cascade of pair sums, with one register stage per
+       four of them (weights 1 4 6 4 1) and a last stage of two (1 2 1) when
+       ``SMOOTH_TAPS - 1`` is not a multiple of four
+   * - threshold
+     - marks each bin above its segment's threshold
+   * - peak detect
+     - finds runs of four or more bins above threshold, across lanes, steps and segments
+   * - features
+     - width, area, height and moment of each peak, exact
+   * - divider
+     - normalizing shift, eleven radix-4 stages and one radix-2 stage, one peak per step
+   * - output
+     - holding register, four-entry FIFO and stream master, ``pk_tlast`` on the
+       last record of the spectrum
+
+With ``n = SMOOTH_TAPS`` and ``h = (n-1)/2`` the smoothing has ``S`` register
+stages, 1 for three and five taps and 2 for seven and nine. Its output lags by
+``h`` bins, so lane ``k`` of smoothed step ``J`` holds bin ``4J + k - h``. A run
+ends in the step that holds the first bin below threshold after it, which is
+step ``J = (last bin + 1 + h) / 4``. The peak detector keeps the moment of the
+open run as ``K``, the sum of ``k x y`` over the run's bins, less four times the
+run's area at the start of each further step that it spans. One multiply at the
+end then gives ``M = (4J - h) x A + K``, kept modulo 2^60, which is exact since
+``M < 2^60``. The divider's quotient ``q`` has 23 bits, and the centroid is
+``q[22:1] + q[0]``.
+
+At most one peak ends in a step, because a peak and the bin that ends it take
+five bins and a step has four. A peak reaches the holding register ``S + 18``
+enabled edges after the edge that takes step ``J``. The holding register keeps
+it until the next peak or the end of the sweep shows whether it is the last,
+which decides ``pk_tlast``. The end mark travels with the step after the flush
+step, and the last record reaches the FIFO ``S + 21`` enabled edges after the
+edge that takes ``ro_last``.
+
+Arithmetic
+----------
+
+The testbench's reference model follows these rules bit for bit. ``sum[i]`` is
+bin ``i`` of the spectrum, ``s(i) = i / 128`` its segment, and ``baseline[e]``
+and ``threshold[e]`` are the two words of noise-map entry ``e``.
+
+1. Baseline. ``x[i] = sat32(sum[i] - (offset_sum + baseline[s(i)]))``. The
+   subtraction is exact (it needs 41 bits with sign), and ``sat32`` clamps
+   results below 0 to 0 and above 2^32-1 to 2^32-1. Note that a bin that a
+   shorter record did not reach still has that record's offset subtracted, so
+   it reads low and usually saturates to 0.
+
+2. Smoothing. With ``n = SMOOTH_TAPS`` and ``h = (n-1)/2``,
+   ``y[i] = (C(n-1,0) x[i-h] + C(n-1,1) x[i-h+1] + ... + C(n-1,n-1) x[i+h]) >> (n-1)``,
+   where ``x`` is 0 outside bins 0 to 16,383. The shift truncates. The
+   coefficients add up to 2^(n-1), so ``y`` fits in 32 bits.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 20 60 20
+
+      * - Taps
+        - Coefficients
+        - Shift
+      * - 3
+        - 1 2 1
+        - 2
+      * - 5
+        - 1 4 6 4 1
+        - 4
+      * - 7
+        - 1 6 15 20 15 6 1
+        - 6
+      * - 9
+        - 1 8 28 56 70 56 28 8 1
+        - 8
+
+3. Threshold. Bin ``i`` is above when ``y[i] > threshold[s(i)]``, compared as
+   unsigned numbers. The segment is that of the bin itself, although its
+   smoothed value may draw on bins of the next segment.
+
+4. Peaks. A peak is a maximal run of four or more consecutive bins above
+   threshold. It may cross lanes, steps and segments, start at bin 0 and end at
+   bin 16,383. Shorter runs are dropped.
+
+5. Features. Over the bins ``i`` of a peak, the width ``w`` is their count, the
+   area ``A`` is the sum of ``y[i]``, the height ``H`` is the largest ``y[i]``,
+   and the moment ``M`` is the sum of ``i x y[i]`` with ``i`` the global bin
+   number. All are exact, with ``w <= 16,384``, ``A < 2^46`` and ``M < 2^60``.
+   Since ``y > threshold >= 0`` on the bins of a peak, ``A >= 4``.
+
+6. Centroid. With ``s = max(0, bitlen(A) - 24)``, where ``bitlen`` is the number
+   of significant bits, ``q = floor(512 x (M >> s) / (A >> s))`` and the centroid
+   is ``(q + 1) >> 1``. This rounds ``256 x (M >> s) / (A >> s)`` half up and
+   gives the mean bin with 8 fraction bits, below 2^22. For example, an area of
+   2^33 has 34 significant bits, so both sums are shifted right by 10 bits before
+   the divide.
+
+7. Output. The records leave in bin order, ``pk_tlast`` marks the last record of
+   the spectrum, and a spectrum without peaks sends nothing and sets NO_PEAKS.
+   The record layout is given in the interface specification, section Peak
+   stream.
+
+As an example, take a run of ten records with OFFSET = 512, baseline 0 and
+threshold 50 in segment 0, where bin 10 sums 6,120 and its neighbours 5,120.
+Then ``x[10] = 1,000`` and the other ``x`` are 0. With five taps, bins 8 to 12
+smooth to 62, 250, 375, 250 and 62 (62.5 truncates to 62). All five are above
+50, so they form one peak across steps 2 and 3 with ``w = 5``, ``A = 999``,
+``H = 375`` and ``M = 9,990``. Then ``s = 0``, ``q = 5,120`` and the centroid is
+2,560, which is bin 10.0. The record reads ``0x0000_0001_7700_0000_0003_e700_0500_0a00``.
+A case with rounding is a peak at bins 200 to 203 with ``y`` = 5, 7, 9 and 4.
+There ``A = 25``, ``M = 5,037``, ``256 x M / A = 51,578.88`` and the centroid is
+51,579.
+
+Noise map and its lock
+======================
+
+Noise-map entry ``e`` (0 to 127) holds the baseline (bits 31:0) and the
+threshold (bits 63:32) of segment ``e``, which is bins ``128e`` to ``128e+127``.
+Software writes it on ``axi_clk`` through the register port, and the readout
+reads it on ``clk``. Its contents are unknown after power-up, so software must
+write all 128 entries before the first readout. Neither reset changes them.
+
+A map write that lands while the sweep reads the map would change a segment in
+the middle of a readout. We prevent this with a four-phase handshake of two
+levels. When the DRAINING countdown has run out and ``map_lock_ack`` is low, the
+core raises ``map_lock``. The AXI side samples ``map_lock`` at every AXI edge. A
+map write whose handshake falls on an edge that sees it high answers SLVERR and
+is dropped, and the same sample becomes ``map_lock_ack``. An accepted map write
+lands on the AXI edge after its handshake, so by the time the core sees
+``map_lock_ack`` every accepted write has landed. The core enters READOUT on the
+core edge after the AXI edge that raises ``map_lock_ack``, which is two or three
+edges after ``map_lock`` rose, and the first map read follows. When the
+readout ends, the core drops ``map_lock`` and the AXI side drops
+``map_lock_ack`` at its next edge. A map write therefore either lands before the
+first map read of the sweep and holds for the whole readout, or is refused.
+
+STATUS.MAP_LOCKED shows ``map_lock``. The AXI side holds ``map_lock_ack`` low
+while it is in reset, and the core then waits in DRAINING. A core reset drops
+``map_lock``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 16 26
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+   * - spectrum banks 0 to 7
+     - ``fakeram7_2048x39``, single port
+     - 8
+     - 20.33 x 166.6
+     - ``clk``
+   * - noise map
+     - ``fakeregfile_128x64``, one write and one read port
+     - 1
+     - 8.36 x 33.6
+     - write ``axi_clk``, read ``clk``
+
+Each macro sits behind a wrapper (``scu_spectrum_ram`` and
+``scu_noise_map_ram``). The kit's simulation models cannot be used. The bank
+model ORs each write into the old word, so a clear that writes 0 leaves the old
+sum (and X after power-up), and 7 + 1 stores 15. The register file's model has
+the ports of a single-port RAM, not the two-clock ports of its LEF and Liberty.
+The project therefore has its own models of both macros, written from their
+Liberty views and named as the macro models everywhere. They perform a plain
+write (per bit under the write mask in the register file), return the old word
+on a read during a write to the same address, and give unknown read data in the
+cycle after an edge where the enable was low.
+
+All signal pins of both macros are on one edge on M4. The Liberty views are
+typical only (clock to read data 218 ps, setup and hold 50 ps at every input),
+so timing applies a 10% derate on top of the 5% OCV. Figures that rest on these
+views are estimates.
+
+Clock gating and scan
+=====================
+
+Clock gates are instances of ``scu_clock_gate``, which wraps an ICG cell with a
+test enable. Each bank pair, macros included, runs on a gate that is open while
+the core is not IDLE, and inside the pair each bank's ``rd_q`` and ``sum_q`` and
+the pair's ``ro_sum`` have gates of their own. Each readout stage is gated by
+``ro_en``, the segment words by the even enabled edges, and the peak capture,
+the divider stages, the holding register and each FIFO entry by their valid bits
+as well. On the AXI
+side the write payload, each run parameter and the read data have gates. The raw
+pipe is not gated. Each gate's enable is the caller's enable ORed with its
+domain's reset, and ``scan_en`` drives all test enables, so that all registers
+shift in scan mode.
+
+All flops are scan flops. The 16 chains are split by clock domain, so that each
+chain holds flops of one clock only, and they are stitched by location after the
+first global placement. ``scan_en`` is buffered as a tree. ASAP7 scan flops have
+only an inverted output, so each stage inverts, and a chain of odd length
+delivers its input inverted. ``scan_en`` must be low in functional mode. In scan
+shift both clock ports carry the 100 MHz scan clock.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. Samples enter on the west, are summed in a
+row of banks along the south edge, rise into the readout strip above the row and
+leave on the east. The register port sits on the north.
+
+The eight banks stand upright in one row, flush with the south edge of the core.
+Each pair is a mirrored bank, a channel of about 20 um and a bank facing it, so
+that both pin edges open onto the channel where the pair's lane logic sits. Bank
+``k`` is the western bank of pair ``k`` and bank ``k+4`` the eastern one. The
+pairs stand back to back, pairs 0 to 3 from west to east, and the row is about
+243 um wide. In the kit's orientation a bank's read data pins take the lowest
+68 um of its pin edge, the write data the next 68 um and the address and
+controls the top. We flip both banks of a pair vertically (R180 for the western
+bank, MX for the eastern one), so that the read data pins and ``rd_q`` sit at
+the north end of the channel, next to the strip that reads them. The die adds a
+margin of 2.16 um (eight rows) around the core.
+
+A column of about 17 um on each side of the row holds the ADC input registers,
+the alignment register and raw stage 1 on the west, and raw stage 2 and the
+stream output registers on the east. The strip of about 60 um above the row holds
+the readout pipeline flowing west to east, from the baseline stage to the
+divider and output FIFO. The noise map stands at the strip's west end above
+pair 0, with its pins towards the baseline stage that reads it. The AXI slave
+sits under its pins in the middle of the north edge. The clocks enter at the
+centre of the north edge and their trees are rooted in the strip. The banks are
+clocked from the same branches as their channel registers, so that skew does not
+eat into the macro hold margins below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 12 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``adc_data``, ``adc_start``, ``raw_in``, ``scan_in``
+     - 313
+     - M4
+   * - east
+     - ``raw_out``, ``pk_tdata``, ``pk_tvalid``, ``pk_tlast``, ``pk_tready``, ``scan_out``
+     - 403
+     - M4
+   * - north
+     - ``s_axi_*``, ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en``
+     - 111
+     - M5
+
+On the west edge the ADC pins sit at the middle of the bank row and ``raw_in``
+along the rest of the row. On the east edge ``raw_out`` runs along the row and the
+peak stream beside the strip. The register port takes the middle 200 um of the
+north edge, with the clocks and resets at its centre. The scan pins are spread
+evenly up the side edges, because the chains are stitched in bands from south to
+north. The east edge is the most crowded, with a pin every 0.57 um along its
+231 um, which is one in 12 M4 tracks. The west edge has one every 0.74 um.
+
+Signals route on M1 to M7. The bank and lane buses run vertically on M5 and M7
+in the channels. The raw bus crosses the macro field on M6 with repeaters in the
+channels, which the macros leave free since they block only M1 to M4.
+
+The power grid has M1 and M2 rails along the cell rows and straps on every
+layer from M5 up. M5 straps (0.12 um wide, each net every 5.4 um) reach down to
+the rails and to the banks' M4 supply pins, which run across each bank. Above
+them come M6 straps (0.288 um, every 10.8 um), M7 straps (0.544 um, every
+21.6 um) and a mesh of M8 and M9 straps (1.6 um, every 43.2 um). The M9 straps
+also form the block's supply pins.
+
+Vt
+==
+
+LVT is the base flavour for logic, flops and the clock tree. SLVT is used only
+where timing repair needs it and stays within 32% of cells.
+
+Derived sizes and margins
+=========================
+
+Outline
+-------
+
+The cell count is planned at 48,000 with a total area of about 6,500 um2 (about
+0.135 um2 a cell). The macros take 8 x 20.33 x 166.6 = 27,096 um2 for the banks
+and 8.36 x 33.6 = 281 um2 for the noise map, about 27,380 um2 together. At 53%
+utilization, counting macros, the core needs (6,500 + 27,380) / 0.53 = 63,900,
+or about 64,000 um2. At 1.2:1 that is 277 um wide (sqrt(64,000 x 1.2)) and
+231 um high. The outline is fixed at RTL freeze from the routed cell area, which
+is larger than the synthesized one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - At the first synthesis
+   * - cells
+     - about 48,000
+     - to be measured at the first synthesis
+   * - cell area
+     - about 6,500 um2
+     - to be measured at the first synthesis
+   * - flops
+     - about 7,000
+     - to be measured at the first synthesis
+   * - ``SMOOTH_TAPS``
+     - 5 (3 to 9 acceptable)
+     - set at the first synthesis
+
+Channels and columns
+--------------------
+
+The eight banks are 8 x 20.33 = 162.6 um wide. Four channels of 20 um bring the
+row to 242.6 um, which leaves (277 - 242.6) / 2 = 17.2 um for each side column.
+The strip above the row is 231 - 166.6 = 64.4 um high, about 60 um after the
+macro halo.
+
+A channel of 20 x 166.6 um holds about 230 flops of its pair (``rd_q``,
+``sum_q``, addresses and the forwarding state of two banks), the lane adder, the
+hold buffers of its two banks and a quarter of the raw bus repeaters. That is
+about 170 um2 of cells, or 5% of the channel, so the width is set by pin access
+and wiring, not by cells. Each bank has 92 signal pins on its channel edge. The
+channel offers about 550 vertical tracks on M3, 416 on M5 and 312 on M7, against
+about 150 signals that run along it (the ``rd_q`` outputs towards the strip, the
+samples and the addresses). Each side column holds about 400 flops, about 7% of
+its area.
+
+Accumulate loop
+---------------
+
+The loop runs from ``sum_q`` or ``rd_q`` through the select and the 39-bit add
+back to ``sum_q``. At SS with LVT cells we estimate about 0.45 ns of logic
+(clock to output, the four-way AND-OR select, about eight levels of a prefix adder at
+about 35 ps a level, and setup) and about 0.13 ns of wire along the channel,
+0.58 ns in all. With the 5% late derate that is 0.61 ns. The cycle offers
+1.25 ns less 30 ps of setup uncertainty, 1.22 ns, and launch and capture share
+most of their clock path, so about 0.6 ns is left for wire that the 167 um bank
+edges stretch. The routed design's worst loop paths at SS and FF, with their
+slack and Vt mix, replace this estimate.
+
+Macro paths
+-----------
+
+These figures rest on the typical-only macro views and are estimates. With the
+10% derate, clock to read data is 218 x 1.1 = 240 ps, and setup and hold become
+55 ps.
+
+* Read. The bank's read data reaches ``rd_q`` in the channel beside its pins.
+  Against 1.22 ns this leaves about 0.95 ns after the macro's 240 ps and the
+  flop's setup.
+* Write, address and enables. A channel flop drives each bank input through its
+  hold buffers. Clock to output, about 100 ps of hold buffers at SS, short wire
+  and 55 ps of setup use about 0.25 ns of the 1.22 ns.
+* Hold. Each bank input needs 55 ps plus the 8 ps hold uncertainty, less the
+  launching flop's clock to output at FF. We plan about 55 ps of added delay at
+  each input, which is three buffers of about 18 ps at FF. The eight banks have 52
+  signal inputs each (11 address, 39 data, chip enable and write enable), so
+  416 inputs need about 1,250 hold buffers, about 90 um2 in the channels. The
+  noise map's 144 inputs need about 430 more in the strip.
+
+Raw bus
+-------
+
+The bus is registered twice inside the outline, stage 1 in the west column and
+stage 2 in the east column, so ``raw_out`` follows ``raw_in`` by two cycles, one
+less than the three allowed. The input budget of 450 ps leaves
+1.25 - 0.45 - 0.03 = 0.77 ns from pin to stage 1, and the output budget the same
+from stage 2 to pin, for an input buffer and less than 20 um of wire. Between the
+stages the bus runs about 260 um on M6. Unbuffered, minimum-width M6 gives about
+3.1 kohm and 46 fF over that length, about 55 ps of wire delay, so the repeaters
+in the four channels (1,024 buffers) are there for slew. The path uses about
+0.3 ns of 1.22 ns. Over the macro field the bus takes 256 of the about 2,600 M6
+tracks.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers (the
+constraints use ``at_mean_arrival``), so the clock tree's insertion delay does
+not come out of them. The registers of each interface are balanced to that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - Interface
+     - Budget
+     - Period
+     - Left inside
+   * - ``adc_*``, ``raw_in`` (in)
+     - 450 ps
+     - 1.25 ns
+     - 0.77 ns to the first register
+   * - ``raw_out`` (out)
+     - 450 ps
+     - 1.25 ns
+     - 0.77 ns from the last register
+   * - ``pk_tdata``, ``pk_tvalid``, ``pk_tlast`` (out)
+     - 550 ps
+     - 1.25 ns
+     - 0.67 ns from the output registers
+   * - ``pk_tready`` (in)
+     - 550 ps
+     - 1.25 ns
+     - 0.67 ns to the FIFO and output register enables
+   * - ``s_axi_*`` (in and out)
+     - 1,000 ps
+     - 2.5 ns
+     - 1.44 ns after 60 ps of uncertainty
+
+``pk_tready`` is the only port input with a wide fanout, so it is buffered as a
+small tree next to the east column.
+
+Static IR drop
+--------------
+
+The limit is 2% per rail. We design against 2% of the SS supply,
+0.02 x 0.63 V = 12.6 mV, and against the currents at that voltage, which is
+tighter than the 14 mV of 2% of the typical 0.7 V at which sign-off judges the
+drop. The macro powers are given, and the logic power is our estimate until the
+workload runs on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Power
+     - Current per rail at 0.63 V
+   * - eight banks
+     - 8 x 3 mW
+     - 38 mA
+   * - noise map
+     - 0.5 mW
+     - 0.8 mA
+   * - logic (estimate)
+     - about 10 mW
+     - about 16 mA
+
+The M9 straps are the supply pins, so the drop inside the block builds up only
+between them and the loads. The banks are the densest load, 1.4 uA per um2 at
+0.63 V over their area and about 1.0 uA per um2 averaged over the row, against
+about 0.4 uA per um2 for the logic. We take the kit's sheet resistances (about
+0.46 ohm per square on M5, 0.38 on M6, 0.40 on M7 and 0.34 on M8) and via
+resistances (11.8 ohm for V5, 8.2 for V6 and V7, 6.3 for V8). Each strap segment
+between two crossings of the layer above is fed from both ends and loaded evenly,
+so its worst drop is an eighth of its current times its resistance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Segment at the worst bank
+     - Drop (estimate)
+   * - M5 strap, 10.8 um between M6 straps, 82 uA
+     - 0.4 mV
+   * - vias M5 to M6, two cuts
+     - 0.5 mV
+   * - M6 strap, 21.6 um between M7 straps, 0.33 mA
+     - 1.2 mV
+   * - vias M6 to M7
+     - 0.7 mV
+   * - M7 strap, 43.2 um between M8 straps, 0.93 mA
+     - 3.7 mV
+   * - vias M7 to M8
+     - 0.8 mV
+   * - M8 strap, 43.2 um between M9 straps, 1.9 mA
+     - 2.1 mV
+   * - vias M8 to M9
+     - 0.1 mV
+   * - total
+     - about 9.5 mV
+
+The total adds the worst point of every layer, although they do not all fall in
+one place, so it is pessimistic. It stays under 12.6 mV. The M7 and M8 segments
+dominate, so if a layout's figure comes close to the limit, we halve the M7
+pitch first.
+
+Scan chains
+-----------
+
+We expect about 7,000 flops (to be measured at the first synthesis), of which
+about 300 are in the AXI domain. Splitting the 16 chains by clock domain in
+proportion gives one chain for ``axi_clk`` and fifteen for ``clk`` of about 450
+flops each. At the 100 MHz shift clock a chain of 450 flops loads in 4.5 us.
+
+SLVT share
+----------
+
+The limit of 32% is 15,360 cells at 48,000. The loop estimate above leaves about
+half the cycle in LVT, so we expect SLVT only on the few paths that repair picks.
