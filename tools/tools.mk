@@ -11,3 +11,8 @@ SYNTHESIS_SCRIPTS = tools/synth.tcl
 ROUTER_SCRIPTS = $(ROUTER_HOOKS)
 
 include tools/eqcheck.mk
+
+# Floorplan and scan targets of the placed design
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/detail_place.odb
+	PLACED_DB=$< $(ROUTER) checks/check_floorplan.tcl
