@@ -6,7 +6,10 @@ set db [ord::get_db]
 # The twin has two more pins, which swapMaster refuses, so the flop is
 # rebuilt under its own name and its three nets are moved over. Nothing is
 # placed yet at this stage, so there is no location to keep.
-proc scan_swap_instance {block inst twin} {
+# Until the chains are stitched, SE goes to scan_en and SI to the flop's own
+# QN. An open input would be an unconstrained endpoint, and the loop stays
+# inside the cell, so it pulls no cell during the first placement.
+proc scan_swap_instance {block inst twin scan_en} {
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {
@@ -19,10 +22,18 @@ proc scan_swap_instance {block inst twin} {
       [$scan findITerm $pin] connect $net
     }
   }
+  [$scan findITerm SE] connect $scan_en
+  set output [[$scan findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_qn]
+    [$scan findITerm QN] connect $output
+  }
+  [$scan findITerm SI] connect $output
 }
 
 # Each DFFHQNxN goes to SDFHxN of the same Vt. Both have only QN, so the
 # register keeps its polarity and the chains invert at every stage.
+set scan_en [[$block findBTerm scan_en] getNet]
 set swapped [dict create]
 set refused {}
 foreach inst [$block getInsts] {
@@ -33,7 +44,7 @@ foreach inst [$block getInsts] {
       lappend refused "[$inst getName] ($name, no SDFH${drive}_ASAP7_75t_$vt in the libraries)"
       continue
     }
-    scan_swap_instance $block $inst $twin
+    scan_swap_instance $block $inst $twin $scan_en
     dict incr swapped "$name -> [$twin getName]"
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
     lappend refused "[$inst getName] ($name has no scan twin)"
