@@ -30,13 +30,13 @@ define bench_runs
 	for test in $(2); do \
 	  log=$(SIM_DIR)/$(1)/$$test.log; \
 	  start=$$(date +%s%N); \
-	  $(bench_command.$(1)) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(bench_command.$(1)) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  figure=$$(grep -h '^FIGURE' $$log | tr '\n' ' '); \
+	  figure=$$(grep -h '^FIGURE' $$log | tr '\n' ' ' || true); \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "$(1) $$test: pass in $$ms ms $$figure"; \
 	  else \
-	    echo "$(1) $$test: FAIL in $$ms ms, see $$log"; grep -m 3 '^ERROR' $$log; status=1; \
+	    echo "$(1) $$test: FAIL in $$ms ms, see $$log"; grep -m 3 '^ERROR' $$log || true; status=1; \
 	  fi; \
 	done; exit $$status
 endef
@@ -54,3 +54,19 @@ bench-verilator: $(VERILATOR_BENCH)
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=<case>"; exit 1; }
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix bench-,$(BENCH_SIMS)) TEST=$(TEST)
+
+# Four-state run from an unknown start, in Poppy only
+XCHECK_SOURCES = -f rtl/files.f $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v) tb/scu_xcheck_tb.sv
+XCHECK_LOG = $(SIM_DIR)/xcheck/xcheck.log
+
+.PHONY: xcheck
+
+xcheck:
+	@mkdir -p $(SIM_DIR)/xcheck/cache
+	@poppy sim $(XCHECK_SOURCES) --top scu_xcheck_tb --timescale 1ns/1ps --threads $(BENCH_THREADS) \
+	    --build-threads $(BENCH_THREADS) --cache $(SIM_DIR)/xcheck/cache > $(XCHECK_LOG) 2>&1 || true; \
+	if tail -n 1 $(XCHECK_LOG) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(XCHECK_LOG); then \
+	  echo "xcheck: pass"; \
+	else \
+	  echo "xcheck: FAIL, see $(XCHECK_LOG)"; grep -m 3 '^ERROR' $(XCHECK_LOG) || true; exit 1; \
+	fi
