@@ -21,7 +21,22 @@ ops drive consecutive clk cycles, with no cycle between them.
     0C MAP_RACE     [95:88] start, [87:80] count, [75:64] addr, [63:32] B, [31:0] A
     0D FIGURE_START
     0E WAIT_DONE    [31:0] timeout
+    0F RESET_ACCESS [79:76] wstrb, [75:64] addr, [63:48] reset clk cycles,
+                    [47:40] clk cycles from the reset to the access, [35] held,
+                    [34] read, [33:32] resp, [31:0] write data or read data
+    10 WRITE_RESET_B [95:88] reset cycles, [87:80] watch cycles, [79:76] wstrb,
+                    [75:64] addr, [31:0] data
     FF END
+
+RESET_ACCESS holds rst_n low like CORE_RESET and issues one access while it
+is low. An access to a core-owned register (held) must not be taken before
+the second edge after rst_n is sampled high again, and then reads the
+values of early CLEARING. Any other access must end before rst_n rises.
+
+WRITE_RESET_B completes a write handshake with bready low and, once bvalid
+is high, holds axi_rst_n low for the given AXI cycles. bready rises in the
+first cycle after the reset and bvalid must stay low for the watch cycles.
+The write has taken effect, and the next write must get one response.
 
 <case>.peaks.hex holds 148-bit records {[147:144] condition, [143:132] race
 write, [128] tlast, [127:0] tdata}. Condition 0 is unconditional, 1 applies
@@ -64,6 +79,8 @@ OP_WAIT_TVALID = 0x0B
 OP_MAP_RACE = 0x0C
 OP_FIGURE_START = 0x0D
 OP_WAIT_DONE = 0x0E
+OP_RESET_ACCESS = 0x0F
+OP_WRITE_RESET_B = 0x10
 OP_END = 0xFF
 
 MAX_REPEAT = 0xFFFF
@@ -111,6 +128,20 @@ class Case:
     def read_cut(self, addr, after, hold):
         self.model.read_cut(addr, after, hold)
         self.emit(OP_READ_CUT, hold << 88 | after << 80 | addr << 64)
+
+    def reset_access(self, cycles, delay, addr, data=0, strb=0xF, read=False, expect=None):
+        held, value, mask, response = self.model.core_reset_access(cycles, delay, addr, data, strb, read)
+        if mask != WORD_MASK:
+            raise AssertionError(f"{self.name}: access {addr:#05x} in a core reset is not fully predictable")
+        if expect is not None and response != expect:
+            raise AssertionError(f"{self.name}: access {addr:#05x} in a core reset answers {response}")
+        self.emit(OP_RESET_ACCESS, strb << 76 | addr << 64 | cycles << 48 | delay << 40 | int(held) << 35
+                  | int(read) << 34 | response << 32 | value)
+        return held, value
+
+    def write_reset_response(self, addr, data, hold, watch=4, strb=0xF):
+        self.model.write_reset_response(addr, data, strb, hold, watch)
+        self.emit(OP_WRITE_RESET_B, hold << 88 | watch << 80 | strb << 76 | addr << 64 | data)
 
     # register port
 
@@ -327,43 +358,115 @@ def case_workload(taps):
     return case
 
 
+def short_readout(sums, offset_sum, baselines, thresholds, taps, bins=32):
+    """Records of a spectrum whose sums are all zero from bin 16 on."""
+    y = scu.smooth(scu.subtract_baseline(sums[:bins], offset_sum, baselines), taps)
+    return [peak.tdata for peak in scu.find_peaks(y, thresholds)]
+
+
+def wrong_sums(sums, deltas):
+    """Spectra with one bin of 0..7 off by each delta, or two of them swapped."""
+    for i in range(8):
+        for delta in deltas:
+            trial = list(sums)
+            trial[i] += delta
+            yield trial
+        for j in range(i + 1, 8):
+            trial = list(sums)
+            trial[i], trial[j] = trial[j], trial[i]
+            yield trial
+
+
+def divider_steps(area, moment):
+    """Divisor, and digit and partial remainder of each radix-4 step of the centroid division."""
+    shift = max(0, area.bit_length() - 24)
+    divisor = area >> shift
+    dividend = 512 * (moment >> shift)
+    quotient = dividend // divisor
+    steps = []
+    for stage in range(1, 12):
+        low = 23 - 2 * stage
+        partial = (dividend >> low) - divisor * (quotient >> (low + 2) << 2)
+        steps.append(((quotient >> low) & 3, partial))
+    return divisor, steps
+
+
+def divider_cases(peaks):
+    """(step, digit, bit 23 of the partial remainder) of peaks whose divisor is at least 2^22."""
+    met = set()
+    for peak in peaks:
+        divisor, steps = divider_steps(peak.area, peak.moment)
+        if divisor >> 22:
+            for stage, (digit, partial) in enumerate(steps, 1):
+                met.add((stage, digit, partial >> 23 & 1))
+    return met
+
+
+def wide_records(rng, count):
+    """Records high in one long region of 8700 bins and many short ones, zero between them."""
+    regions = []
+
+    def short_regions(low, high):
+        first = low
+        while first + 150 <= high:
+            last = min(first + rng.randint(140, 250), high)
+            regions.append((first, last))
+            first = last + 12 + rng.randrange(4)
+
+    short_regions(SEGMENT_BINS + rng.randrange(4), 5788)
+    regions.append((5800, 14500))
+    short_regions(14512, BINS)
+    records = []
+    for _ in range(count):
+        samples = [0] * BINS
+        for first, last in regions:
+            while first < last:
+                end = min((first + rng.randint(32, 256)) // 4 * 4, last)
+                lanes = [rng.randint(960, 1023) for _ in range(4)]
+                for i in range(first, end):
+                    samples[i] = lanes[i % 4]
+                first = end
+        records.append(samples)
+    return records, regions
+
+
 def case_forward2000(taps):
     case = Case("forward2000", taps)
     rng = random.Random(202)
     count = 2000
     offset = 40
-    baselines = [rng.randrange(1 << 20) for _ in range(SEGMENTS)]
-    thresholds = [rng.randrange(1 << 16) for _ in range(SEGMENTS)]
+    baselines = [rng.randrange(1 << 8) for _ in range(SEGMENTS)]
+    thresholds = [rng.randrange(1 << 12) for _ in range(SEGMENTS)]
     baselines[0] = 12345
     thresholds[0] = 0
 
     # Each bin draws from its own range, so the sums lie far apart.
-    records = [[rng.randint(64 + 96 * k, 320 + 96 * k) for k in range(8)] for _ in range(count)]
-    sums = spectrum_of(records)
+    records = [[rng.randint(64 + 96 * k, 320 + 96 * k) for k in range(8)] for _ in range(count - 1)]
+    partial = spectrum_of(records)[:32]
     offset_sum = count * offset
+
+    # An error of one count in a bin can vanish in the truncating shifts of
+    # the smoothing. We draw the last record until the remainders are such that
+    # one count more or less in any of bins 0..7 changes the record.
+    for _ in range(100000):
+        last = [rng.randint(64 + 96 * k, 320 + 96 * k) for k in range(8)]
+        sums = [total + sample for total, sample in zip(partial, last + [0] * 24)]
+        record = short_readout(sums, offset_sum, baselines, thresholds, taps)
+        if all(short_readout(trial, offset_sum, baselines, thresholds, taps) != record
+               for trial in wrong_sums(sums, (-1, 1, -64, 64))):
+            break
+    else:
+        raise AssertionError("forward2000: no last record exposes every bin")
+    records.append(last)
+
+    sums = spectrum_of(records)
     expected = scu.readout_peaks(sums, offset_sum, baselines, thresholds, taps)
     half = (taps - 1) // 2
     require(len(expected) == 1 and expected[0].first == 0 and expected[0].last == 7 + half,
             "forward2000: one peak over bins 0..7 and its smoothing spread")
+    require([peak.tdata for peak in expected] == record, "forward2000: short readout")
     x = scu.subtract_baseline(sums, offset_sum, baselines)[:8]
     require(len(set(x)) == 8 and min(x) > 100000, "forward2000: bin values must be large and distinct")
-
-    # Samples are at least 64, so a sample lost or counted twice in any bin,
-    # or two bins swapped, must change the record. An error of one or two
-    # counts can vanish in the truncating shifts, but not one of four or more.
-    trials = []
-    for i in range(8):
-        for delta in (-64, -4, 4, 64):
-            trial = list(sums)
-            trial[i] += delta
-            trials.append(trial)
-        for j in range(i + 1, 8):
-            trial = list(sums)
-            trial[i], trial[j] = trial[j], trial[i]
-            trials.append(trial)
-    for trial in trials:
-        changed = scu.readout_peaks(trial, offset_sum, baselines, thresholds, taps)
-        require([peak.tdata for peak in changed] != [expected[0].tdata], "forward2000: a wrong bin goes unseen")
 
     case.preamble(baselines, thresholds)
     case.start_run(count, 1, offset)
@@ -373,6 +476,31 @@ def case_forward2000(taps):
     case.wait_done()
     counters = case.read_counters()
     require(counters[RECORDS_SUMMED] == count and counters[TRUNCATED_RECORDS] == 0, "forward2000: counters")
+
+    # Records near full scale over the whole spectrum. A region of 8700 bins
+    # makes a peak whose area needs 29 bits, and the short regions peaks of 23
+    # bits. Together they take every step of the divider through every digit,
+    # and from the second step on with bit 23 of the partial remainder both
+    # low and high.
+    wide_count = 32
+    for _ in range(100):
+        wide, regions = wide_records(rng, wide_count)
+        peaks = scu.readout_peaks(spectrum_of(wide), 0, baselines, thresholds, taps)
+        met = divider_cases(peaks)
+        wanted = {(stage, digit, bit) for stage in range(2, 12) for digit in range(4) for bit in (0, 1)
+                  if digit or not bit}
+        if (len(peaks) == len(regions) and any(peak.area >> 28 == 1 for peak in peaks)
+                and all(peak.area >= 1 << 22 for peak in peaks) and wanted <= met
+                and {(stage, digit) for stage, digit, _ in met} >= {(1, digit) for digit in range(4)}):
+            break
+    else:
+        raise AssertionError("forward2000: no wide spectrum covers the divider")
+    case.start_run(wide_count, 2048, 0)
+    for samples in wide:
+        case.send(record_cycles(samples))
+    case.send(strobe_cycle(rng))
+    case.wait_done()
+    case.read_counters()
     case.end()
     return case
 
@@ -655,6 +783,61 @@ def case_core_reset(taps):
     case.wait_done()
     case.read_counters()
     require(len(case.records()) > held, "core_reset: run after the stalled reset")
+
+    # START answered just before a short reset
+    for cycles in (1, 2, 3):
+        case.write(CONTROL, 1)
+        case.core_reset(cycles)
+        case.read(STATUS, expect=CLEARING)
+        case.send(strobe_cycle(rng))
+        case.settle()
+        case.read(IGNORED_RECORDS, expect=1)
+        case.wait_state(IDLE, 20000)
+        case.send(strobe_cycle(rng))
+        case.settle()
+        case.read(STATUS, expect=IDLE)
+        case.read(IGNORED_RECORDS, expect=2)
+        case.read(RECORDS_SUMMED, expect=0)
+
+    # accesses issued inside a core reset
+    peaks = random_peaks(rng, 5, 20, 300, 120)
+    last = mass_records(rng, 3, 320, level, peaks)
+    entry = int(peaks[2][0]) // SEGMENT_BINS
+    raised = list(thresholds)
+    raised[entry] = 0xFFFF0000
+    unchanged = scu.readout_peaks(spectrum_of(last), 3 * 400, baselines, thresholds, taps)
+    shown = scu.readout_peaks(spectrum_of(last), 3 * 400, baselines, raised, taps)
+    require(shown != unchanged, "core_reset: the map write inside the reset must show")
+    case.send(strobe_cycle(rng))
+    case.settle()
+    for delay, addr in enumerate((STATUS, RECORDS_SUMMED, FRAMING_ERRORS, IGNORED_RECORDS, TRUNCATED_RECORDS,
+                                  PEAKS_SENT, CONTROL)):
+        held, value = case.reset_access(24, 1 + delay % 3, addr, read=True)
+        require(held and value == (CLEARING if addr == STATUS else 0), "core_reset: held read")
+    case.reset_access(24, 2, CONTROL, data=1)
+    case.reset_access(24, 3, STATUS, data=0x10, expect=SLVERR)
+    case.reset_access(24, 1, PEAKS_SENT, data=7, expect=SLVERR)
+    for addr in (SMOOTH_TAPS, 0x02C, 0x7FC, 0xC00, 0xFFC):
+        held, _ = case.reset_access(24, 2, addr, data=0x5A5A5A5A, expect=SLVERR)
+        require(not held, "core_reset: unmapped write held")
+    case.reset_access(24, 2, RECORD_COUNT, data=3)
+    case.reset_access(24, 3, LENGTH, data=40)
+    case.reset_access(24, 1, threshold_addr(entry), data=raised[entry])
+    for addr in (RECORD_COUNT, LENGTH, OFFSET, SMOOTH_TAPS, 0x02C, 0x800, 0x804):
+        case.reset_access(24, 2, addr, read=True)
+    case.wait_state(IDLE, 20000)
+    case.read(STATUS, expect=IDLE)
+    case.read(IGNORED_RECORDS, expect=0)
+    earlier = len(case.records())
+    case.write(CONTROL, 1)
+    case.wait_state(SUMMING, 2000)
+    for samples in last:
+        case.send(record_cycles(samples))
+    case.send(strobe_cycle(rng))
+    case.wait_done()
+    case.read_counters()
+    require(case.records()[earlier:] == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(shown)],
+            "core_reset: run with the parameters written inside the reset")
     case.end()
     return case
 
@@ -706,9 +889,29 @@ def case_axi_reset(taps):
     case.write_cut(OFFSET, 0x3FF, 2, 2)
     check_axi_reset_values(case)
 
+    # response waiting for bready when a reset of one or two cycles cuts it
+    configure()
+    case.write_reset_response(LENGTH, 0x66, hold=1)
+    case.write(OFFSET, 44)
+    case.read(LENGTH, expect=scu.RESET_LENGTH)
+    case.read(OFFSET, expect=44)
+    case.write_reset_response(RECORD_COUNT, 9, hold=2)
+    case.write(RECORD_COUNT, 5)
+    case.read(RECORD_COUNT, expect=5)
+
     # AXI reset in a gap while summing
     peaks = random_peaks(rng, 10, 20, 1000, 120)
     records = mass_records(rng, 3, 1024, 79, peaks)
+
+    # map writes whose responses are cut still land
+    summed = spectrum_of([records[0], records[1][:800] + [0] * 224, records[2]])
+    raised = list(thresholds)
+    for hold, peak in ((1, peaks[2]), (2, peaks[7])):
+        entry = int(peak[0]) // SEGMENT_BINS
+        raised[entry] = 0xFFFFF000
+        case.write_reset_response(threshold_addr(entry), raised[entry], hold=hold)
+    require(scu.readout_peaks(summed, 3 * 77, baselines, raised, taps)
+            != scu.readout_peaks(summed, 3 * 77, baselines, thresholds, taps), "axi_reset: map writes must show")
     case.start_run(3, 128, 77)
     case.send(record_cycles(records[0]))
     case.send(record_cycles(records[1][:800]))
@@ -807,7 +1010,9 @@ def case_stop(taps):
         case.send(record_cycles(samples))
     case.idle(40)
     case.write(CONTROL, 2)
-    case.idle(16)
+    case.idle(3)
+    case.send(strobe_cycle(rng))
+    case.idle(12)
     case.wait_state(READOUT, 2000)
     for _ in range(3):
         case.send(strobe_cycle(rng))
@@ -818,7 +1023,7 @@ def case_stop(taps):
     case.send(strobe_cycle(rng))
     case.settle()
     counters = case.read_counters()
-    require(counters[RECORDS_SUMMED] == 12 and counters[IGNORED_RECORDS] == 5
+    require(counters[RECORDS_SUMMED] == 12 and counters[IGNORED_RECORDS] == 6
             and counters[TRUNCATED_RECORDS] == 1, "stop: counters")
     require(counters[STATUS] == IDLE | DONE | STOPPED, "stop: status")
 
@@ -910,8 +1115,10 @@ def case_registers(taps):
         case.read(addr, expect=0)
     for addr in (0x800, 0x804, 0xABC, 0xFFC):
         case.read(addr, expect=0)
-    case.read(STATUS, expect=IDLE)
-    case.read(SMOOTH_TAPS, expect=taps)
+    for addr, value in ((CONTROL, 0), (STATUS, IDLE), (RECORD_COUNT, 1 << 29), (LENGTH, 1), (OFFSET, 0x2FF),
+                        (RECORDS_SUMMED, 0), (FRAMING_ERRORS, 0), (IGNORED_RECORDS, 0),
+                        (TRUNCATED_RECORDS, 0), (PEAKS_SENT, 0), (SMOOTH_TAPS, taps)):
+        case.read(addr, expect=value)
     case.read(0x00D, expect=1)
     case.write(0x00A, 0x2)
     case.read(RECORD_COUNT, expect=2)

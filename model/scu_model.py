@@ -66,6 +66,8 @@ AXI_OP = (5, 8)             # up to 8 when a reset holds the access off
 READ_SAMPLE = (0, 3)        # op start to the edge that raises arready
 WRITE_HANDSHAKE = (2, 5)    # op start to the handshake, where map_lock is met
 COMMAND_SEEN = (4, 7)       # op start to the core edge that acts on a command
+HELD_EXTRA = (2, 0)         # more than AXI_OP when an access waits for a core reset to end
+RESET_ACCESS_MARGIN = 12    # reset cycles beyond the start of an access that must end inside it
 EVENT_SEEN = 3              # ADC cycle to the first sample that sees its counts
 STOP_IN_GAP = 1             # STOP write end to DRAINING, with no record open
 POLL_PERIOD = 6
@@ -832,6 +834,16 @@ class ScuModel:
         self._settle()
         if self.race_busy:
             raise ModelError("AXI write while map-race writes may be in flight")
+        response, command = self._write_effect(addr, data, strb)
+        self._advance(*AXI_OP, NOMINAL_AXI_OP)
+        if command == "start":
+            self._start()
+        elif command == "stop":
+            self._stop()
+        return response
+
+    def _write_effect(self, addr, data, strb):
+        """Response of a write handshaken now, its register and map effects, and the command it sends."""
         word = addr & 0xFFC
         mask = sum(0xFF << (8 * k) for k in range(4) if strb >> k & 1)
         response = OKAY
@@ -871,18 +883,17 @@ class ScuModel:
                 raise ModelError("noise-map write while the lock may be rising")
         else:
             response = SLVERR
-
-        self._advance(*AXI_OP, NOMINAL_AXI_OP)
-        if command == "start":
-            self._start()
-        elif command == "stop":
-            self._stop()
-        return response
+        return response, command
 
     def read(self, addr):
         """One AXI read. Returns (data, compare mask, rresp)."""
         self._require_axi()
         self._settle()
+        result = self._read_value(addr)
+        self._advance(*AXI_OP, NOMINAL_AXI_OP)
+        return result
+
+    def _read_value(self, addr):
         word = addr & 0xFFC
         result = (0, WORD_MASK, SLVERR)
         if word == CONTROL:
@@ -905,8 +916,60 @@ class ScuModel:
                 other, other_mask = values[word]
                 mask &= other_mask & ~(value ^ other)
             result = (value & mask, mask, OKAY)
-        self._advance(*AXI_OP, NOMINAL_AXI_OP)
         return result
+
+    def core_reset_access(self, cycles, delay, addr, data=0, strb=0xF, is_read=False):
+        """A core reset with an AXI access issued delay cycles into it.
+
+        An access to a core-owned register is held off until two edges after
+        the reset ends and then sees the state of early CLEARING. Any other
+        access completes inside the reset. Returns (held, data, mask, resp),
+        with the data of a write being the data written.
+        """
+        self._require_axi()
+        self._settle()
+        if self.race_busy:
+            raise ModelError("core reset while map-race writes may be in flight")
+        held = addr & 0xFFC in (CONTROL,) + CORE_REGISTERS
+        if not 1 <= delay < cycles:
+            raise ModelError("the access must start inside the reset, after the core has seen it")
+        if not held and cycles < delay + RESET_ACCESS_MARGIN:
+            raise ModelError("the reset is too short for the access to end inside it")
+        self.core_reset(cycles)
+        if held:
+            if is_read:
+                result = self.read(addr)
+            else:
+                result = (data, WORD_MASK, self.write(addr, data, strb))
+            self._advance(*HELD_EXTRA, HELD_EXTRA[0])
+            return (True,) + result
+        if is_read:
+            result = self._read_value(addr)
+        else:
+            response, command = self._write_effect(addr, data, strb)
+            if command is not None:
+                raise ModelError("a command inside a core reset")
+            result = (data, WORD_MASK, response)
+        return (False,) + result
+
+    def write_reset_response(self, addr, data, strb, hold, watch):
+        """A write whose response waits with bready low while an AXI reset of hold cycles cuts it.
+
+        The handshake has happened, so the write has taken effect. The
+        response must never arrive, and bready stays high for watch AXI
+        cycles after the reset.
+        """
+        self._require_axi()
+        self._settle()
+        if self.race_busy:
+            raise ModelError("AXI write while map-race writes may be in flight")
+        response, command = self._write_effect(addr, data, strb)
+        if command is not None:
+            raise ModelError("a command whose response an AXI reset cuts")
+        self._axi_reset_effects(hold)
+        cycles = 2 * (hold + watch)
+        self._advance(5 + cycles, 8 + cycles, 6 + cycles)
+        return response
 
     def _cut_effects(self, addr, data, window):
         word = addr & 0xFFC

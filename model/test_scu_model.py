@@ -326,6 +326,44 @@ def test_strobe_on_the_reset_edge_is_not_seen():
     assert model.read(IGNORED_RECORDS) == (1, WORD_MASK, OKAY)
 
 
+def test_core_owned_access_waits_for_the_reset_to_end():
+    model = ready_model()
+    model.adc(1, True)
+    model.idle(2)
+    assert model.read(IGNORED_RECORDS)[0] == 1
+    assert model.core_reset_access(20, 2, IGNORED_RECORDS, is_read=True) == (True, 0, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 2, STATUS, is_read=True) == (True, CLEARING, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 3, CONTROL, data=1) == (True, 1, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 1, PEAKS_SENT, data=1)[3] == SLVERR
+    model.wait_status(IDLE, 7)
+    assert model.read(STATUS)[0] == IDLE
+
+
+def test_other_accesses_end_inside_a_core_reset():
+    model = ready_model()
+    assert model.core_reset_access(20, 2, SMOOTH_TAPS, data=9) == (False, 9, WORD_MASK, SLVERR)
+    assert model.core_reset_access(20, 2, 0xC00, data=9)[3] == SLVERR
+    assert model.core_reset_access(20, 2, LENGTH, data=9) == (False, 9, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 2, LENGTH, is_read=True) == (False, 9, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 2, MAP_BASE + 4, data=77)[3] == OKAY
+    assert model._map_value(0, 1) == 77
+    with pytest.raises(ModelError):
+        model.core_reset_access(12, 2, LENGTH, data=9)
+    with pytest.raises(ModelError):
+        model.core_reset_access(20, 0, STATUS, is_read=True)
+
+
+def test_write_whose_response_a_reset_cuts_has_taken_effect():
+    model = ready_model()
+    model.write(LENGTH, 100)
+    assert model.write_reset_response(MAP_BASE + 12, 55, 0xF, 1, 4) == OKAY
+    assert model._map_value(1, 1) == 55
+    assert model.read(LENGTH)[0] == scu.RESET_LENGTH
+    model.write(RECORD_COUNT, 3)
+    with pytest.raises(ModelError):
+        model.write_reset_response(CONTROL, 1, 0xF, 1, 4)
+
+
 def test_race_merges_conditions():
     alternatives = [
         [(10, 0, 1), (500, 1, 9)],
@@ -357,7 +395,8 @@ def load_case(taps, name):
     return [int(word, 16) for word in ops], [int(word, 16) for word in peaks]
 
 
-VALID_OPS = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0xFF}
+VALID_OPS = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F, 0x10,
+             0xFF}
 
 
 @pytest.mark.parametrize("taps", TAPS)
@@ -694,6 +733,32 @@ class Replay:
         else:
             self.axi_reset(hold)
 
+    def reset_access(self, word):
+        addr = (word >> 64) & 0xFFF
+        cycles = (word >> 48) & 0xFFFF
+        began = self.t
+        self.reset_from = began + 1
+        self.reset_until = began + cycles
+        self.core_free_at = began + cycles + 2
+        self.ticks((word >> 40) & 0xFF)
+        if word >> 34 & 1:
+            value, response = self.timed_read(addr)
+        else:
+            value, response = word & WORD_MASK, self.timed_write(addr, word & WORD_MASK, (word >> 76) & 0xF)
+        assert (value, response) == (word & WORD_MASK, (word >> 32) & 3), f"access {addr:#x} in reset at {self.t}"
+        if word >> 35 & 1:
+            assert self.t > began + cycles
+        else:
+            assert self.t <= began + cycles
+            self.ticks_to(began + cycles)
+
+    def write_reset_response(self, addr, data, strb, hold, watch):
+        handshake = self.capture_edge(addr) + 2
+        self.ticks_to(handshake)
+        self.axi_write(addr, data, strb)
+        self.axi_reset(hold, handshake + 4)
+        self.ticks_to(self.t + 2 * watch)
+
     def race(self, addr, values, count, start):
         first = self.race_writes
         self.race_writes += count
@@ -753,6 +818,10 @@ class Replay:
                 self.tick()
             elif opcode == 0x0C:
                 self.race(addr, (low, (word >> 32) & WORD_MASK), (word >> 80) & 0xFF, (word >> 88) & 0xFF)
+            elif opcode == 0x0F:
+                self.reset_access(word)
+            elif opcode == 0x10:
+                self.write_reset_response(addr, low, (word >> 76) & 0xF, (word >> 88) & 0xFF, (word >> 80) & 0xFF)
             elif opcode == 0xFF:
                 break
 

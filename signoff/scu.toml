@@ -78,3 +78,9 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# pk_tvalid without its reset must fail the four-state reset check.
+[[fault]]
+patch = "tests/faults/xcheck_no_tvalid_reset.patch"
+command = "make xcheck"
+says = "unknown control output pk_tvalid"

@@ -24,6 +24,8 @@ module scu_tb;
   localparam logic [7:0] OP_MAP_RACE = 8'h0C;
   localparam logic [7:0] OP_FIGURE_START = 8'h0D;
   localparam logic [7:0] OP_WAIT_DONE = 8'h0E;
+  localparam logic [7:0] OP_RESET_ACCESS = 8'h0F;
+  localparam logic [7:0] OP_WRITE_RESET_B = 8'h10;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -156,6 +158,8 @@ module scu_tb;
       OP_MAP_RACE: return "MAP_RACE";
       OP_FIGURE_START: return "FIGURE_START";
       OP_WAIT_DONE: return "WAIT_DONE";
+      OP_RESET_ACCESS: return "RESET_ACCESS";
+      OP_WRITE_RESET_B: return "WRITE_RESET_B";
       OP_END: return "END";
       default: return "unknown";
     endcase
@@ -322,8 +326,15 @@ module scu_tb;
   always @(posedge clk) begin
     cycle++;
     if (checks_armed) begin
-      if ($isunknown(pk_tvalid))
-        fail("pk_tvalid is unknown");
+      if ($isunknown({pk_tvalid, pk_tlast, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                      s_axi_rvalid, s_axi_rresp}))
+        fail($sformatf({"control output unknown: tvalid %b tlast %b awready %b wready %b bvalid %b bresp %b ",
+                        "arready %b rvalid %b rresp %b"}, pk_tvalid, pk_tlast, s_axi_awready, s_axi_wready,
+                       s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp));
+      if (pk_tvalid && $isunknown(pk_tdata))
+        fail($sformatf("pk_tdata unknown while pk_tvalid is high: %h", pk_tdata));
+      if (s_axi_rvalid && $isunknown(s_axi_rdata))
+        fail($sformatf("s_axi_rdata unknown while s_axi_rvalid is high: %h", s_axi_rdata));
       if (pk_tvalid && !rst_history[1])
         fail("pk_tvalid is high while the core is in reset or in the cycle after");
       if (stream_stalled && rst_n) begin
@@ -383,15 +394,33 @@ module scu_tb;
     axi_rst_n_before = axi_rst_n;
   end
 
+  // Core-owned registers
+  // The slave takes an access to CONTROL, STATUS or a counter only on an AXI edge whose two previous clk
+  // edges sampled rst_n high, and its handshake follows two edges later.
+  logic [4:0] rst_n_edges;
+
+  function automatic bit core_owned(input logic [11:0] address);
+    return address[11:2] inside {10'h000, 10'h001, [10'h005 : 10'h009]};
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_armed && axi_clk && !(rst_n_edges[2] && rst_n_edges[3])) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1 && core_owned(s_axi_awaddr))
+        fail($sformatf("write to %h taken while the core was in reset", s_axi_awaddr));
+      if (s_axi_arvalid && s_axi_arready === 1'b1 && core_owned(s_axi_araddr))
+        fail($sformatf("read of %h taken while the core was in reset", s_axi_araddr));
+    end
+    rst_n_edges = {rst_n_edges[3:0], rst_n};
+  end
+
   // AXI master
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response);
+  // Returns at the falling edge after the handshake, with handshake_edge the cycle number of its edge
+  task automatic write_request(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output longint handshake_edge);
     bit address_taken;
     bit data_taken;
     int waited;
 
-    wait (!write_channel_busy);
-    write_channel_busy = 1;
     s_axi_awaddr = address;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
@@ -415,7 +444,16 @@ module scu_tb;
       if (data_taken)
         s_axi_wvalid = 0;
     end
+    handshake_edge = cycle;
+  endtask
 
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output longint handshake_edge);
+    int waited;
+
+    wait (!write_channel_busy);
+    write_channel_busy = 1;
+    write_request(address, data, strobe, handshake_edge);
     s_axi_bready = 1;
     waited = 0;
     do begin
@@ -430,7 +468,8 @@ module scu_tb;
     write_channel_busy = 0;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output longint handshake_edge);
     int waited;
 
     s_axi_araddr = address;
@@ -444,6 +483,7 @@ module scu_tb;
     end while (s_axi_arready !== 1'b1);
     @(negedge clk);
     s_axi_arvalid = 0;
+    handshake_edge = cycle;
 
     s_axi_rready = 1;
     waited = 0;
@@ -505,10 +545,86 @@ module scu_tb;
       write_channel_busy = 0;
   endtask
 
+  // Access inside a core reset
+  // rst_n is first sampled high again at edge released. A held access is taken at the first AXI edge from
+  // released + 2 on, so its handshake lands at released + 4 or + 5. Any other access ends inside the reset.
+  task automatic reset_access(input logic [127:0] op);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint handshake;
+    longint answered;
+    longint released;
+
+    rst_n = 0;
+    fork
+      begin
+        repeat (op[63:48]) @(negedge clk);
+        rst_n = 1;
+        released = cycle + 1;
+      end
+      begin
+        repeat (op[47:40]) @(negedge clk);
+        if (op[34]) begin
+          axi_read(op[75:64], data, response, handshake);
+        end else begin
+          axi_write(op[75:64], op[31:0], op[79:76], response, handshake);
+          data = op[31:0];
+        end
+        answered = cycle;
+      end
+    join
+
+    if (response !== op[33:32] || data !== op[31:0])
+      fail($sformatf("%s of %h in a core reset: expected %h with response %b, got %h with %b",
+                     op[34] ? "read" : "write", op[75:64], op[31:0], op[33:32], data, response));
+    if (op[35] && (handshake < released + 4 || handshake > released + 5))
+      fail($sformatf("access to %h in a core reset taken at cycle %0d, rst_n sampled high again at %0d",
+                     op[75:64], handshake, released));
+    if (!op[35] && answered >= released)
+      fail($sformatf("access to %h answered at cycle %0d, not inside the core reset that ended at %0d",
+                     op[75:64], answered, released));
+  endtask
+
+  // Write cut while its response waits
+  // The write is handshaken with bready low. Once bvalid is high, axi_rst_n goes low for the given AXI
+  // cycles, and bready rises in the first cycle after the reset. No response may follow.
+  task automatic write_reset_response(input logic [127:0] op);
+    longint handshake;
+    int waited;
+
+    wait (!write_channel_busy);
+    write_channel_busy = 1;
+    s_axi_bready = 0;
+    write_request(op[75:64], op[31:0], op[79:76], handshake);
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fail($sformatf("no write response for %h after %0d AXI cycles", op[75:64], AXI_TIMEOUT));
+    end while (s_axi_bvalid !== 1'b1);
+
+    @(negedge clk);
+    axi_rst_n = 0;
+    repeat (op[95:88]) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1;
+    s_axi_bready = 1;
+    repeat (op[87:80]) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid !== 1'b0)
+        fail($sformatf("write to %h answered after an AXI reset cut its response", op[75:64]));
+    end
+    @(negedge clk);
+    s_axi_bready = 0;
+    write_channel_busy = 0;
+  endtask
+
   // Map race
   initial begin
     logic [127:0] request;
     logic [1:0] response;
+    longint handshake;
     bit refused;
     int count;
 
@@ -523,7 +639,8 @@ module scu_tb;
       for (int i = 0; i < count; i++) begin
         if (race_writes >= RACE_DEPTH)
           fail("more map-race writes than the bench can record");
-        axi_write(request[75:64] + 12'(8 * i), i % 2 == 0 ? request[31:0] : request[63:32], 4'hF, response);
+        axi_write(request[75:64] + 12'(8 * i), i % 2 == 0 ? request[31:0] : request[63:32], 4'hF, response,
+                  handshake);
         if (response !== RESP_OKAY && response !== RESP_SLVERR)
           fail($sformatf("map-race write %0d got response %b", race_writes, response));
         if (refused && response !== RESP_SLVERR)
@@ -543,11 +660,12 @@ module scu_tb;
                              input string purpose);
     logic [31:0] data;
     logic [1:0] response;
+    longint handshake;
     longint start;
 
     start = cycle;
     forever begin
-      axi_read(ADDR_STATUS, data, response);
+      axi_read(ADDR_STATUS, data, response, handshake);
       if (response !== RESP_OKAY)
         fail($sformatf("STATUS read answered %b", response));
       if ((data & mask) === value)
@@ -561,6 +679,7 @@ module scu_tb;
   task automatic run_op(input logic [127:0] op);
     logic [31:0] data;
     logic [1:0] response;
+    longint handshake;
     longint start;
 
     case (op[127:120])
@@ -592,14 +711,14 @@ module scu_tb;
         adc_start = 0;
         case (op[127:120])
           OP_WRITE: begin
-            axi_write(op[75:64], op[31:0], op[79:76], response);
+            axi_write(op[75:64], op[31:0], op[79:76], response, handshake);
             if (response !== op[33:32])
               fail($sformatf("write of %h to %h with strobes %h: expected response %b, got %b",
                              op[31:0], op[75:64], op[79:76], op[33:32], response));
           end
 
           OP_READ: begin
-            axi_read(op[75:64], data, response);
+            axi_read(op[75:64], data, response, handshake);
             if (response !== op[33:32] || (data & op[111:80]) !== (op[31:0] & op[111:80]))
               fail($sformatf("read of %h: expected data %h under mask %h with response %b, got %h with %b",
                              op[75:64], op[31:0], op[111:80], op[33:32], data, response));
@@ -625,6 +744,10 @@ module scu_tb;
           OP_WRITE_CUT: axi_cut(1, op[75:64], op[31:0], int'(op[87:80]), int'(op[95:88]));
 
           OP_READ_CUT: axi_cut(0, op[75:64], op[31:0], int'(op[87:80]), int'(op[95:88]));
+
+          OP_RESET_ACCESS: reset_access(op);
+
+          OP_WRITE_RESET_B: write_reset_response(op);
 
           OP_WAIT_TVALID: begin
             start = cycle;
@@ -711,6 +834,7 @@ module scu_tb;
   initial begin
     logic [31:0] data;
     logic [1:0] response;
+    longint handshake;
 
     rst_n = 0;
     axi_rst_n = 0;
@@ -743,6 +867,7 @@ module scu_tb;
     foreach (race_known[i])
       race_known[i] = 0;
     rst_history = 2'b00;
+    rst_n_edges = '0;
     stream_stalled = 0;
     stalled_record = '0;
     axi_rst_n_before = 0;
@@ -761,7 +886,7 @@ module scu_tb;
     rst_n = 1;
     axi_rst_n = 1;
 
-    axi_read(ADDR_SMOOTH_TAPS, data, response);
+    axi_read(ADDR_SMOOTH_TAPS, data, response, handshake);
     if (response !== RESP_OKAY || !(data[3:0] inside {4'd3, 4'd5, 4'd7, 4'd9}))
       fail($sformatf("SMOOTH_TAPS reads %h with response %b", data, response));
     smooth_taps = int'(data[3:0]);
