@@ -62,8 +62,9 @@ model checking notes.
      - Every clock gate is held open while its domain is in reset.
      - ``core_reset`` (reset while the stream is stalled, then no record until
        the next readout), ``axi_reset`` (every register reads its reset value
-       after values were written). The four-state reset simulation is not
-       written yet.
+       after values were written), and the four-state reset simulation
+       (``make xcheck``: no control output is unknown once the resets have
+       acted, from an unknown start).
    * - R5
      - The core enters readout on an AXI edge. A noise-map write handshaking on
        that edge still sees the old state, gets OKAY and lands two cycles later,
