@@ -1,4 +1,11 @@
-# laypnr's own reports, called from the layout stages
+# laypnr's own commands, called from the layout stages
+
+# Wire estimates
+# With the platform's extraction rules loaded, laypnr's estimates follow extraction. On the wire
+# values alone it read the clk tree 35 ps slower than the extracted layout.
+proc router_wires {} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+}
 
 # The placed design lists every end within 5% of the core period (62 ps), with the share of its
 # time that logic, wire and skew take.
@@ -6,4 +13,12 @@ proc router_stage_done {stage reports} {
     if {$stage eq "detail_place"} {
         report_failing_paths -format tsv -slack_max 62 -file $reports/placed_failing.tsv
     }
+}
+
+# Routed timing
+# laypnr's own repair extracts the routed wires, repairs setup and hold on them and routes the
+# changed nets again, taking a round back where it loses.
+proc router_routed {reports} {
+    repair_routed_timing -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -hold_margin $::routed_hold_margin -route_args [list -output_drc $reports/route_drc.rpt]
 }
