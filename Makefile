@@ -1,4 +1,4 @@
-# Hessite-SCU build: synthesis and the layout flow through detailed placement
+# Hessite-SCU build: synthesis and the layout flow to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -21,14 +21,19 @@ include tools/tools.mk
 RTL_LIST = rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^\s*+' | xargs)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl tools/tools.mk $(ROUTER_SCRIPTS) $(CONSTRAINTS)
+FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl tools/tools.mk $(ROUTER_SCRIPTS) $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture FORCE
+.PHONY: synth floorplan place cts grt route final picture picture-routed FORCE
 .DEFAULT_GOAL := place
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/grid.odb
 place: $(RESULTS)/detail_place.odb
+cts: $(RESULTS)/cts.odb
+grt: $(RESULTS)/grt.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/$(BLOCK).gds $(RESULTS)/$(BLOCK).spef
 picture: $(RESULTS)/placed.png
+picture-routed: $(RESULTS)/routed.png
 
 # Input checksums
 # Each stage is redone when the checksum of its inputs and settings changes, not their dates.
@@ -40,7 +45,15 @@ STAMP_floorplan = $(RESULTS)/synth.v $(FLOW_SETUP) flow/lib/floorplan.tcl flow/$
 STAMP_grid = $(RESULTS)/floorplan.odb $(FLOW_SETUP) flow/lib/grid.tcl
 STAMP_global_place = $(RESULTS)/grid.odb $(FLOW_SETUP) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
 STAMP_detail_place = $(RESULTS)/global_place.odb $(FLOW_SETUP) flow/lib/detail_place.tcl
+TIMING_REPORTS = flow/lib/clock_report.tcl flow/lib/timing_report.tcl
+STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(TIMING_REPORTS)
+STAMP_grt = $(RESULTS)/cts.odb $(FLOW_SETUP) flow/lib/grt.tcl $(TIMING_REPORTS)
+STAMP_route = $(RESULTS)/grt.odb $(FLOW_SETUP) flow/lib/route.tcl
+STAMP_final = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/final.tcl
+STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl $(TIMING_REPORTS)
+STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 STAMP_picture = $(RESULTS)/detail_place.def flow/lib/picture.tcl $(FLOW_SETUP)
+STAMP_routed_picture = $(RESULTS)/final.def flow/lib/picture.tcl $(FLOW_SETUP)
 SETTINGS_layout = $(ROUTER_VERSION) $(PLATFORM_DIR)
 
 $(RESULTS)/%.sum: FORCE
@@ -52,6 +65,11 @@ $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v
 $(RESULTS)/grid.sum: $(RESULTS)/floorplan.odb
 $(RESULTS)/global_place.sum: $(RESULTS)/grid.odb
 $(RESULTS)/detail_place.sum: $(RESULTS)/global_place.odb
+$(RESULTS)/cts.sum: $(RESULTS)/detail_place.odb
+$(RESULTS)/grt.sum: $(RESULTS)/cts.odb
+$(RESULTS)/route.sum: $(RESULTS)/grt.odb
+$(RESULTS)/final.sum: $(RESULTS)/route.odb
+$(RESULTS)/extract.sum $(RESULTS)/gds.sum $(RESULTS)/routed_picture.sum: $(RESULTS)/final.odb
 $(RESULTS)/picture.sum: $(RESULTS)/detail_place.odb
 
 # Synthesis
@@ -86,12 +104,55 @@ $(RESULTS)/detail_place.odb: $(RESULTS)/detail_place.sum
 	$(call layout_stage,detail_place)
 	@cat $(RESULTS)/reports/placed_slack.rpt $(RESULTS)/reports/placed_area.rpt
 
-# Picture of the placed layout
+$(RESULTS)/cts.odb: $(RESULTS)/cts.sum
+	$(call layout_stage,cts)
+	@cat $(RESULTS)/reports/cts_slack.rpt $(RESULTS)/reports/cts_area.rpt
+
+$(RESULTS)/grt.odb: $(RESULTS)/grt.sum
+	$(call layout_stage,grt)
+	@echo "gcell edges over the global router's capacity: $$(cat $(RESULTS)/reports/grt_congestion_repaired.rpt \
+	    2>/dev/null | grep -c '^violation' || true)"
+	@cat $(RESULTS)/reports/grt_slack.rpt $(RESULTS)/reports/grt_area.rpt
+
+$(RESULTS)/route.odb: $(RESULTS)/route.sum
+	$(call layout_stage,route)
+	@echo "router violations: $$(grep -c '^violation' $(RESULTS)/reports/route_drc.rpt || true)"
+
+$(RESULTS)/final.odb: $(RESULTS)/final.sum
+	$(call layout_stage,final)
+
+$(RESULTS)/$(BLOCK).spef: $(RESULTS)/extract.sum
+	$(call layout_stage,extract)
+	@cat $(RESULTS)/reports/final_slack.rpt
+
+# GDS
+# The layout is streamed with the platform's layer map and merged with the cells' GDS. Neither macro
+# has a layout in the platform, so both stay empty cells.
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(RESULTS)/$(BLOCK).gds: $(RESULTS)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(RESULTS)/klayout.lyt --reference-dir $(RESULTS) --lef-files $(LAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(RESULTS)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(LOGS)/gds.log || true
+
+# Pictures
 $(RESULTS)/placed.png: $(RESULTS)/picture.sum
 	DEF=$(RESULTS)/detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(RESULTS)/routed.png: $(RESULTS)/routed_picture.sum
+	DEF=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 include model/model.mk
 include tools/sim.mk
 include ci.mk
 include model/murphi/murphi.mk
+include tools/checks.mk

@@ -11,14 +11,23 @@ ci: ci-model ci-function ci-bench ci-flow ci-early
 ci-model: cases-check model-test
 
 ci-function:
-	signoff run signoff/scu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-function
 
 ci-bench:
-	$(MAKE) bench BENCH_SIMS=poppy
+	$(MAKE) bench xcheck BENCH_SIMS=poppy
 
-ci-flow: place check-floorplan eqcheck
+ci-flow: place check-floorplan eqcheck scan-sim check-targets
 
 ci-early: place
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-early
+
+# Sign-off: the flow to GDS, the sign-off command and the own checks, all of them even when one fails.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report \
+	    CHECK_DB=$(RESULTS)/final.odb || status=1; \
+	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
+	exit $$status

@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 # Macros
 # Their supply pins are M4 stripes across the whole macro, which the M5 straps cross.
+define_pdn_grid -name map -voltage_domains CORE -macro -cells $map_master -halo $macro_halo
+add_pdn_stripe -grid map -layer M5 -width $m5_width -pitch $map_m5_pitch -offset 0.5
+add_pdn_connect -grid map -layers {M4 M5}
+add_pdn_connect -grid map -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD > $reports/grid_vdd.rpt
-check_power_grid -net VSS > $reports/grid_vss.rpt

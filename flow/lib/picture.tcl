@@ -1,4 +1,4 @@
-# Picture of a placed layout, from its DEF
+# Picture of a layout, from its DEF
 
 source flow/$::env(BLOCK)/setup.tcl
 

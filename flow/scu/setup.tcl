@@ -20,7 +20,11 @@ foreach flavour {LVT SLVT} {
                       $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 lappend slow_libs $lib_dir/$bank_master.lib $lib_dir/$map_master.lib
+
+# Fast corner, loaded from the clock tree on for hold
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set sdc_func constraints/scu_func.sdc
+set sdc_shift constraints/scu_shift.sdc
 
 # Cells kept out of repair
 # Flops stay LVT and keep their scan twins; fractional drives crowd the pins.
@@ -54,21 +58,26 @@ set pin_layer_side M4
 set pin_layer_top M5
 
 # Routing
+# Global routing keeps a quarter of each layer's tracks free for the detailed router.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Power grid
 # M7 to M9 follow straps that passed the kit's deck. The vias are spread because pdngen's default
-# arrays break the V6 and V8 spacing rules.
+# arrays break the V6 and V8 spacing rules. The noise map draws its current through a single
+# pair of core straps, so it gets M5 straps of its own at a fifth of the core pitch.
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set map_m5_pitch 1.08
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 43.2
+set mesh_pitch 21.6
 set m7_cut_pitch {0.34 0.08}
 set m9_cut_pitch 0.114
 
@@ -78,3 +87,9 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.60
 set threads $::env(THREADS)
+
+# Clock tree and timing repair
+# The platform prices clock wires at 51 ohm/um, while the trunks run on M5 at 19.
+set clock_wire_layer M5
+set hold_margin 10
+set routed_hold_margin 3
