@@ -1,10 +1,14 @@
 Runs
 ====
 
-Every run is on the ``SMOOTH_TAPS = 5`` netlist unless its record says otherwise. Setup slack is
-at the slow corner with 5% OCV and the SDC's uncertainty. Up to placement the clocks are ideal, so
-hold, global-route overflow and DRC are not measured yet. Area is the design area that the placer
-reports (cells, taps and macros), with its share of the core.
+The runs up to place-03 are on the ``SMOOTH_TAPS = 5`` netlist and those from flow-gates on are on
+``SMOOTH_TAPS = 9``, unless a record says otherwise. Setup slack is at the slow corner with 5% OCV
+and the SDC's uncertainty. Up to placement the clocks are ideal, so hold, global-route overflow
+and DRC are not measured yet. Hold is at the fast corner where the record says so, and otherwise
+the worse of the two corners. Overflow counts the gcell edges over the capacity that global
+routing keeps for itself, and DRC the detailed router's violations. Area is the design area that
+the placer reports (cells, taps and macros), with its share of the core, and cells leave out taps
+and fillers.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +53,67 @@ reports (cells, taps and macros), with its share of the core.
      - n/a
      - n/a
      - 31,892 (55%)
+   * - `flow-gates <flow-gates.rst>`_
+     - detailed placement, and seven faults stopped
+     - +46.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 32,297 (55%)
+   * - `cts-01 <cts-01.rst>`_
+     - clock trees
+     - +46.4
+     - 0
+     - +10.0 (estimate)
+     - n/a
+     - n/a
+     - 32,688 (55%)
+   * - `grt-01 <grt-01.rst>`_
+     - global route
+     - +62.4
+     - 0
+     - +10.1 (estimate)
+     - 50 (35 after repair)
+     - n/a
+     - 32,812 (56%)
+   * - `route-01 <route-01.rst>`_
+     - extracted layout, GDS
+     - +52.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 32,834 (56%)
+   * - `route-02 <route-02.rst>`_
+     - extracted layout, GDS
+     - +63.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 32,727 (56%), 33,069 cells
+   * - `signoff-01 <signoff-01.rst>`_
+     - sign-off, failed on clock slew and drop
+     - +70.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 33,069 cells
+   * - `route-03 <route-03.rst>`_
+     - extracted layout, GDS (reference)
+     - +40.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 32,807 (56%), 34,061 cells
+   * - `signoff-02 <signoff-02.rst>`_
+     - sign-off, layout and timing passed
+     - +59.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 34,061 cells (55.7%)

@@ -5,7 +5,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/scu/synth.v"
-def = "build/flow/scu/detail_place.def"
+def = "build/flow/scu/final.def"
+gds = "build/flow/scu/scu.gds"
 
 [[mode]]
 name = "func"
@@ -84,3 +85,24 @@ load_ff = 5.0
 patch = "tests/faults/xcheck_no_tvalid_reset.patch"
 command = "make xcheck"
 says = "unknown control output pk_tvalid"
+
+# Fields of the peak record that the format fixes at zero: the top byte, the bit above the
+# centroid (below 2^22 after rounding), the top bit of the width and the two area bits above 2^46.
+[[allow]]
+what = "constant_output"
+names = ["pk_tdata[127]", "pk_tdata[126]", "pk_tdata[125]", "pk_tdata[124]", "pk_tdata[123]",
+         "pk_tdata[122]", "pk_tdata[121]", "pk_tdata[120]", "pk_tdata[87]", "pk_tdata[86]",
+         "pk_tdata[39]", "pk_tdata[23]"]
+reason = "the record format fixes these bits at zero, because the fields never reach them"
+
+# The slave answers OKAY or SLVERR only, so the low bit of each response is always zero.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "OKAY (00) and SLVERR (10) are the only responses, so bit 0 is always 0"
+
+# Registers are 32-bit words, so the byte offset within a word is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "every access is a whole 32-bit word and the interface ignores address bits 1:0"
