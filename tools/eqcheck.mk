@@ -27,3 +27,6 @@ eqcheck: $(RESULTS)/$(EQ_STAGE).odb
 	  echo 'liberty_files:'; \
 	  printf "  - '%s'\n" $(EQ_LIBS); } > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+
+.PHONY: equivalence
+equivalence: eqcheck

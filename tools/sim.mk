@@ -70,3 +70,7 @@ xcheck:
 	else \
 	  echo "xcheck: FAIL, see $(XCHECK_LOG)"; grep -m 3 '^ERROR' $(XCHECK_LOG) || true; exit 1; \
 	fi
+
+# Tool-neutral names for the rest of the project
+.PHONY: bench-four-state
+bench-four-state: bench-poppy
