@@ -15,9 +15,9 @@ ci-function:
 	    --out $(SIGNOFF_OUT)/ci-function
 
 ci-bench:
-	$(MAKE) bench xcheck BENCH_SIMS=poppy
+	$(MAKE) bench-four-state xcheck
 
-ci-flow: place check-floorplan eqcheck scan-sim check-targets
+ci-flow: place check-floorplan equivalence scan-sim check-targets
 
 ci-early: place
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
