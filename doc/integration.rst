@@ -3,9 +3,12 @@ Hessite-SCU integration notes
 =============================
 
 The chip carries two instances of ``scu``, one for each detector gain channel.
-Each is a flat hard block with a core of about 277 x 231 um, fixed at RTL
-freeze, and a row of eight SRAM banks along its south edge. The ports and
-registers are specified in the Hessite-SCU interface specification.
+Each is a flat hard block with a row of eight SRAM banks along its south edge.
+The current layout has a die of 270.27 x 225.99 um. The outline sized for RTL
+freeze replaces it once it is locked, with a die of 276.912 x 231.660 um
+(specification, section Derived sizes and margins), and the parent should plan
+for that size. The ports and registers are specified in the Hessite-SCU
+interface specification.
 
 Clocks
 ======
@@ -63,6 +66,12 @@ pins are on M4 and north pins on M5. The specification, section Floorplan, gives
 the count on each edge. The south edge has no pins. The supply pins ``VDD`` and
 ``VSS`` are the M9 straps of the block's mesh.
 
+The router uses the 2.16 um margin between the core and the die edge. On the
+south side it runs 139 nets there, under the banks, on M2, M4 and M6 (run
+route-02). These are scan hops between channels and the low bits of the raw bus.
+They lie inside the die and pass the router's checks, but a parent that abuts
+the south edge must keep its own shapes clear of them.
+
 Signals use M1 to M7 inside the outline. M8 and M9 carry the supply mesh, so the
 chip routes no signal over the block on those layers.
 
@@ -74,8 +83,8 @@ east edge and ``scan_en`` on the north edge. Each of the 16 chains holds flops o
 one clock domain only, and the netlist's chain list gives which chains belong to
 ``axi_clk``. The chains invert, so a chain of odd length delivers its input
 inverted. ``scan_en`` must be held low in functional mode, because it opens
-every clock gate and selects the scan path of every flop. The chain lengths are
-to be measured at the first synthesis.
+every clock gate and selects the scan path of every flop. The ``axi_clk`` chain
+holds 145 flops and the fifteen ``clk`` chains 442 or 443 each.
 
 Power and IR drop
 =================
@@ -84,35 +93,46 @@ The block's static drop limit is 2% per rail, judged from our M9 supply pins at
 the typical corner with 3 mW for each bank and 0.5 mW for the noise map on top
 of the workload's power. Drops add through the hierarchy, so the chip's own grid,
 from its bumps to our pins, must stay within the chip's total allowance less our
-2%. The chip's M9 straps over the block must continue ours, at the pitch and
-positions of our LEF. The specification, section Derived sizes and margins,
-gives our estimate of the drop inside the block.
+2%. The block itself takes 1.31% of its 2% budget at TT (9.2 mV on VDD, run
+signoff-02), a margin of 0.69% within its own limit. The figure rests on the
+typical SRAM views and is an estimate. The chip's M9 straps over the block
+must continue ours, which are 1.6 um wide every 21.6 um, at the positions of
+our layout.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+The views are built from the routed database. At present ``make final``
+builds the GDS and SPEF only. The LEF, Liberty, netlist and SDC views are not
+built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 58 20
 
    * - View
      - Contents
+     - State
    * - GDS
      - full layout, merged with the kit's cell layouts. The kit has no layout
        for its SRAMs, so their cells are empty.
+     - built
+   * - SPEF
+     - extracted parasitics of the routed block
+     - built
    * - LEF
      - abstract with pins, supply straps and routing obstructions
+     - not built
    * - netlist
      - final Verilog netlist with stitched scan chains
+     - not built
    * - Liberty
      - timing models at SS, TT and FF, each written with its corner alone and
        without a driving cell at the ports
-   * - SPEF
-     - extracted parasitics of the routed block
+     - not built
    * - SDC
      - constraints of the functional and scan shift modes
+     - not built
 
 The macro timing in these views rests on typical-only SRAM models with a 10%
 derate, so the macro paths in them are estimates.

@@ -226,8 +226,12 @@ Resets at the ports
 A reset port is sampled on its own clock. The edge at which it is first sampled
 low is still an ordinary edge. From the next edge on, the domain is in reset,
 until and including the first edge at which the port is sampled high again.
-Each reset must be held low for at least two cycles of its clock. No port
-accepts a transfer while the logic behind it is in reset:
+Each reset must be held low for at least two cycles of its clock. A one-cycle
+core reset while a record is offered would drop ``pk_tvalid`` at an edge where
+``rst_n`` is already high again, which breaks the stream rule for a receiver
+that shares ``rst_n``.
+
+No port accepts a transfer while the logic behind it is in reset:
 
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI
   domain is in reset, and so are ``s_axi_bvalid`` and ``s_axi_rvalid``.

@@ -234,11 +234,13 @@ state them.
 Tests
 =====
 
-Each failure above is covered by a testbench run. The slave output failure is
-covered by the AXI resets in ``axi_reset``, since the testbench monitor fails
-any ready or valid that is high in reset. The map variant is covered by ``maprace``, with writes
-in every cycle around the lock. The edge detector is covered by the core resets
-in ``core_reset`` that overlap a START. The forwarding and alignment variants
+Each failure above is covered by a testbench run. The slave output finding is
+covered by the AXI resets in ``axi_reset`` that fall while a write waits with
+``bready`` low. After each one the testbench raises ``bready`` and fails the run
+if a response appears, and its monitor fails any ready or valid that is high in
+reset. The map variant is covered by ``maprace``, with writes in every cycle
+around the lock. The edge detector, where a short core reset follows a START,
+is covered by the core resets in ``core_reset`` that overlap a START. The forwarding and alignment variants
 are covered by ``forward2000`` and ``mixed``, the stall variants by ``stalls``,
 and the drain by every run, since each run's last record goes straight into the
 drain.

@@ -622,24 +622,25 @@ The eight banks stand upright in one row, flush with the south edge of the core.
 Each pair is a mirrored bank, a channel of about 20 um and a bank facing it, so
 that both pin edges open onto the channel where the pair's lane logic sits. Bank
 ``k`` is the western bank of pair ``k`` and bank ``k+4`` the eastern one. The
-pairs stand back to back, pairs 0 to 3 from west to east, and the row is about
-243 um wide. In the kit's orientation a bank's read data pins take the lowest
+pairs stand back to back, pairs 0 to 3 from west to east, and the row is
+242.64 um wide. In the kit's orientation a bank's read data pins take the lowest
 68 um of its pin edge, the write data the next 68 um and the address and
 controls the top. We flip both banks of a pair vertically (R180 for the western
 bank, MX for the eastern one), so that the read data pins and ``rd_q`` sit at
-the north end of the channel, next to the strip that reads them. The die adds a
-margin of 2.16 um (eight rows) around the core.
+the north end of the channel, next to the strip that reads them.
 
-A column of about 17 um on each side of the row holds the ADC input registers,
-the alignment register and raw stage 1 on the west, and raw stage 2 and the
-stream output registers on the east. The strip of about 60 um above the row holds
-the readout pipeline flowing west to east, from the baseline stage to the
-divider and output FIFO. The noise map stands at the strip's west end above
-pair 0, with its pins towards the baseline stage that reads it. The AXI slave
-sits under its pins in the middle of the north edge. The clocks enter at the
-centre of the north edge and their trees are rooted in the strip. The banks are
-clocked from the same branches as their channel registers, so that skew does not
-eat into the macro hold margins below.
+The core is 265.95 x 221.67 um and the die 270.27 x 225.99 um, with a margin of
+2.16 um (eight rows) around the core. A column of 11.66 um on each side of the
+row holds the ADC input registers, the alignment register and raw stage 1 on the
+west, and raw stage 2 and the stream output registers on the east. The columns
+are placement regions only during global placement and are removed at its end.
+When we kept them through legalisation, they shut out the port and hold buffers,
+which landed east of bank 0 and pulled every raw bit across the bank on M6 (run
+grt-01). The strip of 55.07 um above the row holds the readout pipeline flowing
+west to east, from the baseline stage to the divider and output FIFO. The noise
+map stands at the strip's west end above pair 0, with its pins towards the
+baseline stage that reads it. The AXI slave sits under its pins in the middle of
+the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -667,25 +668,83 @@ along the rest of the row. On the east edge ``raw_out`` runs along the row and t
 peak stream beside the strip. The register port takes the middle 200 um of the
 north edge, with the clocks and resets at its centre. The scan pins are spread
 evenly up the side edges, because the chains are stitched in bands from south to
-north. The east edge is the most crowded, with a pin every 0.57 um along its
-231 um, which is one in 12 M4 tracks. The west edge has one every 0.74 um.
+north. The east edge is the most crowded, with a pin every 0.56 um along its
+226 um, which is about one in 12 M4 tracks. The west edge has one every 0.72 um.
 
-Signals route on M1 to M7. The bank and lane buses run vertically on M5 and M7
-in the channels. The raw bus crosses the macro field on M6 with repeaters in the
-channels, which the macros leave free since they block only M1 to M4.
+Signals route on M1 to M7. The bank buses stay in their channels on M2 to M4,
+because every register that drives or takes them sits in front of the pins. The
+raw bus crosses the macro field with repeaters in the channels, which the macros
+leave free since they block only M1 to M4. It runs 51% of its length on M6
+(run route-02).
 
 The power grid has M1 and M2 rails along the cell rows and straps on every
 layer from M5 up. M5 straps (0.12 um wide, each net every 5.4 um) reach down to
-the rails and to the banks' M4 supply pins, which run across each bank. Above
-them come M6 straps (0.288 um, every 10.8 um), M7 straps (0.544 um, every
-21.6 um) and a mesh of M8 and M9 straps (1.6 um, every 43.2 um). The M9 straps
-also form the block's supply pins.
+the rails and to the banks' M4 supply pins, which run across each bank. Over
+the noise map the M5 straps are placed every 1.08 um, because the macro drew its
+current through a single pair of core straps. Above them come M6 straps
+(0.288 um, every 10.8 um), M7 straps (0.544 um, every 10.8 um) and a mesh of M8
+and M9 straps (1.6 um, every 21.6 um). The M9 straps also form the block's
+supply pins. The measured drop is given in section `Static IR drop`_.
+
+Clock trees
+-----------
+
+Both roots stand in the strip under the north pins, at (124.9, 223.6) um for
+``clk`` and (125.2, 221.4) um for ``axi_clk`` (run route-03). A macro clock pin
+loads as much as 50 register clock pins, so we keep it out of the tree build.
+Afterwards each macro clock pin gets a buffer of its own, of the leaf buffer's
+size and driven from the input of the leaf buffer of its nearest pin register.
+The macro is then clocked together with the registers that drive it, and the
+leaf keeps its slew. Only a register on the same clock net qualifies, so a bank
+stays behind its pair's gate.
+
+The ``axi_clk`` tree holds about 145 registers against about 6,650 on ``clk``
+and came out about 150 ps early, which broke hold into the core. A chain of six
+buffers at the ``axi_clk`` root delays the whole tree until its crossing
+registers meet the mean arrival of the ``clk`` registers that they talk to. In
+the routed layout the two groups are 7.7 ps apart at SS (262.7 and 255.0 ps,
+run route-03).
 
 Vt
 ==
 
 LVT is the base flavour for logic, flops and the clock tree. SLVT is used only
 where timing repair needs it and stays within 32% of cells.
+
+Layout results
+==============
+
+The routed layout with ``SMOOTH_TAPS`` = 9 measures as follows at sign-off
+(run signoff-02). The power and static drop are given in section
+`Static IR drop`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - setup slack at SS, functional mode
+     - +59.9 ps
+   * - hold slack at FF, functional and scan shift
+     - +5.1 ps
+   * - clock skew
+     - 30.7 ps
+   * - port skew
+     - 14.5 ps
+   * - clock pin slew at TT
+     - 25.9 ps
+   * - placed cells (taps and fillers aside)
+     - 34,061
+   * - SLVT share
+     - 7.2%
+   * - hold buffers
+     - 6,105
+   * - utilization (cells, taps and macros)
+     - 55.65%
+
+Hold at FF is the thinnest margin. The paths through the macros rest on the
+typical-only SRAM views, so their slack is an estimate.
 
 Derived sizes and margins
 =========================
@@ -698,8 +757,26 @@ The cell count is planned at 48,000 with a total area of about 6,500 um2 (about
 and 8.36 x 33.6 = 281 um2 for the noise map, about 27,380 um2 together. At 53%
 utilization, counting macros, the core needs (6,500 + 27,380) / 0.53 = 63,900,
 or about 64,000 um2. At 1.2:1 that is 277 um wide (sqrt(64,000 x 1.2)) and
-231 um high. The outline is fixed at RTL freeze from the routed cell area, which
-is larger than the synthesized one.
+231 um high.
+
+Synthesis gives about half the planned cell count at every smoothing window
+(run synth-taps). We set ``SMOOTH_TAPS`` to 9, the value that comes nearest the
+planned 48,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``SMOOTH_TAPS``
+     - Logic cells (run synth-taps)
+   * - 3
+     - 22,337
+   * - 5
+     - 22,962
+   * - 7
+     - 24,246
+   * - 9
+     - 25,109
 
 .. list-table::
    :header-rows: 1
@@ -707,27 +784,45 @@ is larger than the synthesized one.
 
    * - Figure
      - Planned
-     - At the first synthesis
-   * - cells
+     - Synthesized (``SMOOTH_TAPS`` = 9)
+   * - logic cells
      - about 48,000
-     - to be measured at the first synthesis
+     - 25,109
    * - cell area
      - about 6,500 um2
-     - to be measured at the first synthesis
+     - 3,852 um2
    * - flops
      - about 7,000
-     - to be measured at the first synthesis
+     - 6,787
    * - ``SMOOTH_TAPS``
      - 5 (3 to 9 acceptable)
-     - set at the first synthesis
+     - 9
+
+The floorplan sizes the core from the synthesized cell area and the macros at
+53%, (3,852 + 27,377) / 0.53 = 58,923 um2, snapped to whole sites and rows. This
+gives the core of 265.95 x 221.67 um and the die of 270.27 x 225.99 um that the
+current layout uses.
+
+Outline at RTL freeze
+---------------------
+
+Buffers, taps and hold repair make the routed area larger than the synthesized
+one, so the outline is frozen from the routed area. Cells, taps and macros take
+32,808 um2 in the routed layout (run signoff-02). At 53% and 1.2:1 the core is
+272.592 x 227.340 um, which is 5,048 sites of 0.054 um by 842 rows of 0.270 um,
+or 61,971 um2 at 52.94% utilization. With the core margin of 2.16 um the die is
+276.912 x 231.660 um, or 64,149 um2. The current layout still uses the outline
+sized from the synthesized area (core 265.95 x 221.67 um). The frozen outline
+replaces it in the floorplan once it is locked.
 
 Channels and columns
 --------------------
 
 The eight banks are 8 x 20.33 = 162.6 um wide. Four channels of 20 um bring the
-row to 242.6 um, which leaves (277 - 242.6) / 2 = 17.2 um for each side column.
-The strip above the row is 231 - 166.6 = 64.4 um high, about 60 um after the
-macro halo.
+row to 242.64 um. In the current core of 265.95 x 221.67 um that leaves
+(265.95 - 242.64) / 2 = 11.66 um for each side column and 221.67 - 166.6 =
+55.07 um for the strip above the row. The frozen outline widens the columns to
+14.98 um and raises the strip to 60.74 um.
 
 A channel of 20 x 166.6 um holds about 230 flops of its pair (``rd_q``,
 ``sum_q``, addresses and the forwarding state of two banks), the lane adder, the
@@ -749,8 +844,9 @@ about 35 ps a level, and setup) and about 0.13 ns of wire along the channel,
 0.58 ns in all. With the 5% late derate that is 0.61 ns. The cycle offers
 1.25 ns less 30 ps of setup uncertainty, 1.22 ns, and launch and capture share
 most of their clock path, so about 0.6 ns is left for wire that the 167 um bank
-edges stretch. The routed design's worst loop paths at SS and FF, with their
-slack and Vt mix, replace this estimate.
+edges stretch. In the routed layout the loop is not the worst path. The
+flow's worst setup path lies in the smoothing stage (``u_smooth.g_stage[1].level_q``
+to ``g_stage[2].level_q``, +40.3 ps on the flow's own extraction, run route-03).
 
 Macro paths
 -----------
@@ -887,19 +983,29 @@ so its worst drop is an eighth of its current times its resistance.
 
 The total adds the worst point of every layer, although they do not all fall in
 one place, so it is pessimistic. It stays under 12.6 mV. The M7 and M8 segments
-dominate, so if a layout's figure comes close to the limit, we halve the M7
-pitch first.
+dominate.
+
+The first routed layout missed the limit with this grid, at 2.59% on VDD and
+2.99% on VSS (run signoff-01). The drop rose along the west edge, which lies
+between two M9 supply straps at 43.2 um, and at the noise map, which drew its
+current through one pair of core M5 straps. We halved the M7 pitch to 10.8 um
+and the M8 and M9 pitch to 21.6 um, and placed M5 straps every 1.08 um over the
+noise map. Sign-off then reads 1.31% (9.2 mV) on VDD and 0.95% (6.7 mV) on VSS
+at TT with 53.9 mW (runs route-03 and signoff-02). The macro currents come from
+their typical views, so these figures are estimates.
 
 Scan chains
 -----------
 
-We expect about 7,000 flops (to be measured at the first synthesis), of which
-about 300 are in the AXI domain. Splitting the 16 chains by clock domain in
-proportion gives one chain for ``axi_clk`` and fifteen for ``clk`` of about 450
-flops each. At the 100 MHz shift clock a chain of 450 flops loads in 4.5 us.
+Synthesis gives 6,787 flops (run synth-taps), of which 145 are in the AXI
+domain (run cts-01). Splitting the 16 chains by clock domain gives one chain of
+145 flops for ``axi_clk`` and fifteen of 442 or 443 flops for ``clk``. At the
+100 MHz shift clock the longest chain loads in 4.43 us.
 
 SLVT share
 ----------
 
-The limit of 32% is 15,360 cells at 48,000. The loop estimate above leaves about
-half the cycle in LVT, so we expect SLVT only on the few paths that repair picks.
+The limit of 32% is 10,899 of the 34,061 placed cells. The loop estimate above
+leaves about half the cycle in LVT, so we expect SLVT only on the few paths that
+repair picks. The routed layout stays well under the limit (section
+`Layout results`_).

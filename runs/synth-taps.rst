@@ -49,8 +49,9 @@ BUILD_DIR=build/flow/tapsN`` and took 8 to 12 s.
 The block comes out at about half the planned size at every window. Nine taps is the value nearest
 48,000, and it adds 2,147 cells over five taps. Each extra pair of taps costs about 600 to
 1,300 cells, almost all in the smoothing stage and the wider sums of the peak features behind it.
-The slack is synthesis's own estimate of the layout (note FLOW-040) at 1,250 ps, and it decides
-nothing at this size of difference. The layout runs that follow all use five taps.
+The slack is synthesis's own estimate of the layout at 1,250 ps, and it decides nothing at this
+size of difference. The layout runs place-01 to place-03 use five taps. From flow-gates on, every
+run is at nine taps, the value the block is built with.
 
 The outline is sized from the synthesized area, so a smaller netlist also gives a smaller core
 than the plan's 277 x 231 um (see place-03).
