@@ -20,10 +20,15 @@ include tools/tools.mk
 
 RTL_LIST = rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^\s*+' | xargs)
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The views' constraints are read by the views stage alone, so they stay out of the layout's checksums.
+CONSTRAINTS = $(filter-out constraints/$(BLOCK)_views.sdc,$(wildcard constraints/*.sdc))
 FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl tools/tools.mk $(ROUTER_SCRIPTS) $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts grt route final picture picture-routed FORCE
+VIEWS = $(RESULTS)/views
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.lef .v _pg.v .sdc $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
+
+.PHONY: synth floorplan place cts grt route final views picture picture-routed FORCE
 .DEFAULT_GOAL := place
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/grid.odb
@@ -32,6 +37,7 @@ cts: $(RESULTS)/cts.odb
 grt: $(RESULTS)/grt.odb
 route: $(RESULTS)/route.odb
 final: $(RESULTS)/$(BLOCK).gds $(RESULTS)/$(BLOCK).spef
+views: $(VIEW_FILES) $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).spef
 picture: $(RESULTS)/placed.png
 picture-routed: $(RESULTS)/routed.png
 
@@ -54,11 +60,13 @@ STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl $(TIMING
 STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 STAMP_picture = $(RESULTS)/detail_place.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_routed_picture = $(RESULTS)/final.def flow/lib/picture.tcl $(FLOW_SETUP)
+STAMP_views = $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef $(FLOW_SETUP) flow/lib/views.tcl \
+    constraints/$(BLOCK)_views.sdc
 SETTINGS_layout = $(ROUTER_VERSION) $(PLATFORM_DIR)
 
 $(RESULTS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*); echo "$(or $(SETTINGS_$*),$(SETTINGS_layout))"; } > $@.new
+	@{ sha256sum $(STAMP_$(notdir $*)); echo "$(or $(SETTINGS_$(notdir $*)),$(SETTINGS_layout))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v
@@ -71,6 +79,7 @@ $(RESULTS)/route.sum: $(RESULTS)/grt.odb
 $(RESULTS)/final.sum: $(RESULTS)/route.odb
 $(RESULTS)/extract.sum $(RESULTS)/gds.sum $(RESULTS)/routed_picture.sum: $(RESULTS)/final.odb
 $(RESULTS)/picture.sum: $(RESULTS)/detail_place.odb
+$(VIEWS)/views.sum: $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef
 
 # Synthesis
 $(RESULTS)/synth.v: $(RESULTS)/synth.sum
@@ -141,6 +150,29 @@ $(RESULTS)/$(BLOCK).gds: $(RESULTS)/gds.sum
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
 	    || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep -E 'ERROR|WARNING' $(LOGS)/gds.log || true
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with several corners
+# loaded every model takes the slow corner's clock-to-output. The GDS and SPEF are copied so that
+# the folder holds one consistent set.
+$(VIEW_FILES) &: $(VIEWS)/views.sum
+	@mkdir -p $(VIEWS)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	    start=$$(date +%s); \
+	    CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) $(ROUTER) flow/lib/views.tcl \
+	        > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	    echo "$$(grep '^views:' $(VIEWS)/logs/$$corner.log) ($$(( $$(date +%s) - start )) s)"; \
+	done
+
+$(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).spef: $(VIEWS)/%: $(RESULTS)/% $(VIEWS)/views.sum
+	cp $< $@
+
+# Read-back of the views: ports against the RTL, the die size, clock arcs and the netlist's link
+.PHONY: check-views
+check-views: views
+	@RESULTS=$(RESULTS) VIEWS=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" $(ROUTER) checks/check_views.tcl \
+	    > $(VIEWS)/logs/check.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^Error' $(VIEWS)/logs/check.log; exit $${status:-0}
 
 # Pictures
 $(RESULTS)/placed.png: $(RESULTS)/picture.sum
