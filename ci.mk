@@ -25,9 +25,9 @@ ci-early: place
 
 # Sign-off: the flow to GDS, the sign-off command and the own checks, all of them even when one fails.
 .PHONY: signoff
-signoff: final
+signoff: final views
 	@status=0; \
-	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report \
+	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report check-views \
 	    CHECK_DB=$(RESULTS)/final.odb || status=1; \
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
 	exit $$status
