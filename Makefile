@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 BLOCK ?= scu
 SMOOTH_TAPS ?= 9
-THREADS ?= 4
+THREADS ?= 8
 BUILD_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
