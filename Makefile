@@ -188,3 +188,8 @@ include tools/sim.mk
 include ci.mk
 include model/murphi/murphi.mk
 include tools/checks.mk
+
+# Picture for the README, scaled down from the routed layout's
+.PHONY: doc-picture
+doc-picture: $(RESULTS)/routed.png
+	convert $< -resize 640x -colors 64 doc/img/routed.png

@@ -117,3 +117,11 @@ and fillers.
      - 0
      - 0
      - 34,061 cells (55.7%)
+   * - `signoff-03 <signoff-03.rst>`_
+     - sign-off, SIGNOFF PASS
+     - +59.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 34,061 cells (55.7%)
