@@ -93,5 +93,5 @@ A stage is redone when the content of its inputs changes, not their dates.
 - The hand-off views are read back and checked against the RTL's ports, but no parent has been
   timed on them, and the LEF's pin shapes were not compared with the GDS.
 - The RTL check proves 20,584 of 21,362 compare points and leaves 778 to random cycles.
-- Two mutant survivors remain on every draw; `tests/README.rst` gives the reason each is
+- Mutants survive on each draw (two of seed 1, four of seed 2); `tests/README.rst` gives the reason each is
   unreachable.
