@@ -191,5 +191,6 @@ include tools/checks.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture
-doc-picture: $(RESULTS)/routed.png
-	convert $< -resize 640x -colors 64 doc/img/routed.png
+doc-picture: $(RESULTS)/routed.png $(RESULTS)/placed.png
+	convert $(RESULTS)/routed.png -resize 640x -colors 64 doc/img/routed.png
+	convert $(RESULTS)/placed.png -resize 640x -colors 64 doc/img/placed.png

@@ -13,7 +13,7 @@ macros.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture (made by `make doc-picture` from the routed layout of route-03) shows the block: the eight banks stand in one row on the south edge,
+The picture (made by `make doc-picture` from the routed layout of route-03, which also writes the placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south edge,
 two to a pair around the channel that holds the pair's lane logic, with the readout
 pipeline in the strip above and the noise map at its west end.
 
