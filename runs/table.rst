@@ -125,3 +125,11 @@ and fillers.
      - 0
      - 0
      - 34,061 cells (55.7%)
+   * - `signoff-04 <signoff-04.rst>`_
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +59.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 34,061 cells (55.7%)
