@@ -19,11 +19,12 @@ pipeline in the strip above and the noise map at its west end.
 
 **Status: the sign-off command passes; the outline is not frozen yet.** `signoff run
 signoff/scu.toml` gives SIGNOFF PASS on the routed layout (run signoff-03), and `make signoff`
-rebuilds the same layout from a clean checkout and passes again with the own checks (signoff-04), but the layout still uses the outline sized from the synthesized area, at 55.7% utilization
-against the specification's 53%. The outline that gives 53% at 1.2:1 from the routed area (core
-272.592 x 227.340 um, die 276.912 x 231.660 um, 64,149 um2) is derived in the specification and
-applies once it is locked, so the block is not signed off on its frozen outline. Item open in
-`signoff/pending`: utilization.
+rebuilds the same layout from a clean checkout and passes again with the own checks
+(signoff-04), but the layout still uses the outline sized from the synthesized area, at 55.7%
+utilization against the specification's 53%. The outline that gives 53% at 1.2:1 from the routed
+area (core 272.592 x 227.340 um, die 276.912 x 231.660 um, 64,149 um2) is derived in the
+specification and applies once it is locked, so the block is not signed off on its frozen
+outline. Item open in `signoff/pending`: utilization.
 
 The RTL is frozen at commit `8dfb3a7`, the last one that changed `rtl/`; later RTL changes need a
 reason from a report, a review or a failing test. The figures below come from the layout built at
