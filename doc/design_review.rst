@@ -48,11 +48,12 @@ model checking notes.
        dropped. With two units, the strobe of a following 8-bin record is
        ignored and two records are summed as one.
      - high
-     - Every strobe starts a new record and LENGTH is only the longest record. A
-       record of an odd number of cycles is a framing error, and the record that
-       it starts is dropped and counted.
+     - Every strobe starts a new record. A record of an odd number of cycles is
+       a framing error, and the record that it starts is dropped and counted.
+       LENGTH was first the longest record and is now the length of every
+       record (R11).
      - ``mixed`` (8, 16 and 24-bin records back to back, and a 12-bin record with
-       its counter and the dropped record)
+       its counters and the dropped record)
    * - R4
      - A synchronous reset behind a closed clock gate does nothing. An AXI reset
        leaves LENGTH unchanged, power-up leaves the command bits X, and a core
@@ -126,3 +127,57 @@ about 277 x 231 um at 53%, the pin counts per edge, the loop timing (about
 crossings at one core period, the static drop estimate, the scan chain lengths,
 the SLVT share and the cell estimate. The macros' hold of about 55 ps at every
 input needs about 1,250 hold buffers in the channels, which fit.
+
+Second review
+-------------
+
+A second review of the same plan, by reading only, gave three more cases. They
+were run on the design as it then stood. R11 failed there and was fixed in the
+specification, the model and the RTL. R12 and R13 held for the plan but not for
+the design, whose specification had already settled them, and each got a
+directed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - LENGTH = 2, OFFSET = 512, baseline 0 and 2,000 back-to-back records of 8
+       and 16 bins in turn. Bins 8 to 15 hold 1,000 samples of 700, or 700,000,
+       but the offset sum is 2,000 x 512 = 1,024,000, so they saturate to 0
+       instead of 188,000 and a peak there is lost. The model used the same
+       formula, so the tests passed.
+     - high
+     - LENGTH is the length of every record in a run. A strobe within
+       ``2 x LENGTH`` cycles of the last accepted one is a framing error of
+       either parity, and a record that a strobe ends early sets STATUS.SHORT,
+       which tells software that the spectrum is not valid. The sums stay
+       unsigned, so no bin can be corrected.
+     - ``shortrec`` (the case above, then whole records with a peak in bins 8
+       to 15, and short last records cut by ignored strobes), ``mixed``
+   * - R12
+     - Entry 5 holds baseline 1,000 and threshold 200 and only the threshold is
+       rewritten. Without a half-word write enable the write destroys the
+       baseline, and holding one word for the other breaks the lock rule.
+     - high
+     - The register file has a bit mask, and each word's byte strobes become
+       its mask, so a word is written alone and the other keeps its value. No
+       word is held back, so the lock judges each write on its own.
+     - ``mapword`` (threshold-only and baseline-only rewrites in both orders,
+       partial strobes, a rewrite between runs)
+   * - R13
+     - With ``pk_tready`` low just after step 4,095 is read, bins 16,380 to
+       16,383 wait in ``rd_q``. If readout ended with the sweep, a new run could
+       start, and its first record would read over them.
+     - high
+     - READOUT ends only when the pipeline holds nothing, the end mark and the
+       last record included, and the last step counts as taken only on an
+       enabled edge. START in READOUT is ignored, and DONE follows the last
+       transfer.
+     - ``tailstall`` (the stream stopped over the last sweep steps at several
+       points, START and records during the stall, then the next run at once)

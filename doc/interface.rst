@@ -355,7 +355,7 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
      - RECORD_COUNT, LENGTH, OFFSET, noise-map write issued
      - ``w``
    * - START, write handshake at edge ``w``
-     - SUMMING, run parameters latched, counters and STATUS bits 4 to 7 cleared,
+     - SUMMING, run parameters latched, counters and STATUS bits 3 to 7 cleared,
        strobes sampled from this edge on taken for the run
      - ``w+2``, the next AXI edge, where the B handshake can first complete
    * - STOP, write handshake at edge ``w``
@@ -367,7 +367,7 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
    * - ADC cycle sampled at edge ``t`` (a strobe, or cycle ``2 x LENGTH`` of a
        truncated record)
      - RECORDS_SUMMED, FRAMING_ERRORS, IGNORED_RECORDS, TRUNCATED_RECORDS,
-       STATUS.FRAMING, end of SUMMING
+       STATUS.FRAMING, STATUS.SHORT, end of SUMMING
      - ``t+2``
    * - transfer on the peak stream at edge ``t``
      - PEAKS_SENT
@@ -415,7 +415,7 @@ Addresses are byte addresses.
      - LENGTH
      - RW
      - 2048
-     - bits 11:0, longest record in 8-bin units, 1 to 2,048
+     - bits 11:0, length of every record in 8-bin units, 1 to 2,048
    * - 0x010
      - OFFSET
      - RW
@@ -430,7 +430,8 @@ Addresses are byte addresses.
      - FRAMING_ERRORS
      - R
      - 0
-     - records dropped for framing in this run, wrapping. Core-owned.
+     - strobes within ``2 x LENGTH`` cycles of the last accepted strobe in this
+       run, wrapping. Core-owned.
    * - 0x01C
      - IGNORED_RECORDS
      - R
@@ -522,6 +523,10 @@ STATUS
    * - 2:0
      - STATE
      - 0 IDLE, 1 CLEARING, 2 SUMMING, 3 DRAINING, 4 READOUT
+   * - 3
+     - SHORT
+     - a summed record of this run ended before ``8 x LENGTH`` bins, so the
+       bins that it did not reach read low by OFFSET
    * - 4
      - DONE
      - a readout has finished since the last START
@@ -538,7 +543,7 @@ STATUS
      - MAP_LOCKED
      - the noise map refuses writes (``map_lock``)
 
-Bits 4 to 7 clear at START and at a core reset.
+Bits 3 to 7 clear at START and at a core reset.
 
 Counters
 --------
@@ -559,8 +564,10 @@ Noise map window
 
 Entry ``e`` of the noise map is written at 0x800 + 8e (baseline, entry bits
 31:0) and 0x804 + 8e (threshold, entry bits 63:32). The window is write-only.
-Byte strobes select the bytes of that half of the entry that are written. Writes
-land in order, so the last write to a word holds, unless the lock refuses it.
+Byte strobes select the bytes of that half of the entry that are written, and
+the other half keeps its value, so either word can be rewritten alone and in
+either order. Writes land in order, so the last write to a word holds, unless
+the lock refuses it.
 The lock and its timing are described in the specification, section Noise map
 and its lock. Software must write all 128 entries after power-up, before the first
 readout. Neither reset changes the map.
@@ -583,10 +590,13 @@ When requests meet
        has answered SLVERR, every later one does until the readout ends. Which
        write near the lock is the first refused is free.
    * - A strobe within ``2 x LENGTH`` cycles of the last accepted strobe
-     - After an even number of cycles it ends the open record, if any, and starts
-       the next. After an odd number it is a framing error and its record is
-       dropped, also when an earlier framing error has already ended the open
-       record.
+     - Framing error. It ends the open record, if any, which is then short and
+       sets STATUS.SHORT. After an even number of cycles it starts the next
+       record. After an odd number its record is dropped, also when an earlier
+       framing error has already ended the open record.
+   * - A strobe that ends the last record of a run early
+     - The strobe is ignored and is not a framing error, but the record is short
+       and sets STATUS.SHORT.
    * - A strobe at the end of a record
      - A strobe ``2 x LENGTH`` cycles after the open record's strobe ends it and
        starts the next without a framing error. Without it, the record ends by
@@ -594,6 +604,13 @@ When requests meet
        record open and starts a record at either parity.
    * - START during CLEARING, SUMMING, DRAINING or READOUT
      - Ignored, with OKAY.
+   * - START while the stream holds back the last records of a readout
+     - Ignored, with OKAY. The core stays in READOUT until the last record has
+       been transferred and only then sets DONE, so the next run cannot read
+       over bins that the stalled sweep still holds.
+   * - A 32-bit write to one word of a noise-map entry
+     - Only the strobed bytes of that word change. The other word keeps its
+       value, whatever the order and time of the two writes.
    * - START or STOP during a core reset
      - The write is held off until the core reset ends. The state is then
        CLEARING, so the command is ignored.

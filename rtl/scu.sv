@@ -69,6 +69,7 @@ module scu #(
   logic         st_done;
   logic         st_no_peaks;
   logic         st_framing;
+  logic         st_short;
   logic         st_stopped;
   logic         map_lock;
   logic [29:0]  cnt_records_summed;
@@ -85,6 +86,7 @@ module scu #(
   // record framing to run control
   logic         strobe_summed;
   logic         strobe_framing;
+  logic         record_short;
   logic         strobe_ignored;
   logic         record_truncated;
   logic         record_open;
@@ -190,6 +192,7 @@ module scu #(
     .strobe_framing   (strobe_framing),
     .strobe_ignored   (strobe_ignored),
     .record_truncated (record_truncated),
+    .record_short     (record_short),
     .record_open      (record_open),
     .run_full         (run_full)
   );
@@ -207,6 +210,7 @@ module scu #(
     .map_lock           (map_lock),
     .strobe_summed      (strobe_summed),
     .strobe_framing     (strobe_framing),
+    .record_short       (record_short),
     .strobe_ignored     (strobe_ignored),
     .record_truncated   (record_truncated),
     .record_open        (record_open),
@@ -237,6 +241,7 @@ module scu #(
     .st_done            (st_done),
     .st_no_peaks        (st_no_peaks),
     .st_framing         (st_framing),
+    .st_short           (st_short),
     .st_stopped         (st_stopped),
     .cnt_records_summed (cnt_records_summed),
     .cnt_framing        (cnt_framing),
@@ -402,6 +407,7 @@ module scu #(
     .st_done            (st_done),
     .st_no_peaks        (st_no_peaks),
     .st_framing         (st_framing),
+    .st_short           (st_short),
     .st_stopped         (st_stopped),
     .map_lock           (map_lock),
     .cnt_records_summed (cnt_records_summed),

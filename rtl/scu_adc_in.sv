@@ -1,9 +1,10 @@
 // ADC input registers, record framing and parity alignment.
 // Every strobe ends the open record, and we start a new summed record unless the run is not taking
 // records (ignored) or the strobe came an odd number of cycles into the window of the last accepted
-// strobe (framing error, record dropped). A record whose first cycle would land on a group B edge goes
-// through one extra register, and that choice only changes at an accepted strobe, where any earlier
-// record has already left both paths.
+// strobe (record dropped). Any strobe inside that window is a framing error, and one that ends an
+// open record marks the spectrum as holding a short record. A record whose first cycle would land on
+// a group B edge goes through one extra register, and that choice only changes at an accepted
+// strobe, where any earlier record has already left both paths.
 module scu_adc_in (
   input  logic        clk,
   input  logic        core_rst,
@@ -25,6 +26,7 @@ module scu_adc_in (
   output logic        strobe_framing,
   output logic        strobe_ignored,
   output logic        record_truncated,
+  output logic        record_short,
   output logic        record_open,
   output logic        run_full
 );
@@ -45,7 +47,9 @@ module scu_adc_in (
   logic        align_late;
 
   logic        accepting;
-  logic        framing;
+  logic        early;
+  logic        dropped;
+  logic        cut_short;
   logic        accepted;
   logic        ignored;
   logic        truncated;
@@ -65,9 +69,11 @@ module scu_adc_in (
 
   // strobe classification
   assign accepting = accept_run & ~run_full;
-  assign framing = in_start & accepting & in_window & ~record_cycle[0];
-  assign accepted = in_start & accepting & ~framing;
+  assign early = in_start & accepting & in_window;
+  assign dropped = early & ~record_cycle[0];
+  assign accepted = in_start & accepting & ~dropped;
   assign ignored = in_start & ~accepting;
+  assign cut_short = in_start & record_open;
   assign truncated = ~in_start & record_open & ~in_window;
 
   // in_window means the cycle count is at most 2*LENGTH-2, so the next cycle still belongs to the window
@@ -85,14 +91,16 @@ module scu_adc_in (
       strobe_framing <= 1'b0;
       strobe_ignored <= 1'b0;
       record_truncated <= 1'b0;
+      record_short <= 1'b0;
     end else begin
       in_window <= accepted | (accept_run & in_window & ~window_end);
       record_open <= accepted | (~in_start & record_open & in_window);
       run_full <= accept_run & (run_full | (accepted & final_next));
       strobe_summed <= accepted;
-      strobe_framing <= framing;
+      strobe_framing <= early;
       strobe_ignored <= ignored;
       record_truncated <= truncated;
+      record_short <= cut_short;
 
       if (accepted)
         record_cycle <= 12'd0;

@@ -18,6 +18,7 @@ module scu_run_ctrl (
 
   input  logic        strobe_summed,
   input  logic        strobe_framing,
+  input  logic        record_short,
   input  logic        strobe_ignored,
   input  logic        record_truncated,
   input  logic        record_open,
@@ -52,6 +53,7 @@ module scu_run_ctrl (
   output logic        st_done,
   output logic        st_no_peaks,
   output logic        st_framing,
+  output logic        st_short,
   output logic        st_stopped,
   output logic [29:0] cnt_records_summed,
   output logic [31:0] cnt_framing,
@@ -237,6 +239,7 @@ module scu_run_ctrl (
       st_done <= 1'b0;
       st_no_peaks <= 1'b0;
       st_framing <= 1'b0;
+      st_short <= 1'b0;
       st_stopped <= 1'b0;
     end else begin
       if (strobe_summed)
@@ -251,6 +254,8 @@ module scu_run_ctrl (
         cnt_peaks <= cnt_peaks + 32'd1;
       if (strobe_framing)
         st_framing <= 1'b1;
+      if (record_short)
+        st_short <= 1'b1;
       if ((core_state == SUMMING) & stop_cmd)
         st_stopped <= 1'b1;
       if (readout_end) begin
