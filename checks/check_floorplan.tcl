@@ -137,9 +137,9 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# Cells and macros over the core. The outline is sized at 53% from the
-# synthesized netlist and frozen with the RTL, while the scan swap, taps and
-# later RTL changes add a point or two, so three points either way are allowed.
+# Cells and macros over the core. The outline is frozen at 53% of the routed
+# area, so the placed design reads a point or two lower before the clock tree
+# and hold repair, and three points either way are allowed.
 check utilization {
   set used 0.0
   foreach inst [$block getInsts] {

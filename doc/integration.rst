@@ -4,10 +4,8 @@ Hessite-SCU integration notes
 
 The chip carries two instances of ``scu``, one for each detector gain channel.
 Each is a flat hard block with a row of eight SRAM banks along its south edge.
-The current layout has a die of 270.27 x 225.99 um. The outline sized for RTL
-freeze replaces it once it is locked, with a die of 276.912 x 231.660 um
-(specification, section Derived sizes and margins), and the parent should plan
-for that size. The ports and registers are specified in the Hessite-SCU
+The die is 276.912 x 231.660 um, the outline frozen with the RTL
+(specification, section Derived sizes and margins). The ports and registers are specified in the Hessite-SCU
 interface specification.
 
 Clocks

@@ -250,12 +250,15 @@ inputs are registered, and each record then goes to the banks either directly or
 through one extra register, whichever aligns its strobe cycle with group A. The
 choice is made at each accepted strobe.
 
-LENGTH (``L``, in 8-bin units) is the longest record. A summed record is open
-from its strobe until the next strobe or for ``2L`` cycles, whichever ends it
-first, and bins ``8L`` and above are not summed. Strobes are judged against the
-last accepted strobe of the run, also after a framing error has ended its
-record. Let ``d`` be the number of cycles from the last accepted strobe to a new
-strobe. While the run takes records, a strobe is handled as follows.
+LENGTH (``L``, in 8-bin units) is the length of every record in a run, ``8L``
+bins in ``2L`` cycles. All records of a run must have this length, because the
+offset sum that the baseline stage subtracts assumes that every summed record
+reached every bin (section `Arithmetic`_). A summed record is open from its
+strobe until the next strobe or for ``2L`` cycles, whichever ends it first, and
+bins ``8L`` and above are not summed. Strobes are judged against the last
+accepted strobe of the run, also after a framing error has ended its record. Let
+``d`` be the number of cycles from the last accepted strobe to a new strobe.
+While the run takes records, a strobe is handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +268,25 @@ strobe. While the run takes records, a strobe is handled as follows.
      - Outcome
    * - no accepted strobe yet, or ``d > 2L``
      - The strobe starts a record on the path that aligns it.
-   * - ``d <= 2L``, ``d`` even
-     - The open record, if there is one, ends after ``d`` cycles, and the new
-       one starts on the same path.
+   * - ``d = 2L``
+     - The open record has just ended by length, and the new one starts on the
+       same path. This is the normal back-to-back case.
+   * - ``d < 2L``, ``d`` even
+     - Framing error. The open record, if there is one, ends after ``d`` cycles,
+       and the new one starts on the same path and is summed.
    * - ``d < 2L``, ``d`` odd
      - Framing error. The open record, if there is one, is summed through cycle
        ``d-1`` and ends. The new record is dropped and its samples are ignored.
-       FRAMING_ERRORS counts it and STATUS.FRAMING is set. The next strobe is
-       again judged against the same accepted strobe.
+
+FRAMING_ERRORS counts every framing error and STATUS.FRAMING is set. The next
+strobe after a dropped record is again judged against the same accepted strobe.
+
+A record that a strobe ends before its ``2L`` cycles is a short record. Its
+samples are already in the spectrum, so it stays summed and counted, and
+STATUS.SHORT is set. The bins that it did not reach then read low by OFFSET,
+usually 0 after saturation, and software should discard that spectrum. A strobe
+ends a record short in every state of the run, also when it is itself ignored
+because the last record of the run has been accepted or STOP has been seen.
 
 The odd case has to drop a record because accepting it would switch the path
 while the previous record is still arriving, and two records would reach the
@@ -282,17 +296,20 @@ A dropped record does not count toward RECORD_COUNT. Samples outside an open
 summed record are ignored. A summed record that reaches ``2L`` cycles without a
 strobe in cycle ``2L`` ends by length and counts in TRUNCATED_RECORDS, whether or
 not samples follow. This holds for the last record of a run as well. A record
-ended by a strobe, and a dropped record, are not counted.
+ended by a strobe, and a dropped record, are not counted there.
 
 For example, take LENGTH = 3 (24 bins, 6 cycles) and strobes at cycles 0, 3, 5,
 6, 11 and 17. The strobe at 3 is a framing error, so the record from 0 is summed
-for 12 bins and the record from 3 is dropped. The strobe at 5 is five cycles
-after the accepted strobe at 0, so it is a framing error as well, although no
-summed record is open. The strobe at 6 is six cycles after 0 and starts a record
-on the same path. The strobe at 11 ends that record after 20 bins and is dropped.
-The strobe at 17 comes 11 cycles after the one at 6, beyond the window, and
-starts a record on the other path. Three records are summed and three framing
-errors are counted.
+for 12 bins and is short, and the record from 3 is dropped. The strobe at 5 is
+five cycles after the accepted strobe at 0, so it is a framing error as well,
+although no summed record is open. The strobe at 6 is six cycles after 0 and
+starts a record on the same path. The strobe at 11 ends that record after 20
+bins, so it is short too, and its own record is dropped. The strobe at 17 comes
+11 cycles after the one at 6, beyond the window, and starts a record on the
+other path. Three records are summed, three framing errors are counted, and
+STATUS.SHORT is set. With LENGTH = 2, records of 8 and 16 bins in turn at strobes
+0, 2, 6, 8, 12 and so on give a framing error and a short record at every
+strobe that follows an 8-bin record, although every record is summed.
 
 Run sequence
 ============
@@ -322,12 +339,12 @@ Run sequence
 
 START starts a run in IDLE and is ignored in the other states. On the edge where
 the core acts on it, the core latches RECORD_COUNT, LENGTH and OFFSET, clears the
-counters and STATUS bits 4 to 7, and enters SUMMING. The spectrum is all zero at
+counters and STATUS bits 3 to 7, and enters SUMMING. The spectrum is all zero at
 this point, because the clear sweep or the previous readout cleared it. Each
 accepted record increments RECORDS_SUMMED and adds OFFSET into a 39-bit offset
 sum, so at readout the offset sum is OFFSET x RECORDS_SUMMED. A strobe is
-classified one edge after it is sampled, and the counters, STATUS.FRAMING and
-the end of summing follow on the edge after that.
+classified one edge after it is sampled, and the counters, STATUS.FRAMING,
+STATUS.SHORT and the end of summing follow on the edge after that.
 
 Summing ends in one of three ways:
 
@@ -352,7 +369,12 @@ raises ``map_lock`` at ``d+8`` and starts the sweep once it sees
 
 READOUT ends in the first cycle in which the readout pipeline reports that it
 holds nothing (``ro_busy`` low), at least two cycles after the edge that took the
-last step. On the next edge the core returns to IDLE, drops ``map_lock``, sets
+last step. The last step counts as taken only on an enabled edge (section
+`Stalls`_), and ``ro_busy`` stays high until the end mark of the sweep has left
+the output stage and the last record has been transferred. A stream held back
+at the end of a sweep therefore keeps the core in READOUT, START is ignored and
+records count as ignored, and the bins still waiting in ``rd_q`` are never read
+over by the next run. DONE is set only after the last transfer. On the next edge the core returns to IDLE, drops ``map_lock``, sets
 DONE and writes NO_PEAKS (set when no record was sent). The spectrum is then
 cleared for the next run.
 
@@ -457,9 +479,10 @@ and ``threshold[e]`` are the two words of noise-map entry ``e``.
 
 1. Baseline. ``x[i] = sat32(sum[i] - (offset_sum + baseline[s(i)]))``. The
    subtraction is exact (it needs 41 bits with sign), and ``sat32`` clamps
-   results below 0 to 0 and above 2^32-1 to 2^32-1. Note that a bin that a
-   shorter record did not reach still has that record's offset subtracted, so
-   it reads low and usually saturates to 0.
+   results below 0 to 0 and above 2^32-1 to 2^32-1. The offset sum is right
+   for every bin only when every summed record reached every bin. A short
+   record (section `Framing and parity alignment`_) leaves the bins that it
+   did not reach low by OFFSET, and STATUS.SHORT reports it.
 
 2. Smoothing. With ``n = SMOOTH_TAPS`` and ``h = (n-1)/2``,
    ``y[i] = (C(n-1,0) x[i-h] + C(n-1,1) x[i-h+1] + ... + C(n-1,n-1) x[i+h]) >> (n-1)``,
@@ -531,6 +554,14 @@ threshold (bits 63:32) of segment ``e``, which is bins ``128e`` to ``128e+127``.
 Software writes it on ``axi_clk`` through the register port, and the readout
 reads it on ``clk``. Its contents are unknown after power-up, so software must
 write all 128 entries before the first readout. Neither reset changes them.
+
+Each 32-bit word is written on its own. The AXI side turns a word's byte
+strobes into the register file's bit mask, so a write changes only the strobed
+bytes of its own word and the other word of the entry keeps its value. Nothing
+is held back waiting for the other half, so the two words can be written in
+either order, alone, or in separate runs, and each is accepted or refused by the
+lock on its own. For example, with entry 5 at baseline 1,000 and threshold 200,
+a write of 150 to the threshold word leaves the baseline at 1,000.
 
 A map write that lands while the sweep reads the map would change a segment in
 the middle of a readout. We prevent this with a four-phase handshake of two
@@ -629,14 +660,14 @@ controls the top. We flip both banks of a pair vertically (R180 for the western
 bank, MX for the eastern one), so that the read data pins and ``rd_q`` sit at
 the north end of the channel, next to the strip that reads them.
 
-The core is 265.95 x 221.67 um and the die 270.27 x 225.99 um, with a margin of
-2.16 um (eight rows) around the core. A column of 11.66 um on each side of the
+The core is 272.592 x 227.340 um and the die 276.912 x 231.660 um, with a margin
+of 2.16 um (eight rows) around the core. A column of 14.98 um on each side of the
 row holds the ADC input registers, the alignment register and raw stage 1 on the
 west, and raw stage 2 and the stream output registers on the east. The columns
 are placement regions only during global placement and are removed at its end.
 When we kept them through legalisation, they shut out the port and hold buffers,
 which landed east of bank 0 and pulled every raw bit across the bank on M6 (run
-grt-01). The strip of 55.07 um above the row holds the readout pipeline flowing
+grt-01). The strip of 60.74 um above the row holds the readout pipeline flowing
 west to east, from the baseline stage to the divider and output FIFO. The noise
 map stands at the strip's west end above pair 0, with its pins towards the
 baseline stage that reads it. The AXI slave sits under its pins in the middle of
@@ -798,10 +829,10 @@ planned 48,000 cells.
      - 5 (3 to 9 acceptable)
      - 9
 
-The floorplan sizes the core from the synthesized cell area and the macros at
-53%, (3,852 + 27,377) / 0.53 = 58,923 um2, snapped to whole sites and rows. This
-gives the core of 265.95 x 221.67 um and the die of 270.27 x 225.99 um that the
-current layout uses.
+Sized from the synthesized cell area and the macros at 53%, the core would be
+(3,852 + 27,377) / 0.53 = 58,923 um2, or 265.95 x 221.67 um. The layouts up to
+run signoff-04 used that outline and routed at 55.7%, which is why the outline
+was frozen from the routed area instead.
 
 Outline at RTL freeze
 ---------------------
@@ -811,18 +842,18 @@ one, so the outline is frozen from the routed area. Cells, taps and macros take
 32,808 um2 in the routed layout (run signoff-02). At 53% and 1.2:1 the core is
 272.592 x 227.340 um, which is 5,048 sites of 0.054 um by 842 rows of 0.270 um,
 or 61,971 um2 at 52.94% utilization. With the core margin of 2.16 um the die is
-276.912 x 231.660 um, or 64,149 um2. The current layout still uses the outline
-sized from the synthesized area (core 265.95 x 221.67 um). The frozen outline
-replaces it in the floorplan once it is locked.
+276.912 x 231.660 um, or 64,149 um2. The floorplan script takes the core as 5,048
+sites by 842 rows and no longer sizes it from the netlist. The layouts before
+run route-04 used the outline sized from the synthesized area (core 265.95 x
+221.67 um, 55.7% when routed).
 
 Channels and columns
 --------------------
 
 The eight banks are 8 x 20.33 = 162.6 um wide. Four channels of 20 um bring the
-row to 242.64 um. In the current core of 265.95 x 221.67 um that leaves
-(265.95 - 242.64) / 2 = 11.66 um for each side column and 221.67 - 166.6 =
-55.07 um for the strip above the row. The frozen outline widens the columns to
-14.98 um and raises the strip to 60.74 um.
+row to 242.64 um. In the core of 272.592 x 227.340 um that leaves
+(272.592 - 242.64) / 2 = 14.98 um for each side column and 227.34 - 166.6 =
+60.74 um for the strip above the row.
 
 A channel of 20 x 166.6 um holds about 230 flops of its pair (``rd_q``,
 ``sum_q``, addresses and the forwarding state of two banks), the lane adder, the

@@ -6,10 +6,6 @@ proc microns {value} {
     return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-proc snap {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 # Areas from the netlist
 set cell_area 0.0
 set macro_area 0.0
@@ -44,23 +40,20 @@ set bank_width [microns [$bank getWidth]]
 set bank_height [microns [$bank getHeight]]
 
 # Core size
-# The bank row is four pairs, each a bank, a channel for its lane logic and a facing bank. What is
-# left of the width is split into the two side columns.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$aspect * $core_height}]
+# The outline was frozen at RTL freeze from the routed area at 53% and 1.2:1, so it is given in
+# sites and rows and no longer follows the netlist. The bank row and the noise map must still fit.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set row_width [expr {4 * (2 * $bank_width + $channel_width)}]
 if {$core_width < $row_width + 2 * $min_column_width} {
-    set core_width [expr {$row_width + 2 * $min_column_width}]
-    set core_height [expr {$core_area / $core_width}]
+    error [format "core width %.3f um leaves side columns under %.2f um" $core_width $min_column_width]
 }
 set map [[ord::get_db] findMaster $map_master]
 set least_height [expr {$bank_height + 2 * $map_gap + [microns [$map getHeight]]}]
 if {$core_height < $least_height} {
-    set core_height $least_height
+    error [format "core height %.3f um is under the %.3f um that the banks and the map need" \
+        $core_height $least_height]
 }
-set core_width [snap $core_width $site_width]
-set core_height [snap $core_height $row_height]
 set column_width [expr {($core_width - $row_width) / 2}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

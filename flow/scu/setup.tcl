@@ -35,8 +35,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL*
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set utilization 0.53
-set aspect 1.2
+set core_sites 5048
+set core_rows 842
 set core_margin 2.16
 set channel_width 20.0
 set min_column_width 10.0
@@ -91,5 +91,7 @@ set threads $::env(THREADS)
 # Clock tree and timing repair
 # The platform prices clock wires at 51 ohm/um, while the trunks run on M5 at 19.
 set clock_wire_layer M5
-set hold_margin 10
-set routed_hold_margin 3
+# Flat timing at the parent reads hold inside a block a few ps worse than the block alone, and
+# sign-off read the routed block 4 ps worse than the router's own extraction, so we repair to 15.
+set hold_margin 15
+set routed_hold_margin 15
