@@ -73,7 +73,7 @@ module scu_adc_in (
   assign dropped = early & ~record_cycle[0];
   assign accepted = in_start & accepting & ~dropped;
   assign ignored = in_start & ~accepting;
-  assign cut_short = in_start & record_open;
+  assign cut_short = in_start & record_open & in_window;
   assign truncated = ~in_start & record_open & ~in_window;
 
   // in_window means the cycle count is at most 2*LENGTH-2, so the next cycle still belongs to the window
@@ -93,7 +93,8 @@ module scu_adc_in (
       record_truncated <= 1'b0;
       record_short <= 1'b0;
     end else begin
-      in_window <= accepted | (accept_run & in_window & ~window_end);
+      // A record open at STOP keeps its window and runs to its end.
+      in_window <= accepted | ((accept_run | record_open) & in_window & ~window_end);
       record_open <= accepted | (~in_start & record_open & in_window);
       run_full <= accept_run & (run_full | (accepted & final_next));
       strobe_summed <= accepted;
