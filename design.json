@@ -40,7 +40,10 @@
       "+test=axi_reset",
       "+test=maprace",
       "+test=stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=shortrec",
+      "+test=mapword",
+      "+test=tailstall"
     ]
   },
   "spec": "doc/specification.rst",

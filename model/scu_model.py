@@ -40,6 +40,7 @@ DRAINING = 3
 READOUT = 4
 
 # STATUS flags
+SHORT = 1 << 3
 DONE = 1 << 4
 NO_PEAKS = 1 << 5
 FRAMING = 1 << 6
@@ -317,6 +318,7 @@ class CoreRegisters:
     done: int | None = 0
     no_peaks: int | None = 0
     framing: int = 0
+    short: int = 0
     stopped: int = 0
     records_summed: int = 0
     framing_errors: int = 0
@@ -375,13 +377,20 @@ class ScuModel:
       in cycle 2*LENGTH of the record. A read sees such a count, the FRAMING
       flag and the end of summing only from the third edge after the ADC
       cycle concerned, so a read that may come earlier is refused.
-    * After a framing error no summed record is open, and the dropped
-      record's samples are ignored up to the next strobe. That strobe is
-      still checked against the last accepted strobe, as the framing rule
-      counts cycles from the last accepted strobe whatever ended its record.
+    * Every strobe less than 2*LENGTH cycles after the last accepted one is
+      a framing error. After an even number of cycles its record is still
+      summed, after an odd number it is dropped, no summed record is open
+      and the dropped record's samples are ignored up to the next strobe.
+      That strobe is still checked against the last accepted strobe, as
+      the framing rule counts cycles from the last accepted strobe whatever
+      ended its record.
+    * A strobe that ends an open record before cycle 2*LENGTH sets SHORT,
+      whether it is accepted, dropped or ignored. SHORT follows the same
+      timing as FRAMING.
     * Once RECORD_COUNT records have started, or a STOP has been taken, a
       strobe ends the open record and counts as ignored. It is never a
-      framing error.
+      framing error. Such a strobe may come at a place in the record that
+      the write of the STOP leaves uncertain, since it starts nothing.
     * START and STOP act by the end of their write op. STOP with no summed
       record open (in a gap, after a dropped record, or before the first
       record) ends summing at once. STOP in SUMMING always sets STOPPED, also
@@ -551,7 +560,8 @@ class ScuModel:
                 peaks_sent = None
             truncated = None if self._straddling() else regs.truncated
             flags = [(stage.state, 0x7), (regs.done, DONE), (regs.no_peaks, NO_PEAKS),
-                     (regs.framing, FRAMING), (regs.stopped, STOPPED), (stage.lock, MAP_LOCKED)]
+                     (regs.framing, FRAMING), (regs.short, SHORT), (regs.stopped, STOPPED),
+                     (stage.lock, MAP_LOCKED)]
             status_value, status_mask = status_word(flags)
             values = {
                 STATUS: (status_value, status_mask),
@@ -570,7 +580,8 @@ class ScuModel:
             self._apply(stage.effect, regs, commit=False)
         stage = self.timeline.stages[target]
         return status_word([(stage.state, 0x7), (regs.done, DONE), (regs.no_peaks, NO_PEAKS),
-                            (regs.framing, FRAMING), (regs.stopped, STOPPED), (stage.lock, MAP_LOCKED)])
+                            (regs.framing, FRAMING), (regs.short, SHORT), (regs.stopped, STOPPED),
+                            (stage.lock, MAP_LOCKED)])
 
     def _locks(self, delay, extra):
         return {self.timeline.stages[i].lock for i in self.timeline.possible(extra, delay)}
@@ -664,7 +675,7 @@ class ScuModel:
                     raise ModelError("ADC activity where the record may or may not have ended")
                 self._advance(1, 1)
                 return
-            elif not elapsed.exact and (start or data):
+            elif not elapsed.exact and (self.run.accepting if start else data):
                 raise ModelError("ADC activity at an unknown place in the record")
 
         # no run summing, which includes the edges before the end of summing is seen
@@ -685,22 +696,26 @@ class ScuModel:
         run = self.run
         record = self.record
         if start:
-            ends_run = not run.accepting and record is not None and record.open
-            frames = run.accepting and record is not None and record.elapsed.low % 2 == 1
-            self._mark_event(status=ends_run or frames)
+            # A record still here lies within 2*LENGTH cycles of the last accepted strobe.
+            short = record is not None and record.open
+            early = run.accepting and record is not None
+            self._mark_event(status=short or early)
+            if short:
+                self.regs.short = 1
             if not run.accepting:
                 self.regs.ignored += 1
-                if ends_run:
+                if short:
                     self.record = None
                     self._finish_summing(Span())
                 self._advance(1, 1)
                 return
-            if frames:
+            if early:
                 self.regs.framing_errors += 1
                 self.regs.framing = 1
-                record.open = False
-                self._advance(1, 1)
-                return
+                if record.elapsed.low % 2 == 1:
+                    record.open = False
+                    self._advance(1, 1)
+                    return
             self._open_record()
             record = self.record
 
@@ -798,7 +813,7 @@ class ScuModel:
         self._enter(self.timeline.possible(extra, delay)[0], Span())
         regs = self.regs
         regs.done = regs.no_peaks = 0
-        regs.framing = regs.stopped = 0
+        regs.framing = regs.short = regs.stopped = 0
         regs.records_summed = regs.framing_errors = regs.ignored = regs.truncated = 0
         regs.peaks_sent = 0
         self.run = Run(self.record_count, self.length, self.offset)
