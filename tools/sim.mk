@@ -1,7 +1,8 @@
 # Testbench runs in Poppy and in Verilator
 
 SIM_DIR = build/sim
-BENCH_TESTS ?= workload forward2000 mixed stalls tworuns core_reset axi_reset maprace stop registers
+BENCH_TESTS ?= workload forward2000 mixed stalls tworuns core_reset axi_reset maprace stop registers \
+    shortrec mapword tailstall
 BENCH_SIMS ?= poppy verilator
 BENCH_PERIOD_NS ?= 1.25
 BENCH_THREADS ?= 4
@@ -53,7 +54,7 @@ bench-verilator: $(VERILATOR_BENCH)
 
 bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=<case>"; exit 1; }
-	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix bench-,$(BENCH_SIMS)) TEST=$(TEST)
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix bench-,$(BENCH_SIMS)) TEST="$(TEST)"
 
 # Four-state run from an unknown start, in Poppy only
 XCHECK_SOURCES = -f rtl/files.f $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v) tb/scu_xcheck_tb.sv
