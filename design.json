@@ -42,7 +42,6 @@
       "+test=stop",
       "+test=registers",
       "+test=shortrec",
-      "+test=mapword",
       "+test=tailstall"
     ]
   },

@@ -168,8 +168,8 @@ directed run.
      - The register file has a bit mask, and each word's byte strobes become
        its mask, so a word is written alone and the other keeps its value. No
        word is held back, so the lock judges each write on its own.
-     - ``mapword`` (threshold-only and baseline-only rewrites in both orders,
-       partial strobes, a rewrite between runs)
+     - ``tworuns`` (threshold-only and baseline-only rewrites in both orders,
+       partial strobes, rewrites during summing and between the runs)
    * - R13
      - With ``pk_tready`` low just after step 4,095 is read, bins 16,380 to
        16,383 wait in ``rd_q``. If readout ended with the sweep, a new run could

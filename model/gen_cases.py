@@ -718,40 +718,114 @@ def random_peaks(rng, count, low, high, amplitude):
             for center in centers]
 
 
+def map_peaks(rng, records, level, bins, amplitude=150):
+    """Records with one peak in each segment, clear of the segment's edges."""
+    peaks = [(entry * SEGMENT_BINS + 50 + rng.randrange(28) + 0.3, 2.5 + rng.random(), amplitude + 100 * rng.random())
+             for entry in range(bins // SEGMENT_BINS)]
+    return mass_records(rng, records, bins, level, peaks, noise=1.0)
+
+
 def case_tworuns(taps):
     case = Case("tworuns", taps)
-    rng = random.Random(505)
+    rng = random.Random(1212)
+    baselines = [1000] * 8 + [rng.randrange(985, 1015) for _ in range(SEGMENTS - 8)]
+    thresholds = [100] * 8 + [rng.randrange(60, 140) for _ in range(SEGMENTS - 8)]
+    baselines[4], thresholds[4] = 0xFF0003E8, 0x100
+    baselines[5], thresholds[5] = 1000, 200
+    thresholds[3] = 150
+    case.preamble(baselines, thresholds)
+    rewrites = []
 
-    first_map = ([rng.randrange(10, 30) for _ in range(SEGMENTS)], [rng.randrange(40, 80) for _ in range(SEGMENTS)])
-    first_records = mass_records(rng, 3, 2048, 482, random_peaks(rng, 14, 40, 2000, 90))
-    second_map = ([rng.randrange(2, 12) for _ in range(SEGMENTS)], [rng.randrange(20, 50) for _ in range(SEGMENTS)])
-    second_records = mass_records(rng, 2, 4096, 521, random_peaks(rng, 16, 40, 4050, 90))
+    def rewrite(entry, word, data, strb=0xF):
+        mask = sum(0xFF << (8 * k) for k in range(4) if strb >> k & 1)
+        target = thresholds if word else baselines
+        target[entry] = target[entry] & ~mask | data & mask
+        case.write(threshold_addr(entry) if word else baseline_addr(entry), data, strb)
+        rewrites.append((entry, word, data, strb))
 
-    first_sums = spectrum_of(first_records)
-    second_sums = spectrum_of(second_records)
-    own = scu.readout_peaks(second_sums, 2 * 520, *second_map, taps)
-    stale = scu.readout_peaks([old + new for old, new in zip(first_sums, second_sums)], 2 * 520, *second_map, taps)
-    require(len(own) >= 8 and stale != own, "tworuns: the second run must show stale sums")
+    def checked_run(records, length, offset, during=()):
+        """A run whose peaks change when a rewritten word loses the other half of its entry."""
+        for entry, word, data in during:
+            (thresholds if word else baselines)[entry] = data
+            rewrites.append((entry, word, data, 0xF))
+        sums = spectrum_of(records)
+        offset_sum = len(records) * offset
+        expected = scu.readout_peaks(sums, offset_sum, baselines, thresholds, taps)
+        segments = {peak.first // SEGMENT_BINS for peak in expected}
+        require(segments == set(range(8 * length // SEGMENT_BINS)), "tworuns: a peak in every segment")
 
-    case.preamble(*first_map)
-    case.start_run(3, 256, 480)
-    for samples in first_records:
-        case.send(record_cycles(samples))
-    case.send(strobe_cycle(rng))
-    case.wait_done()
-    first_count = len(case.records())
-    require(first_count >= 8, "tworuns: first run peaks")
-    case.read_counters()
+        # Each wrong value stands for a word merged badly: the other word of the
+        # entry lost or zeroed by its last write, or bytes written that the strobes left out.
+        wrong = set()
+        last = {}
+        for entry, word, data, strb in rewrites:
+            wrong = {item for item in wrong if item[:2] != (entry, word)}
+            if strb != 0xF:
+                wrong.add((entry, word, data))
+            last[entry] = (word, data)
+        for entry, (word, data) in last.items():
+            wrong |= {(entry, 1 - word, 0), (entry, 1 - word, data)}
+        for entry, target, value in sorted(wrong):
+            maps = [list(baselines), list(thresholds)]
+            maps[target][entry] = value
+            require(scu.readout_peaks(sums, offset_sum, *maps, taps) != expected,
+                    f"tworuns: entry {entry} must show a badly merged word")
+        rewrites.clear()
 
-    case.program_map(*second_map)
-    case.start_run(2, 512, 520)
-    for samples in second_records:
-        case.send(record_cycles(samples))
-    case.send(strobe_cycle(rng))
-    case.wait_done()
-    require(case.records()[first_count:] == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(own)],
-            "tworuns: second run")
-    case.read_counters()
+        held = len(case.records())
+        case.start_run(len(records), length, offset)
+        for entry, word, data in during:
+            case.write(threshold_addr(entry) if word else baseline_addr(entry), data)
+        for samples in records:
+            case.send(record_cycles(samples))
+        case.send(strobe_cycle(rng))
+        case.wait_done()
+        require(case.records()[held:] == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(expected)],
+                "tworuns: records of the run")
+        counters = case.read_counters()
+        require(counters[RECORDS_SUMMED] == len(records) and counters[PEAKS_SENT] == len(expected),
+                "tworuns: counters of the run")
+        return sums
+
+    # threshold first, baseline alone, byte strobes
+    rewrite(2, 1, 180)
+    rewrite(2, 0, 960)
+    rewrite(3, 0, 900)
+    rewrite(4, 0, 0x0000A5A5, strb=0b1100)
+    rewrite(4, 1, 0xA5A5A540, strb=0b0001)
+    require(baselines[4] == 1000 and thresholds[4] == 0x140, "tworuns: byte strobes")
+
+    # first run over 16 segments, entry 5 rewrites its threshold alone while it sums
+    first = map_peaks(rng, 3, 540, 2048)
+    first_sums = spectrum_of(first)
+    trial = list(thresholds)
+    trial[5] = 150
+    require(scu.readout_peaks(first_sums, 3 * 200, baselines, trial, taps)
+            != scu.readout_peaks(first_sums, 3 * 200, baselines, thresholds, taps), "tworuns: threshold 150 must show")
+    checked_run(first, 256, 200, during=[(5, 1, 150)])
+    require(baselines[5] == 1000 and thresholds[5] == 150, "tworuns: entry 5")
+
+    # single words between the runs, in every segment of the second run
+    rewrite(1, 1, 300)
+    rewrite(7, 0, 0x123403C0, strb=0b0011)
+    rewrite(5, 0, 960)
+    for entry in sorted(set(range(32)) - {1, 5, 7}):
+        kind = entry % 4
+        if kind in (0, 2):
+            rewrite(entry, 1, rng.randrange(60, 140))
+        if kind in (1, 2):
+            rewrite(entry, 0, rng.randrange(985, 1015))
+        if kind == 3:
+            rewrite(entry, 0, rng.randrange(1, 0x10000) << 16 | rng.randrange(985, 1015), strb=0b0011)
+
+    # second run over 32 segments, which must not see the first run's sums
+    second = map_peaks(rng, 2, 560, 4096, amplitude=250)
+    second_sums = spectrum_of(second)
+    stale_sums = [old + new for old, new in zip(first_sums, second_sums)]
+    require(scu.readout_peaks(stale_sums, 2 * 50, baselines, thresholds, taps)
+            != scu.readout_peaks(second_sums, 2 * 50, baselines, thresholds, taps),
+            "tworuns: the second run must show stale sums")
+    checked_run(second, 512, 50)
     case.end()
     return case
 
@@ -1300,91 +1374,6 @@ def case_shortrec(taps):
     return case
 
 
-def map_peaks(rng, records, pedestal, bins):
-    peaks = [(entry * SEGMENT_BINS + 50 + rng.randrange(28) + 0.3, 2.5 + rng.random(), 150 + 100 * rng.random())
-             for entry in range(bins // SEGMENT_BINS)]
-    return mass_records(rng, records, bins, pedestal, peaks, noise=1.0)
-
-
-def case_mapword(taps):
-    case = Case("mapword", taps)
-    rng = random.Random(1212)
-    count = 3
-    length = 128
-    bins = 8 * length
-    pedestal = 340
-    baselines = [1000] * 8 + [0] * (SEGMENTS - 8)
-    thresholds = [100] * 8 + [1000] * (SEGMENTS - 8)
-    baselines[4], thresholds[4] = 0xFF0003E8, 0x100
-    baselines[5], thresholds[5] = 1000, 200
-    thresholds[3] = 150
-    case.preamble(baselines, thresholds)
-    rewrites = []
-
-    def rewrite(entry, word, data, strb=0xF):
-        mask = sum(0xFF << (8 * k) for k in range(4) if strb >> k & 1)
-        target = thresholds if word else baselines
-        target[entry] = target[entry] & ~mask | data & mask
-        case.write(threshold_addr(entry) if word else baseline_addr(entry), data, strb)
-        rewrites.append((entry, word, data))
-
-    def checked_run(records, during=()):
-        """A run whose peaks change when any rewritten word loses the other half of its entry."""
-        for entry, word, data in during:
-            (thresholds if word else baselines)[entry] = data
-            rewrites.append((entry, word, data))
-        sums = spectrum_of(records)
-        expected = scu.readout_peaks(sums, 0, baselines, thresholds, taps)
-        require(len(expected) >= 6, "mapword: peaks in most segments")
-        last = {}
-        for entry, word, data in rewrites:
-            last[entry] = (word, data)
-        for entry, (word, data) in last.items():
-            for other in (0, data):
-                maps = [list(baselines), list(thresholds)]
-                maps[1 - word][entry] = other
-                require(scu.readout_peaks(sums, 0, *maps, taps) != expected,
-                        f"mapword: entry {entry} must show the other word")
-        rewrites.clear()
-        held = len(case.records())
-        case.start_run(count, length, 0)
-        for entry, word, data in during:
-            case.write(threshold_addr(entry) if word else baseline_addr(entry), data)
-        for samples in records:
-            case.send(record_cycles(samples))
-        case.send(strobe_cycle(rng))
-        case.wait_done()
-        require(case.records()[held:] == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(expected)],
-                "mapword: records of the run")
-        case.read_counters()
-
-    # threshold first, baseline alone, byte strobes
-    rewrite(2, 1, 180)
-    rewrite(2, 0, 960)
-    rewrite(3, 0, 900)
-    rewrite(4, 0, 0x0000A5A5, strb=0b1100)
-    rewrite(4, 1, 0xA5A5A540, strb=0b0001)
-    require(baselines[4] == 1000 and thresholds[4] == 0x140, "mapword: byte strobes")
-
-    # entry 5 rewrites its threshold alone while the run sums
-    records = map_peaks(rng, count, pedestal, bins)
-    sums = spectrum_of(records)
-    trial = list(thresholds)
-    trial[5] = 150
-    require(scu.readout_peaks(sums, 0, baselines, trial, taps)
-            != scu.readout_peaks(sums, 0, baselines, thresholds, taps), "mapword: threshold 150 must show")
-    checked_run(records, during=[(5, 1, 150)])
-    require(baselines[5] == 1000 and thresholds[5] == 150, "mapword: entry 5")
-
-    # single words between the runs
-    rewrite(1, 1, 300)
-    rewrite(7, 0, 0x123403C0, strb=0b0011)
-    rewrite(5, 0, 960)
-    checked_run(map_peaks(rng, count, pedestal, bins))
-    case.end()
-    return case
-
-
 def tail_samples(ends, shape=(200, 500, 800, 800, 500, 200)):
     """A full record, zero but for humps whose last bins are the given ones."""
     samples = [0] * BINS
@@ -1474,7 +1463,6 @@ CASES = {
     "stop": case_stop,
     "registers": case_registers,
     "shortrec": case_shortrec,
-    "mapword": case_mapword,
     "tailstall": case_tailstall,
 }
 
