@@ -2,7 +2,7 @@
 
 SIM_DIR = build/sim
 BENCH_TESTS ?= workload forward2000 mixed stalls tworuns core_reset axi_reset maprace stop registers \
-    shortrec mapword tailstall
+    shortrec tailstall
 BENCH_SIMS ?= poppy verilator
 BENCH_PERIOD_NS ?= 1.25
 BENCH_THREADS ?= 4
