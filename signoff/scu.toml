@@ -36,6 +36,21 @@ reason = "scan chains are stitched by location after the first global placement"
 patch = "tests/faults/forward_bank5.patch"
 fails = "bench:run/test=forward2000"
 
+# A record cut short must show in STATUS.
+[[fault]]
+patch = "tests/faults/short_never_set.patch"
+fails = "bench:run/test=shortrec"
+
+# Readout must not end while the stalled stream still holds records.
+[[fault]]
+patch = "tests/faults/readout_end_no_busy.patch"
+fails = "bench:run/test=tailstall"
+
+# One noise-map word must be written without the other.
+[[fault]]
+patch = "tests/faults/map_full_word.patch"
+fails = "bench:run/test=tworuns"
+
 # Ports that the locked limits leave out, held to the budgets that the SDC gives them.
 [[timing.port]]
 name = "rst_n"
