@@ -1,14 +1,14 @@
 name,figure,value
 scu,bench_readout_cycles,4085
-scu,cell_area_um2,5166.25
-scu,core_area_um2,58953.1
-scu,die_area_um2,61078.3
+scu,cell_area_um2,5371.55
+scu,core_area_um2,61971.1
+scu,die_area_um2,64149.4
 scu,excepted_endpoints,0
 scu,exceptions,2
-scu,hold_slack_ns,0.005135
+scu,hold_slack_ns,0.015259
 scu,period_ns,1.25
-scu,power_mw,53.9473
-scu,setup_slack_ns,0.059896
-scu,synth_cells,25132
-scu,timed_endpoints,29236
-scu,wire_length_um,285348
+scu,power_mw,53.8318
+scu,setup_slack_ns,0.037176
+scu,synth_cells,25080
+scu,timed_endpoints,29244
+scu,wire_length_um,292388

@@ -133,3 +133,27 @@ and fillers.
      - 0
      - 0
      - 34,061 cells (55.7%)
+   * - `route-04 <route-04.rst>`_
+     - extracted layout, GDS, frozen outline
+     - +27.2
+     - 0
+     - +15.4 (FF)
+     - 1
+     - 0
+     - 33,017 (53.3%), 37,001 cells
+   * - `signoff-05 <signoff-05.rst>`_
+     - make signoff, SIGNOFF FAIL (13 bench runs, record)
+     - +37.2
+     - 0
+     - +15.3 (FF)
+     - 1
+     - 0
+     - 37,001 cells (53.3%)
+   * - `signoff-06 <signoff-06.rst>`_
+     - sign-off, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +15.3 (FF)
+     - 1
+     - 0
+     - 37,001 cells (53.3%)

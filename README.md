@@ -13,45 +13,45 @@ macros.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture (made by `make doc-picture` from the routed layout of route-03, which also writes the placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south edge,
-two to a pair around the channel that holds the pair's lane logic, with the readout
-pipeline in the strip above and the noise map at its west end.
+The picture (made by `make doc-picture` from the routed layout of route-04, which also writes the
+placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south
+edge, two to a pair around the channel that holds the pair's lane logic, with the readout pipeline
+in the strip above and the noise map at its west end.
 
-**Status: the sign-off command passes; the outline is not frozen yet.** `signoff run
-signoff/scu.toml` gives SIGNOFF PASS on the routed layout (run signoff-03), and `make signoff`
-rebuilds the same layout from a clean checkout and passes again with the own checks
-(signoff-04), but the layout still uses the outline sized from the synthesized area, at 55.7%
-utilization against the specification's 53%. The outline that gives 53% at 1.2:1 from the routed
-area (core 272.592 x 227.340 um, die 276.912 x 231.660 um, 64,149 um2) is derived in the
-specification and applies once it is locked, so the block is not signed off on its frozen
-outline. Item open in `signoff/pending`: utilization.
+**Status: signed off on the frozen outline.** `signoff run signoff/scu.toml` gives SIGNOFF PASS
+on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06), and the own checks
+pass on the same layout (signoff-05). Nothing is pending, so there is no `signoff/pending`. The
+outline is derived in the specification and set in the floorplan script. It is not among the
+limits that sign-off compares, so the own floorplan check holds the placed design to 53% and
+1.2:1.
 
-The RTL is frozen at commit `8dfb3a7`, the last one that changed `rtl/`; later RTL changes need a
-reason from a report, a review or a failing test. The figures below come from the layout built at
-commit `8af62d2` and judged at commit `e126546` unless a row names another run; the runs are
-recorded in [runs/](runs/table.rst).
+The RTL was frozen at commit `8dfb3a7` and changed once after that, at commits `a19795b` and
+`2ca68ce`, for a case of the second design review (records of different lengths in one run, R11)
+and a STOP defect that the new test of that case found. The figures below come from the layout
+built at commit `b077872` (the same RTL and flow as every later commit) and judged at commit
+`bd8c0e0` unless a row names another run; the runs are recorded in [runs/](runs/table.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +59.9 ps | signoff-03 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +59.9 ps worst setup slack | signoff-03 |
-| Hold at FF, 8 ps uncertainty | met | +5.1 ps (func and shift) | signoff-03 |
-| Scan shift | 100 MHz | setup +7.2 ns, hold +5.1 ps; 16 chains shift back in simulation | signoff-03, scan-sim |
-| Port budgets from the mean clock arrival | as the specification lists | sdc and constrained checks pass; port skew 14.5 ps | signoff-03 |
-| Outline | about 1.2:1 at 53% utilization | 265.95 x 221.67 um core (1.200:1), 55.7% after routing; open, see below | signoff-03 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | check-floorplan |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7 | signoff-03 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.31% VDD, 0.95% VSS (estimate: typical-only macro views) | signoff-03, route-03 |
-| SLVT share of cells | at most 32% | 7.2% | check-targets on route-03 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | check-targets on route-03 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-03 |
-| 2,000 back-to-back 8-bin records, bit-exact | pass | pass (forward2000) | signoff-03 |
-| Accumulate loop at SS and FF | one cycle, not pipelined | worst setup +85.7 ps (SS), hold +30.4 ps (FF) | loop-paths-01 |
-| Cells | about 48,000 (limit 96,000) | 25,100 logic cells at synthesis, 34,061 placed | synth-taps, signoff-03 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | signoff-03 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-03 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +37.2 ps | signoff-06 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +37.2 ps worst setup slack | signoff-06 |
+| Hold at FF, 8 ps uncertainty | met | +15.3 ps (func and shift) | signoff-06 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-05, signoff-06 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass | signoff-06 |
+| Outline | about 1.2:1 at 53% utilization | core 272.592 x 227.340 um (1.199:1) sized at 53%; the routed block fills 53.3%, placed 52.0% | route-04, signoff-05 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-05 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7 | signoff-06 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | ir check passes (estimate: typical-only macro views) | signoff-06 |
+| SLVT share of cells | at most 32% | 6.5% of 37,001 cells | signoff-05 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-05 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-06 |
+| 2,000 back-to-back 8-bin records, bit-exact | pass | pass (forward2000) | signoff-06 |
+| Accumulate loop at SS and FF | one cycle, not pipelined | worst setup +124.2 ps (SS), hold +26.2 ps (FF) | loop-paths-02 |
+| Cells | about 48,000 (limit 96,000) | 25,080 at synthesis, 37,001 routed (9,092 hold buffers) | signoff-06, route-04 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations | signoff-06, route-04 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-06 |
 
 ## Building
 
@@ -83,16 +83,16 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 ## Open and weak points
 
-- Utilization is 55.7% of the core, not 53%, until the derived outline is applied (pending).
-- Hold at FF has 5.1 ps of margin, on input paths from `raw_in`; 6,105 hold buffers were needed,
-  mostly at the macros' inputs.
+- The routed block fills 53.3% of the core, 0.3 points over the 52.9% that the outline was sized
+  for, because hold is now repaired to 15 ps (9,092 hold buffers, mostly at the macros' inputs).
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
-- The block has about half the planned 48,000 cells at every smoothing window (25,100 at nine
+- The block has about half the planned 48,000 cells at every smoothing window (25,080 at nine
   taps), so the cell estimate of the plan does not hold.
-- 139 nets run in the 2.16 um strip between the core and the die edge on the south side.
+- 133 nets run in the 2.16 um strip between the core and the die edge on the south side (route-04).
 - The hand-off views are read back and checked against the RTL's ports, but no parent has been
   timed on them, and the LEF's pin shapes were not compared with the GDS.
-- The RTL check proves 20,584 of 21,362 compare points and leaves 778 to random cycles.
-- Mutants survive on each draw (two of seed 1, four of seed 2); `tests/README.rst` gives the reason each is
-  unreachable.
+- The RTL check proves 20,596 of 21,368 compare points and leaves 772 to random cycles.
+- Mutants survive on each draw; `tests/README.rst` gives the reason each is unreachable.
+- Samples that arrive after a STOP write are checked only through STATUS and the counters, because
+  the reference model cannot place the STOP's core edge exactly.
