@@ -167,6 +167,19 @@ $(VIEW_FILES) &: $(VIEWS)/views.sum
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).spef: $(VIEWS)/%: $(RESULTS)/% $(VIEWS)/views.sum
 	cp $< $@
 
+# Port timing of the views at a parent against the routed netlist, each corner and each side in a
+# session of its own
+.PHONY: parent-timing
+parent-timing: views
+	@for corner in $(VIEW_CORNERS); do \
+	    for mode in netlist model; do \
+	        log=$(VIEWS)/logs/parent_$${mode}_$$corner.log; \
+	        CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) $(ROUTER) checks/parent_timing.tcl > $$log 2>&1 \
+	            || { grep -E '^FAIL|^parent timing|rror' $$log; exit 1; }; \
+	    done; \
+	    grep '^parent timing' $(VIEWS)/logs/parent_model_$$corner.log; \
+	done
+
 # Read-back of the views: ports against the RTL, the die size, clock arcs and the netlist's link
 .PHONY: check-views
 check-views: views

@@ -21,10 +21,12 @@ of the crossing. Any skew between the two clock pins at the chip level comes out
 of that core period, so the chip tree must deliver both with the latencies that
 our Liberty views assume.
 
-Port budgets count from the mean clock arrival at our port registers. The
-Liberty views carry our insertion delay in their arcs, and the chip's tree is
-balanced against them. In scan shift both clock ports carry the same 100 MHz
-scan clock.
+Port budgets count from the mean clock arrival at our registers. The Liberty
+views carry our insertion delay in their arcs, and the chip's tree is balanced
+against them, so the chip's registers on the other side of a port should be
+clocked at that mean arrival. In the route-04 layout it is 237.5 ps for ``clk``
+and 253.4 ps for ``axi_clk`` at SS, and 144.3 and 151.1 ps at FF, after the
+clock pins. In scan shift both clock ports carry the same 100 MHz scan clock.
 
 Resets
 ======
@@ -65,8 +67,8 @@ the count on each edge. The south edge has no pins. The supply pins ``VDD`` and
 ``VSS`` are the M9 straps of the block's mesh.
 
 The router uses the 2.16 um margin between the core and the die edge. On the
-south side it runs 139 nets there, under the banks, on M2, M4 and M6 (run
-route-02). These are scan hops between channels and the low bits of the raw bus.
+south side it runs 133 nets there, under the banks, on M2, M4 and M6 (run
+route-04). These are scan hops between channels and the low bits of the raw bus.
 They lie inside the die and pass the router's checks, but a parent that abuts
 the south edge must keep its own shapes clear of them.
 
@@ -91,8 +93,8 @@ The block's static drop limit is 2% per rail, judged from our M9 supply pins at
 the typical corner with 3 mW for each bank and 0.5 mW for the noise map on top
 of the workload's power. Drops add through the hierarchy, so the chip's own grid,
 from its bumps to our pins, must stay within the chip's total allowance less our
-2%. The block itself takes 1.31% of its 2% budget at TT (9.2 mV on VDD, run
-signoff-02), a margin of 0.69% within its own limit. The figure rests on the
+2%. The block itself takes 1.23% of its 2% budget at TT (8.6 mV on VDD, run
+signoff-06), a margin of 0.77% within its own limit. The figure rests on the
 typical SRAM views and is an estimate. The chip's M9 straps over the block
 must continue ours, which are 1.6 um wide every 21.6 um, at the positions of
 our layout.
@@ -100,37 +102,41 @@ our layout.
 Hand-off views
 ==============
 
-The views are built from the routed database. At present ``make final``
-builds the GDS and SPEF only. The LEF, Liberty, netlist and SDC views are not
-built yet.
+``make views`` builds the views from the routed database into
+``build/flow/scu/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 78
 
    * - View
      - Contents
-     - State
    * - GDS
      - full layout, merged with the kit's cell layouts. The kit has no layout
        for its SRAMs, so their cells are empty.
-     - built
    * - SPEF
      - extracted parasitics of the routed block
-     - built
    * - LEF
      - abstract with pins, supply straps and routing obstructions
-     - not built
    * - netlist
-     - final Verilog netlist with stitched scan chains
-     - not built
+     - final Verilog netlist with stitched scan chains, without and with
+       supplies
    * - Liberty
      - timing models at SS, TT and FF, each written with its corner alone and
        without a driving cell at the ports
-     - not built
    * - SDC
-     - constraints of the functional and scan shift modes
-     - not built
+     - constraints of the functional mode
+
+The timing models hold the block's own 5% OCV in their setup and hold checks
+but nominal delays on their clock-to-output arcs. The chip must therefore derate
+the block's cell delays as it derates its own cells (``set_timing_derate
+-cell_delay``), which changes only those arcs. ``make parent-timing`` times the
+models in a parent that passes every port through, with the specification's
+budgets counted from the mean clock arrival, and compares each port group with
+the routed netlist at the same corner. On the route-04 layout every group meets
+setup and hold, and the models lie within 0.5 ps of the netlist. Without the
+derate on the model, its output paths read 17 to 32 ps better than the netlist
+at SS.
 
 The macro timing in these views rests on typical-only SRAM models with a 10%
 derate, so the macro paths in them are estimates.
@@ -138,4 +144,5 @@ derate, so the macro paths in them are estimates.
 Status
 ======
 
-The block has not passed sign-off yet. The README lists what is open.
+The block passes sign-off on its frozen outline (run signoff-06). The README
+lists what is open.
