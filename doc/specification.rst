@@ -745,9 +745,9 @@ where timing repair needs it and stays within 32% of cells.
 Layout results
 ==============
 
-The routed layout with ``SMOOTH_TAPS`` = 9 measures as follows at sign-off
-(run signoff-02). The power and static drop are given in section
-`Static IR drop`_.
+The routed layout with ``SMOOTH_TAPS`` = 9 on the frozen outline measures as
+follows at sign-off (run signoff-06). The power and static drop are given in
+section `Static IR drop`_.
 
 .. list-table::
    :header-rows: 1
@@ -756,26 +756,29 @@ The routed layout with ``SMOOTH_TAPS`` = 9 measures as follows at sign-off
    * - Figure
      - Value
    * - setup slack at SS, functional mode
-     - +59.9 ps
+     - +37.2 ps
    * - hold slack at FF, functional and scan shift
-     - +5.1 ps
+     - +15.3 ps
    * - clock skew
-     - 30.7 ps
+     - 24.3 ps
    * - port skew
-     - 14.5 ps
+     - 11.1 ps
    * - clock pin slew at TT
-     - 25.9 ps
-   * - placed cells (taps and fillers aside)
-     - 34,061
+     - 32.0 ps
+   * - routed cells (taps and fillers aside)
+     - 37,001
    * - SLVT share
-     - 7.2%
+     - 6.5%
    * - hold buffers
-     - 6,105
+     - 9,092
    * - utilization (cells, taps and macros)
-     - 55.65%
+     - 53.28%
 
-Hold at FF is the thinnest margin. The paths through the macros rest on the
-typical-only SRAM views, so their slack is an estimate.
+Hold is repaired to 15 ps at FF before and after detailed routing. Half of the
+hold buffers sit on scan paths, where a flop's output drives the next flop's
+scan input directly. Of the 9,092, 4,596 lead to a scan input, 2,759 to a
+flop's data input, 132 to a macro input and 1,605 elsewhere (route-04). The paths through the macros
+rest on the typical-only SRAM views, so their slack is an estimate.
 
 Derived sizes and margins
 =========================
@@ -1021,8 +1024,9 @@ The first routed layout missed the limit with this grid, at 2.59% on VDD and
 between two M9 supply straps at 43.2 um, and at the noise map, which drew its
 current through one pair of core M5 straps. We halved the M7 pitch to 10.8 um
 and the M8 and M9 pitch to 21.6 um, and placed M5 straps every 1.08 um over the
-noise map. Sign-off then reads 1.31% (9.2 mV) on VDD and 0.95% (6.7 mV) on VSS
-at TT with 53.9 mW (runs route-03 and signoff-02). The macro currents come from
+noise map. Sign-off then read 1.31% (9.2 mV) on VDD and 0.95% (6.7 mV) on VSS
+at TT with 53.9 mW (runs route-03 and signoff-02), and on the frozen outline
+1.23% (8.6 mV) and 1.00% (7.0 mV) with 53.8 mW (run signoff-06). The macro currents come from
 their typical views, so these figures are estimates.
 
 Scan chains

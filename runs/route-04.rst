@@ -49,7 +49,11 @@ where such cones meet.
 
 The routed block has 37,001 cells besides 9,218 taps and the fill, 9,092 of them hold buffers
 (6,105 in route-03), and 2,399 SLVT cells (6.5%). The 3,000 extra hold buffers are the price of
-the higher margin, mostly in front of the macro inputs that need about 50 ps of hold each.
+the higher margin. Following each hold buffer's output through any further hold buffers, 4,596
+end at a flop's scan input, 2,759 at a flop's data input, 132 at a macro input and 1,605
+elsewhere. Half of the repair is therefore on the scan hops, where one flop's output drives the
+next flop's scan input directly, and the margin applies there as well because sign-off times
+hold in the shift mode too.
 Counted from the routed segments of ``final.def``, 133 nets still run in the 2.16 um margin
 south of the core (3.4 mm on M4, 2.0 mm on M6 and 2.0 mm on M2), against 139 in route-02.
 

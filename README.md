@@ -84,7 +84,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 ## Open and weak points
 
 - The routed block fills 53.3% of the core, 0.3 points over the 52.9% that the outline was sized
-  for, because hold is now repaired to 15 ps (9,092 hold buffers, mostly at the macros' inputs).
+  for, because hold is now repaired to 15 ps (9,092 hold buffers, half of them on scan hops).
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
 - The block has about half the planned 48,000 cells at every smoothing window (25,080 at nine
