@@ -33,10 +33,14 @@ target fails a model that needs more than five minutes.
      - under 1 s
      - no error
    * - ``bank_pipe.m``
-     - 3,915,607
-     - 26,178,664
-     - 122 s
+     - 3,506,729
+     - 24,304,292
+     - 110 s
      - no error
+
+The bank pipeline model follows the RTL's framing equations. Since the fix that
+keeps a record open past STOP, its record window stays open as the RTL's does,
+and it reaches 3.5 million states where it reached 3.9 million before.
 
 To see that the properties bite, we also ran each model with one design
 decision reversed. Every such variant fails, and the list under Findings says

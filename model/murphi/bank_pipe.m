@@ -389,7 +389,7 @@ begin
   counting := s.in_window | s.record_open;
 
   n.rec_valid := accepted | !s.in_start & s.record_open & s.in_window;
-  n.in_window := accepted | s.accept_run & s.in_window & !window_end;
+  n.in_window := accepted | (s.accept_run | s.record_open) & s.in_window & !window_end;
   n.record_open := accepted | !s.in_start & s.record_open & s.in_window;
   n.run_full := s.accept_run & (s.run_full | accepted & last_record);
   if accepted then
