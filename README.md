@@ -19,8 +19,9 @@ edge, two to a pair around the channel that holds the pair's lane logic, with th
 in the strip above and the noise map at its west end.
 
 **Status: signed off on the frozen outline.** `signoff run signoff/scu.toml` gives SIGNOFF PASS
-on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06), and the own checks
-pass on the same layout (signoff-05). Nothing is pending, so there is no `signoff/pending`. The
+on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06), and `make signoff`
+rebuilds the same layout from a clean checkout and passes again with the record check and the own
+checks (signoff-07). Nothing is pending, so there is no `signoff/pending`. The
 outline is derived in the specification and set in the floorplan script. It is not among the
 limits that sign-off compares, so the own floorplan check holds the placed design to 53% and
 1.2:1.
