@@ -167,6 +167,12 @@ $(VIEW_FILES) &: $(VIEWS)/views.sum
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).spef: $(VIEWS)/%: $(RESULTS)/% $(VIEWS)/views.sum
 	cp $< $@
 
+# Pin shapes and labels of the abstract against the GDS, with the layer map of the GDS merge
+.PHONY: check-lef-pins
+check-lef-pins: views
+	@klayout -zz -r checks/check_lef_pins.py -rd lef=$(VIEWS)/$(BLOCK).lef -rd gds=$(VIEWS)/$(BLOCK).gds \
+	    -rd lyt=$(RESULTS)/klayout.lyt
+
 # Port timing of the views at a parent against the routed netlist, each corner and each side in a
 # session of its own
 .PHONY: parent-timing

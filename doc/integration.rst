@@ -138,6 +138,10 @@ setup and hold, and the models lie within 0.5 ps of the netlist. Without the
 derate on the model, its output paths read 17 to 32 ps better than the netlist
 at SS.
 
+``make check-lef-pins`` holds the abstract to the GDS. On route-04 its 852 pin
+shapes (829 pins, the supply straps included) are pin shapes of the same layer
+in the GDS, each pin carries its own label, and the two have the same size.
+
 The macro timing in these views rests on typical-only SRAM models with a 10%
 derate, so the macro paths in them are estimates.
 

@@ -64,7 +64,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, GDS and SPEF |
-| `make views`, `make check-views`, `make parent-timing` | the hand-off views (abstract LEF, netlists, Liberty at SS, TT and FF, SDC), their read-back, and their port timing at a parent against the routed netlist |
+| `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (abstract LEF, netlists, Liberty at SS, TT and FF, SDC), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make signoff` | the flow to GDS and the views, the own checks and `signoff run signoff/scu.toml` |
 | `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop report, four-state reset run |
 | `make bench`, `make bench-one TEST=name` | the testbench in both simulators |
@@ -91,9 +91,9 @@ A stage is redone when the content of its inputs changes, not their dates.
 - The block has about half the planned 48,000 cells at every smoothing window (25,080 at nine
   taps), so the cell estimate of the plan does not hold.
 - 133 nets run in the 2.16 um strip between the core and the die edge on the south side (route-04).
-- The hand-off views are read back against the RTL's ports and timed in a pass-through parent
-  against the routed netlist (`make parent-timing`, within 0.5 ps at SS, TT and FF), but no real
-  parent has used them, and the LEF's pin shapes were not compared with the GDS.
+- The hand-off views are read back against the RTL's ports, timed in a pass-through parent
+  against the routed netlist (`make parent-timing`, within 0.5 ps at SS, TT and FF), and the
+  LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
 - The RTL check proves 20,596 of 21,368 compare points and leaves 772 to random cycles.
 - Mutants survive on each draw; `tests/README.rst` gives the reason each is unreachable.
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
