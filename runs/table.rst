@@ -165,3 +165,11 @@ and fillers.
      - 1
      - 0
      - 37,001 cells (53.3%)
+   * - `signoff-08 <signoff-08.rst>`_
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +15.3 (FF)
+     - 1
+     - 0
+     - 37,001 cells (53.3%)

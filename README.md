@@ -19,18 +19,19 @@ edge, two to a pair around the channel that holds the pair's lane logic, with th
 in the strip above and the noise map at its west end.
 
 **Status: signed off on the frozen outline.** `signoff run signoff/scu.toml` gives SIGNOFF PASS
-on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06), and `make signoff`
-rebuilds the same layout from a clean checkout and passes again with the record check and the own
-checks (signoff-07). Nothing is pending, so there is no `signoff/pending`. The
-outline is derived in the specification and set in the floorplan script. It is not among the
-limits that sign-off compares, so the own floorplan check holds the placed design to 53% and
-1.2:1.
+on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06). `make signoff`
+rebuilds the same layout from a clean checkout and passes again with the record check and every
+own check, the views' port timing at a parent and their pins against the GDS included
+(signoff-08). Nothing is pending, so there is no `signoff/pending`. The outline is derived in the
+specification and set in the floorplan script. It is not among the limits that sign-off compares,
+so the own floorplan check holds the placed design to 53% and 1.2:1.
 
 The RTL was frozen at commit `8dfb3a7` and changed once after that, at commits `a19795b` and
 `2ca68ce`, for a case of the second design review (records of different lengths in one run, R11)
 and a STOP defect that the new test of that case found. The figures below come from the layout
-built at commit `b077872` (the same RTL and flow as every later commit) and judged at commit
-`bd8c0e0` unless a row names another run; the runs are recorded in [runs/](runs/table.rst).
+built at commit `b077872` (the same RTL and flow as every later commit, rebuilt identically at
+`2d5b55f` in signoff-08) and judged at commit `bd8c0e0` unless a row names another run; the runs
+are recorded in [runs/](runs/table.rst).
 
 ## Targets and results
 
@@ -41,10 +42,10 @@ built at commit `b077872` (the same RTL and flow as every later commit) and judg
 | Hold at FF, 8 ps uncertainty | met | +15.3 ps (func and shift) | signoff-06 |
 | Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-05, signoff-06 |
 | Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass | signoff-06 |
-| Outline | about 1.2:1 at 53% utilization | core 272.592 x 227.340 um (1.199:1) sized at 53%; the routed block fills 53.3%, placed 52.0% | route-04, signoff-05 |
+| Outline | about 1.2:1 at 53% utilization | core 272.592 x 227.340 um (1.199:1), frozen at 52.9% of the signoff-03 routed area; the routed block fills 53.3%, placed 52.0% | route-04, signoff-05 |
 | Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-05 |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7 | signoff-06 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | ir check passes (estimate: typical-only macro views) | signoff-06 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.23% VDD, 1.00% VSS at TT with 53.8 mW (estimate: typical-only macro views) | signoff-06 |
 | SLVT share of cells | at most 32% | 6.5% of 37,001 cells | signoff-05 |
 | Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-05 |
 | Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-06 |
