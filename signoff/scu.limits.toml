@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this is a ceiling at twice that.
-cells = 96000
+# Planned size, corrected after trial synthesis, is about 25,000 cells
+# at nine smoothing taps; this is a ceiling at twice that.
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -98,3 +99,11 @@ load_ff = 5.0
 figure = "bench_readout_cycles"
 min = 4000
 max = 4096
+
+# Outline frozen at RTL freeze: die 276.912 x 231.660 um (core 272.592 x
+# 227.340 um, 1.199:1, with a 2.16 um margin), sized from the routed area
+# at 53% utilization. The band holds the die to that outline.
+[[goal]]
+figure = "die_area_um2"
+min = 64140
+max = 64160
