@@ -10,6 +10,10 @@ ROUTER_HOOKS = tools/laypnr_hooks.tcl
 SYNTHESIS_SCRIPTS = tools/synth.tcl
 ROUTER_SCRIPTS = $(ROUTER_HOOKS)
 
+# Routed parasitics come from OpenROAD's extractor, which sign-off uses too. laypnr's own
+# extraction read long nets up to 13 ps and the worst setup ends 10 ps away from sign-off's.
+EXTRACTOR = openroad -exit -no_splash -threads $(THREADS)
+
 include tools/eqcheck.mk
 
 # Floorplan and scan targets of the placed design
