@@ -56,7 +56,8 @@ STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/$(BL
 STAMP_grt = $(RESULTS)/cts.odb $(FLOW_SETUP) flow/lib/grt.tcl $(TIMING_REPORTS)
 STAMP_route = $(RESULTS)/grt.odb $(FLOW_SETUP) flow/lib/route.tcl
 STAMP_final = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/final.tcl
-STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl $(TIMING_REPORTS)
+STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl flow/lib/rcx.tcl \
+    flow/lib/buffer_report.tcl $(TIMING_REPORTS)
 STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 STAMP_picture = $(RESULTS)/detail_place.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_routed_picture = $(RESULTS)/final.def flow/lib/picture.tcl $(FLOW_SETUP)
@@ -94,7 +95,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.sum
 define layout_stage
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	STAGE=$(1) RESULTS=$(RESULTS) NETLIST=$(RESULTS)/synth.v ROUTER_HOOKS=$(ROUTER_HOOKS) \
+	$(2) STAGE=$(1) RESULTS=$(RESULTS) NETLIST=$(RESULTS)/synth.v ROUTER_HOOKS=$(ROUTER_HOOKS) \
 	    $(ROUTER) flow/lib/stage.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
@@ -127,12 +128,22 @@ $(RESULTS)/route.odb: $(RESULTS)/route.sum
 	$(call layout_stage,route)
 	@echo "router violations: $$(grep -c '^violation' $(RESULTS)/reports/route_drc.rpt || true)"
 
+# Routed timing is read on the parasitics that OpenROAD's extractor gives, as at sign-off.
+define extraction
+	@start=$$(date +%s); \
+	DEF=$(1) SPEF=$(2) $(EXTRACTOR) flow/lib/rcx.tcl > $(LOGS)/$(3).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(3).log; exit 1; }; \
+	echo "$(3): $$(( $$(date +%s) - start )) s"
+endef
+
 $(RESULTS)/final.odb: $(RESULTS)/final.sum
 	$(call layout_stage,final)
 
 $(RESULTS)/$(BLOCK).spef: $(RESULTS)/extract.sum
-	$(call layout_stage,extract)
-	@cat $(RESULTS)/reports/final_slack.rpt
+	$(call extraction,$(RESULTS)/final.def,$@.new,extraction)
+	$(call layout_stage,extract,SPEF=$@.new)
+	@mv $@.new $@
+	@cat $(RESULTS)/reports/final_slack.rpt $(RESULTS)/reports/hold_buffers.rpt
 
 # GDS
 # The layout is streamed with the platform's layer map and merged with the cells' GDS. Neither macro

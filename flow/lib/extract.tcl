@@ -1,10 +1,10 @@
-# Parasitics of the finished layout and its timing at both corners
+# Timing of the finished layout at both corners, on the parasitics extracted from its DEF
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$top.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/$top.spef
+    read_spef -corner $corner $::env(SPEF)
 }
 
 # Reports
 report_stage_timing final $reports
+source flow/lib/buffer_report.tcl
+report_hold_buffers $reports/hold_buffers.rpt

@@ -106,8 +106,7 @@ if {$stage in {grid global_place}} {
     require_connected_supplies $reports
 }
 
-# Extraction reads the finished layout and writes no database, because it drops the router's
-# patches.
+# The final timing reads the finished layout and writes no database.
 if {$stage ne "extract"} {
     write_db $results/$stage.odb
     write_def $results/$stage.def

@@ -84,6 +84,12 @@ set m9_cut_pitch 0.114
 # The kit gives M8 and M9 no resistance, which stops the grid analysis.
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# Parasitics
+# Routed timing is read from the OpenROAD extractor, as at sign-off. The router's own extraction
+# read the 200 worst hold ends within 1.1 ps of sign-off's, but long nets up to 13 ps apart and the
+# worst setup ends 10 ps apart. Cut resistances in ohms, V9 as V8.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Placement
 set place_density 0.60
 set threads $::env(THREADS)
