@@ -28,7 +28,7 @@ VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.lef .v _pg.v .sdc $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
 
-.PHONY: synth floorplan place cts grt route final views picture picture-routed FORCE
+.PHONY: synth floorplan place cts grt route eco final views picture picture-routed FORCE
 .DEFAULT_GOAL := place
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/grid.odb
@@ -36,6 +36,7 @@ place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
 grt: $(RESULTS)/grt.odb
 route: $(RESULTS)/route.odb
+eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/$(BLOCK).gds $(RESULTS)/$(BLOCK).spef
 views: $(VIEW_FILES) $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).spef
 picture: $(RESULTS)/placed.png
@@ -55,7 +56,8 @@ TIMING_REPORTS = flow/lib/clock_report.tcl flow/lib/timing_report.tcl
 STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(TIMING_REPORTS)
 STAMP_grt = $(RESULTS)/cts.odb $(FLOW_SETUP) flow/lib/grt.tcl $(TIMING_REPORTS)
 STAMP_route = $(RESULTS)/grt.odb $(FLOW_SETUP) flow/lib/route.tcl
-STAMP_final = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/final.tcl
+STAMP_eco = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/rcx.tcl
+STAMP_final = $(RESULTS)/eco.odb $(FLOW_SETUP) flow/lib/final.tcl
 STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl flow/lib/rcx.tcl \
     flow/lib/buffer_report.tcl $(TIMING_REPORTS)
 STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -77,7 +79,8 @@ $(RESULTS)/detail_place.sum: $(RESULTS)/global_place.odb
 $(RESULTS)/cts.sum: $(RESULTS)/detail_place.odb
 $(RESULTS)/grt.sum: $(RESULTS)/cts.odb
 $(RESULTS)/route.sum: $(RESULTS)/grt.odb
-$(RESULTS)/final.sum: $(RESULTS)/route.odb
+$(RESULTS)/eco.sum: $(RESULTS)/route.odb
+$(RESULTS)/final.sum: $(RESULTS)/eco.odb
 $(RESULTS)/extract.sum $(RESULTS)/gds.sum $(RESULTS)/routed_picture.sum: $(RESULTS)/final.odb
 $(RESULTS)/picture.sum: $(RESULTS)/detail_place.odb
 $(VIEWS)/views.sum: $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef
@@ -135,6 +138,11 @@ define extraction
 	    || { tail -20 $(LOGS)/$(3).log; exit 1; }; \
 	echo "$(3): $$(( $$(date +%s) - start )) s"
 endef
+
+# ECO on the routed database
+$(RESULTS)/eco.odb: $(RESULTS)/eco.sum
+	$(call extraction,$(RESULTS)/route.def,$(RESULTS)/route.spef,route_extraction)
+	$(call layout_stage,eco,SPEF=$(RESULTS)/route.spef)
 
 $(RESULTS)/final.odb: $(RESULTS)/final.sum
 	$(call layout_stage,final)

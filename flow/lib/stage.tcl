@@ -9,7 +9,7 @@ source flow/$top/setup.tcl
 set_thread_count $threads
 
 set inputs {floorplan {} grid floorplan global_place grid detail_place global_place cts detail_place
-            grt cts route grt final route extract final}
+            grt cts route grt eco route final eco extract final}
 set previous [dict get $inputs $stage]
 set placing [expr {$stage in {floorplan grid global_place detail_place}}]
 
@@ -48,7 +48,7 @@ if {$previous eq ""} {
 source flow/lib/flow_checks.tcl
 read_constraints_strictly $sdc_shift
 set_mode func
-if {$stage in {grt route final extract}} {
+if {$stage in {grt route eco final extract}} {
     set ::clock_tree_built 1
 }
 read_constraints_strictly $sdc_func

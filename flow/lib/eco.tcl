@@ -1,0 +1,127 @@
+# ECO on the routed database: times it on extracted parasitics, mends what fails, routes the change
+
+source flow/$top/eco.tcl
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+
+proc eco_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+    return $cells
+}
+
+proc eco_failing {side margin} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        lappend pins [get_full_name [$path pin]]
+    }
+    return $pins
+}
+
+proc eco_electrical {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [sta::max_fanout_violation_count]}]
+}
+
+# What fails
+set before [eco_cells]
+set setup_failing [eco_failing max $eco_setup_margin]
+set hold_failing [eco_failing min $eco_hold_margin]
+set electrical [eco_electrical]
+set stream [open $reports/eco.rpt w]
+puts $stream [format "routed: setup %.1f ps, hold %.1f ps, %d setup ends and %d hold ends under margin, %d electrical" \
+    [worst_slack -max] [worst_slack -min] [llength $setup_failing] [llength $hold_failing] $electrical]
+
+# Repair
+set changed_nets {}
+if {[llength $setup_failing] + [llength $hold_failing] + $electrical > 0} {
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {[llength $setup_failing] > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set hold_failing [eco_failing min $eco_hold_margin]
+        if {[llength $hold_failing] == 0} {
+            break
+        }
+        foreach pin_name $hold_failing {
+            set pin [get_pins $pin_name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold -net_name eco_hold
+        }
+        puts $stream "round $round: [llength $hold_failing] hold buffers"
+    }
+
+    # Only new and resized cells move.
+    set after [eco_cells]
+    set moved {}
+    foreach inst [$layout getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            lappend moved $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$layout getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Nets of the changed cells lose their wires and are routed again.
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $changed_nets} {
+                lappend changed_nets $net
+            }
+        }
+    }
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/eco_drc.rpt -verbose 1
+    global_connect
+}
+
+# What changed
+set after [eco_cells]
+set added 0
+set resized 0
+set removed 0
+dict for {name master} $after {
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne $master} {
+        incr resized
+    }
+}
+dict for {name master} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+if {$added + $resized + $removed == 0} {
+    puts $stream "eco: nothing to repair, the routed database is kept as it is"
+} else {
+    puts $stream "eco: $added cells added, $resized resized, $removed removed, [llength $changed_nets] nets routed again"
+}
+close $stream
+puts [exec cat $reports/eco.rpt]

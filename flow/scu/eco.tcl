@@ -1,0 +1,13 @@
+# Hessite-SCU ECO settings, read by the ECO stage on the routed database
+
+# Targets
+# The ECO works to the sign-off limits on the parasitics that sign-off extracts. Routing repair
+# has already met them with its own margin, so this stage mends only what that extraction shows.
+set eco_setup_margin 0
+set eco_hold_margin 0
+
+# Cells
+# Hold is mended by a buffer in front of the failing pin, placed under it, one per round. At FF
+# a BUFx2 adds 8 to 10 ps with its short wire.
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_rounds 4
