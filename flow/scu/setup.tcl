@@ -97,7 +97,8 @@ set threads $::env(THREADS)
 # Clock tree and timing repair
 # The platform prices clock wires at 51 ohm/um, while the trunks run on M5 at 19.
 set clock_wire_layer M5
-# Flat timing at the parent reads hold inside a block a few ps worse than the block alone, and
-# sign-off read the routed block 4 ps worse than the router's own extraction, so we repair to 15.
-set hold_margin 15
-set routed_hold_margin 15
+# Hold is repaired to 2 ps, because the router's own extraction reads the worst hold ends within
+# 1.1 ps of sign-off's (route-05) and the ECO stage mends any end that still fails on sign-off's
+# parasitics.
+set hold_margin 2
+set routed_hold_margin 2
