@@ -105,6 +105,19 @@ foreach inst [concat $banks $map_inst] {
         [expr {min([microns [$core_box yMax]], [microns [$box yMax]] + $macro_halo)}]]
 }
 
+# South margin
+# The bank row stands on the core's south edge, and the macros block M1 to M4, so the router took
+# the 2.16 um margin below them as a channel (133 nets in route-04). The margin is blocked on the
+# signal layers, which keeps every wire inside the core and leaves the die edge to the parent.
+# The blockage stops 0.108 um short of the core, where the bottom rails and their vias lie.
+lassign [split $signal_layers -] first_layer last_layer
+set first [[[ord::get_db_tech] findLayer $first_layer] getRoutingLevel]
+set last [[[ord::get_db_tech] findLayer $last_layer] getRoutingLevel]
+for {set level $first} {$level <= $last} {incr level} {
+    odb::dbObstruction_create $layout [[ord::get_db_tech] findRoutingLayer $level] \
+        0 0 [$layout micronsToDbu $die_width] [expr {[$core_box yMin] - [$layout micronsToDbu 0.108]}]
+}
+
 # Side columns
 # Each column is a region that its cells must keep to, while other cells may use it too.
 set column_boxes [dict create \
