@@ -112,6 +112,8 @@ read_constraints_strictly $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+source flow/lib/scan_reorder.tcl
+
 # Repair
 # Setup is bound by the slow corner and hold by the fast one. Every macro input needs about 50 ps
 # of hold, which only buffers in front of the pins give.
