@@ -6,6 +6,8 @@ set dbu [$layout getDbUnitsPerMicron]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
+read_constraints_strictly $sdc_func
+unset_case_analysis [get_ports scan_en]
 
 proc eco_cells {} {
     set cells [dict create]

@@ -1,10 +1,11 @@
 # Hessite-SCU ECO settings, read by the ECO stage on the routed database
 
 # Targets
-# The ECO works to the sign-off limits on the parasitics that sign-off extracts. Routing repair
-# has already met them with its own margin, so this stage mends only what that extraction shows.
+# The ECO works to the sign-off limits on the parasitics that sign-off extracts. Its session loads
+# both corners, which reads port paths up to 0.65 ps better than sign-off's sessions of one corner
+# each (route-05), so hold gets 1 ps.
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 1
 
 # Cells
 # Hold is mended by a buffer in front of the failing pin, placed under it, one per round. At FF
