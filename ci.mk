@@ -28,6 +28,7 @@ ci-early: place
 signoff: final views
 	@status=0; \
 	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report check-views parent-timing check-lef-pins \
-	    CHECK_DB=$(RESULTS)/final.odb || status=1; \
+	    CHECK_DB=$(RESULTS)/final.odb LOOP_SPEF_SLOW=$(RESULTS)/$(BLOCK).spef \
+	    LOOP_SPEF_FAST=$(RESULTS)/$(BLOCK).spef || status=1; \
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
 	exit $$status
