@@ -786,16 +786,17 @@ Derived sizes and margins
 Outline
 -------
 
-The cell count is planned at 48,000 with a total area of about 6,500 um2 (about
-0.135 um2 a cell). The macros take 8 x 20.33 x 166.6 = 27,096 um2 for the banks
-and 8.36 x 33.6 = 281 um2 for the noise map, about 27,380 um2 together. At 53%
-utilization, counting macros, the core needs (6,500 + 27,380) / 0.53 = 63,900,
-or about 64,000 um2. At 1.2:1 that is 277 um wide (sqrt(64,000 x 1.2)) and
-231 um high.
+The planned size is about 25,000 logic cells at ``SMOOTH_TAPS`` = 9, and the
+cell count is capped at 50,000, twice that. The first estimate was 48,000 cells
+of about 6,500 um2 (about 0.135 um2 a cell), until trial synthesis measured
+22,337 to 25,109 logic cells for three to nine taps (run synth-taps). The macros
+take 8 x 20.33 x 166.6 = 27,096 um2 for the banks and 8.36 x 33.6 = 281 um2 for
+the noise map, about 27,380 um2 together. At 53% utilization, counting macros,
+the estimated cells and the macros need (6,500 + 27,380) / 0.53 = 63,900, or
+about 64,000 um2. At 1.2:1 that is 277 um wide (sqrt(64,000 x 1.2)) and 231 um
+high.
 
-Synthesis gives about half the planned cell count at every smoothing window
-(run synth-taps). We set ``SMOOTH_TAPS`` to 9, the value that comes nearest the
-planned 48,000 cells.
+We set ``SMOOTH_TAPS`` to 9, the value nearest the first estimate.
 
 .. list-table::
    :header-rows: 1
@@ -817,10 +818,10 @@ planned 48,000 cells.
    :widths: 40 30 30
 
    * - Figure
-     - Planned
+     - First estimate
      - Synthesized (``SMOOTH_TAPS`` = 9)
    * - logic cells
-     - about 48,000
+     - 48,000, now planned at about 25,000
      - 25,109
    * - cell area
      - about 6,500 um2
