@@ -173,3 +173,27 @@ and fillers.
      - 1
      - 0
      - 37,001 cells (53.3%)
+   * - `route-05 <route-05.rst>`_
+     - extracted layout, GDS, sign-off's extraction, ECO stage
+     - +103.0
+     - 0
+     - +6.9 (FF)
+     - 1
+     - 0
+     - 32,680 (52.7%)
+   * - `eco-01 <eco-01.rst>`_
+     - ECO stage with raised targets, scratch copy of route-05
+     - +105.2
+     - 0
+     - +12.0 (FF)
+     - n/a
+     - 0
+     - 552 cells added
+   * - `route-06 <route-06.rst>`_
+     - extracted layout, GDS, scan chains reordered by leaf
+     - +64.9
+     - 0
+     - +7.3 (FF)
+     - 1
+     - 0
+     - 32,606 (52.6%), 31,885 cells
