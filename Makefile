@@ -26,7 +26,7 @@ FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl
 
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
-VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.lef .v _pg.v .sdc $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
+VIEW_FILES = $(addprefix $(VIEWS)/$(BLOCK),.lef .v _pg.v .sdc _shift.sdc $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))))
 
 .PHONY: synth floorplan place cts grt route eco final views picture picture-routed FORCE
 .DEFAULT_GOAL := place

@@ -30,8 +30,15 @@ if {$corner eq "SS"} {
 read_spef $results/$top.spef
 
 # Constraints
+# The shift mode's constraints are written as they read on this layout, and set_mode then starts
+# the functional mode empty for the timing model.
 source flow/lib/flow_checks.tcl
 set ::clock_tree_built 1
+if {$corner eq "SS"} {
+    read_constraints_strictly $sdc_shift
+    write_sdc $views/${top}_shift.sdc
+    set_mode func
+}
 read_constraints_strictly constraints/${top}_views.sdc
 if {$corner eq "SS"} {
     write_sdc $views/$top.sdc
