@@ -197,3 +197,11 @@ and fillers.
      - 1
      - 0
      - 32,606 (52.6%), 31,885 cells
+   * - `loop-paths-03 <loop-paths-03.rst>`_
+     - loop and bank pin report on route-06
+     - +138.8 (loop)
+     - 0
+     - +19.1 (FF, write data)
+     - n/a
+     - n/a
+     - n/a
