@@ -501,6 +501,23 @@ def case_forward2000(taps):
     case.send(strobe_cycle(rng))
     case.wait_done()
     case.read_counters()
+
+    # Records of 2^k + 1 units back to back, so that each record's last read of a bank (address
+    # 2^k) comes two edges before the next record's read of address 0 and differs from it in one
+    # address bit. An 8-bin record follows the longest one for the same reason. A forward compare
+    # that loses that bit adds the wrong sum into bins 0 to 7, which segment 0's new map entry turns
+    # into one peak.
+    lengths = [(1 << k) + 1 for k in range(11)] + [1]
+    case.write(baseline_addr(0), 0)
+    case.write(threshold_addr(0), 0)
+    case.start_run(len(lengths), max(lengths), 0)
+    for units in lengths:
+        case.send(record_cycles(random_samples(rng, 8 * units)))
+    case.send(strobe_cycle(rng))
+    case.wait_done()
+    counters = case.read_counters()
+    require(counters[RECORDS_SUMMED] == len(lengths) and counters[FRAMING_ERRORS] == len(lengths) - 2,
+            "forward2000: counters of the run of growing records")
     case.end()
     return case
 

@@ -51,6 +51,16 @@ fails = "bench:run/test=tailstall"
 patch = "tests/faults/map_full_word.patch"
 fails = "bench:run/test=tworuns"
 
+# The testbench with probes bound into the bank macros and the pair clock gates: forwarding counted
+# on every bank, sums checked at the macro pins, and no pair clock edge while the core is idle. The
+# mutant check simulates a flattened netlist in which only macros and clock gate cells remain, so
+# the probes name no signal of the design.
+[[extra_bench]]
+top = "scu_tb"
+files = ["tb/scu_tb.sv", "tb/scu_probe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=forward2000"]
+
 # Ports that the locked limits leave out, held to the budgets that the SDC gives them.
 [[timing.port]]
 name = "rst_n"
