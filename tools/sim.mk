@@ -42,9 +42,17 @@ define bench_runs
 	done; exit $$status
 endef
 
-.PHONY: bench bench-one bench-poppy bench-verilator
+# The testbench with the probes bound into the bank macros and the clock gate cells, in Poppy
+PROBE_TESTS ?= forward2000
+bench_command.probes = poppy sim $(BENCH_SOURCES) tb/scu_probe_tb.sv --top scu_tb --timescale 1ns/1ps \
+    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(SIM_DIR)/probes/cache
 
-bench: $(addprefix bench-,$(BENCH_SIMS))
+.PHONY: bench bench-one bench-poppy bench-verilator bench-probes
+
+bench: $(addprefix bench-,$(BENCH_SIMS)) bench-probes
+
+bench-probes:
+	$(call bench_runs,probes,$(or $(TEST),$(PROBE_TESTS)))
 
 bench-poppy:
 	$(call bench_runs,poppy,$(or $(TEST),$(BENCH_TESTS)))
