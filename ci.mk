@@ -15,7 +15,7 @@ ci-function:
 	    --out $(SIGNOFF_OUT)/ci-function
 
 ci-bench:
-	$(MAKE) bench-four-state xcheck
+	$(MAKE) bench-four-state bench-probes xcheck
 
 ci-flow: place check-floorplan equivalence scan-sim check-targets
 
