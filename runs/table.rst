@@ -205,3 +205,19 @@ and fillers.
      - n/a
      - n/a
      - n/a
+   * - `forward-01 <forward-01.rst>`_
+     - probe bench, forwarding counted on every bank
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,999 forwards on each bank
+   * - `signoff-09 <signoff-09.rst>`_
+     - sign-off on route-06, SIGNOFF FAIL (record only)
+     - +64.9
+     - 0
+     - +7.3 (FF)
+     - 1
+     - 0
+     - 31,876 cells (52.6%)
