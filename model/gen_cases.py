@@ -26,6 +26,8 @@ ops drive consecutive clk cycles, with no cycle between them.
                     [34] read, [33:32] resp, [31:0] write data or read data
     10 WRITE_RESET_B [95:88] reset cycles, [87:80] watch cycles, [79:76] wstrb,
                     [75:64] addr, [31:0] data
+    11 READ_RESET_R [95:88] reset cycles, [87:80] watch cycles, [75:64] addr,
+                    [33:32] rresp, [31:0] data
     FF END
 
 RESET_ACCESS holds rst_n low like CORE_RESET and issues one access while it
@@ -37,6 +39,10 @@ WRITE_RESET_B completes a write handshake with bready low and, once bvalid
 is high, holds axi_rst_n low for the given AXI cycles. bready rises in the
 first cycle after the reset and bvalid must stay low for the watch cycles.
 The write has taken effect, and the next write must get one response.
+
+READ_RESET_R is the same for a read with rready low. The response that
+waits must carry the given data and rresp, and s_axi_rvalid must be low
+from the edge after the one that first samples axi_rst_n low.
 
 <case>.peaks.hex holds 148-bit records {[147:144] condition, [143:132] race
 write, [128] tlast, [127:0] tdata}. Condition 0 is unconditional, 1 applies
@@ -81,6 +87,7 @@ OP_FIGURE_START = 0x0D
 OP_WAIT_DONE = 0x0E
 OP_RESET_ACCESS = 0x0F
 OP_WRITE_RESET_B = 0x10
+OP_READ_RESET_R = 0x11
 OP_END = 0xFF
 
 MAX_REPEAT = 0xFFFF
@@ -142,6 +149,14 @@ class Case:
     def write_reset_response(self, addr, data, hold, watch=4, strb=0xF):
         self.model.write_reset_response(addr, data, strb, hold, watch)
         self.emit(OP_WRITE_RESET_B, hold << 88 | watch << 80 | strb << 76 | addr << 64 | data)
+
+    def read_reset_response(self, addr, hold, watch=4, expect=None):
+        data, mask, response = self.model.read_reset_response(addr, hold, watch)
+        if mask != WORD_MASK:
+            raise AssertionError(f"{self.name}: read {addr:#05x} cut in its response is not fully predictable")
+        if expect is not None and data != expect:
+            raise AssertionError(f"{self.name}: read {addr:#05x} gives {data:#x}, not {expect:#x}")
+        self.emit(OP_READ_RESET_R, hold << 88 | watch << 80 | addr << 64 | response << 32 | data)
 
     # register port
 
@@ -575,6 +590,45 @@ class Sequence:
         self.cycles += [(pack_lanes(random_samples(self.rng, 4)), False) for _ in range(cycles)]
 
 
+def head_weights(y, peaks, taps):
+    """Lane-weighted sum of the leading bins of every step that a peak takes up from lane 0."""
+    half = (taps - 1) // 2
+    weights = []
+    for peak in peaks:
+        lane_zero = peak.first + (-(peak.first + half)) % 4
+        for low in range(lane_zero, peak.last + 1, 4):
+            weights.append(sum(lane * y[low + lane] for lane in range(1, 4) if low + lane <= peak.last))
+    return weights
+
+
+def split_sums(sums, count):
+    """Records whose samples add up to the given sums."""
+    return [[total // count + (index < total % count) for total in sums] for index in range(count)]
+
+
+def opening_peak(taps, low, lane, top):
+    """Sums of bins low to low + 127 that hold one peak whose run opens in the given lane at its
+    highest bin, and the threshold that makes it. The sums hold top over the smoothing window of
+    the first bin and then fall slowly, so the smoothed run falls from its first bin on."""
+    half = (taps - 1) // 2
+    first = low + 32 + (lane - (low + 32 + half)) % 4
+    for step in (512, 256, 128, 64, 32, 16, 8):
+        sums = [0] * SEGMENT_BINS
+        for i in range(first - half - low, SEGMENT_BINS - 16):
+            offset = i - (first + half - low)
+            sums[i] = top - step * offset if offset > 0 else top
+            if sums[i] < top // 2:
+                sums[i] = 0
+                break
+        y = scu.smooth(sums, taps)
+        threshold = y[first - low - 1]
+        peaks = scu.find_peaks(y, [threshold] * (len(y) // SEGMENT_BINS))
+        if (len(peaks) == 1 and peaks[0].first == first - low and peaks[0].width >= 4
+                and y[first - low] > max(y[first - low + 1:peaks[0].last + 1])):
+            return sums, threshold, first
+    raise AssertionError(f"no peak opens at its highest bin in lane {lane}")
+
+
 def case_mixed(taps):
     case = Case("mixed", taps)
     rng = random.Random(303)
@@ -643,6 +697,47 @@ def case_mixed(taps):
     require(counters[IGNORED_RECORDS] == 3, "mixed: ignored records")
     require(counters[STATUS] == IDLE | DONE | FRAMING | SHORT, "mixed: status")
     require(len(case.records()) == 1, "mixed: one peak over the summed bins")
+
+    # Full-scale 8-bin records, so that the lanes of one step of the peak weigh more than 2^24
+    # and the area sets bits 23 and 24
+    count = 3600
+    heavy = [[rng.randint(960, 1023) for _ in range(8)] for _ in range(count)]
+    sums = spectrum_of(heavy)
+    expected = scu.readout_peaks(sums, 0, baselines, thresholds, taps)
+    y = scu.smooth(scu.subtract_baseline(sums, 0, baselines), taps)
+    require(len(expected) == 1 and any(weight >> 24 & 1 for weight in head_weights(y, expected, taps)),
+            "mixed: a step of the heavy peak must set bit 24 of its weight")
+    require(expected[0].area >> 23 & 3 == 3, "mixed: the heavy peak must set area bits 23 and 24")
+    case.start_run(count, 1, 0)
+    for samples in heavy:
+        case.send(record_cycles(samples))
+    case.send(strobe_cycle(rng))
+    case.wait_done()
+    counters = case.read_counters()
+    require(counters[RECORDS_SUMMED] == count and counters[STATUS] == IDLE | DONE, "mixed: heavy run")
+
+    # Peaks whose highest bin opens their run, in lanes 1 to 3 of a step, with bit 13 of the height set
+    count = 16
+    sums = [0] * (4 * SEGMENT_BINS)
+    firsts = []
+    for entry, lane, top in ((1, 1, 0x2800), (2, 2, 0x3A5C), (3, 3, 0x2F0F)):
+        low = entry * SEGMENT_BINS
+        sums[low:low + SEGMENT_BINS], thresholds[entry], first = opening_peak(taps, low, lane, top)
+        baselines[entry] = 0
+        case.program_map(baselines, thresholds, [entry])
+        firsts.append(first)
+    expected = scu.readout_peaks(sums, 0, baselines, thresholds, taps)
+    require([peak.first for peak in expected] == firsts and all(peak.height >> 13 & 1 for peak in expected),
+            "mixed: peaks that open at their highest bin")
+    records = split_sums(sums, count)
+    require(max(max(samples) for samples in records) <= 1023, "mixed: samples of the opening peaks")
+    case.start_run(count, len(sums) // 8, 0)
+    for samples in records:
+        case.send(record_cycles(samples))
+    case.send(strobe_cycle(rng))
+    case.wait_done()
+    counters = case.read_counters()
+    require(counters[PEAKS_SENT] == len(firsts) and counters[STATUS] == IDLE | DONE, "mixed: opening peaks")
     case.end()
     return case
 
@@ -1025,6 +1120,14 @@ def case_axi_reset(taps):
     case.write_reset_response(RECORD_COUNT, 9, hold=2)
     case.write(RECORD_COUNT, 5)
     case.read(RECORD_COUNT, expect=5)
+
+    # read response waiting for rready when a reset cuts it
+    configure()
+    case.read_reset_response(LENGTH, hold=2, expect=99)
+    case.read(LENGTH, expect=scu.RESET_LENGTH)
+    case.read_reset_response(STATUS, hold=3, expect=IDLE)
+    case.read(STATUS, expect=IDLE)
+    case.read(RECORD_COUNT, expect=scu.RESET_RECORD_COUNT)
 
     # AXI reset in a gap while summing
     peaks = random_peaks(rng, 10, 20, 1000, 120)

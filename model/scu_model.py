@@ -986,6 +986,23 @@ class ScuModel:
         self._advance(5 + cycles, 8 + cycles, 6 + cycles)
         return response
 
+    def read_reset_response(self, addr, hold, watch):
+        """A read whose response waits with rready low while an AXI reset of hold cycles cuts it.
+
+        The data is taken at the handshake and shows while rvalid waits. The
+        response must never complete, and rready stays high for watch AXI
+        cycles after the reset. Returns (data, compare mask, rresp).
+        """
+        self._require_axi()
+        self._settle()
+        if self.race_busy:
+            raise ModelError("AXI read while map-race writes may be in flight")
+        result = self._read_value(addr)
+        self._axi_reset_effects(hold)
+        cycles = 2 * (hold + watch)
+        self._advance(5 + cycles, 8 + cycles, 6 + cycles)
+        return result
+
     def _cut_effects(self, addr, data, window):
         word = addr & 0xFFC
         if word == CONTROL and data & 3:

@@ -541,6 +541,14 @@ def test_write_whose_response_a_reset_cuts_has_taken_effect():
         model.write_reset_response(CONTROL, 1, 0xF, 1, 4)
 
 
+def test_read_whose_response_a_reset_cuts_returns_the_old_value():
+    model = ready_model()
+    model.write(LENGTH, 100)
+    assert model.read_reset_response(LENGTH, 2, 4) == (100, WORD_MASK, OKAY)
+    assert model.read(LENGTH)[0] == scu.RESET_LENGTH
+    assert model.read_reset_response(0xC00, 2, 4) == (0, WORD_MASK, SLVERR)
+
+
 def test_race_merges_conditions():
     alternatives = [
         [(10, 0, 1), (500, 1, 9)],
@@ -573,7 +581,7 @@ def load_case(taps, name):
 
 
 VALID_OPS = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F, 0x10,
-             0xFF}
+             0x11, 0xFF}
 
 
 @pytest.mark.parametrize("taps", TAPS)
@@ -944,6 +952,15 @@ class Replay:
         self.axi_reset(hold, handshake + 4)
         self.ticks_to(self.t + 2 * watch)
 
+    def read_reset_response(self, word):
+        addr = (word >> 64) & 0xFFF
+        capture = self.capture_edge(addr)
+        self.ticks_to(capture)
+        value, response = self.axi_read(addr)
+        assert (value, response) == (word & WORD_MASK, (word >> 32) & 3), f"read {addr:#x} cut at {self.t}"
+        self.axi_reset((word >> 88) & 0xFF, capture + 6)
+        self.ticks_to(self.t + 2 * ((word >> 80) & 0xFF))
+
     def race(self, addr, values, count, start):
         first = self.race_writes
         self.race_writes += count
@@ -1007,6 +1024,8 @@ class Replay:
                 self.reset_access(word)
             elif opcode == 0x10:
                 self.write_reset_response(addr, low, (word >> 76) & 0xF, (word >> 88) & 0xFF, (word >> 80) & 0xFF)
+            elif opcode == 0x11:
+                self.read_reset_response(word)
             elif opcode == 0xFF:
                 break
 

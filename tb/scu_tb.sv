@@ -26,6 +26,7 @@ module scu_tb;
   localparam logic [7:0] OP_WAIT_DONE = 8'h0E;
   localparam logic [7:0] OP_RESET_ACCESS = 8'h0F;
   localparam logic [7:0] OP_WRITE_RESET_B = 8'h10;
+  localparam logic [7:0] OP_READ_RESET_R = 8'h11;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -160,6 +161,7 @@ module scu_tb;
       OP_WAIT_DONE: return "WAIT_DONE";
       OP_RESET_ACCESS: return "RESET_ACCESS";
       OP_WRITE_RESET_B: return "WRITE_RESET_B";
+      OP_READ_RESET_R: return "READ_RESET_R";
       OP_END: return "END";
       default: return "unknown";
     endcase
@@ -620,6 +622,52 @@ module scu_tb;
     write_channel_busy = 0;
   endtask
 
+  // Read cut while its response waits
+  // The read is handshaken with rready low. Once rvalid is high, axi_rst_n goes low for the given AXI
+  // cycles, and rready rises in the first cycle after the reset. The AXI monitor requires rvalid low from
+  // the edge after the one that samples the reset, and no response may follow.
+  task automatic read_reset_response(input logic [127:0] op);
+    int waited;
+
+    s_axi_rready = 0;
+    s_axi_araddr = op[75:64];
+    s_axi_arvalid = 1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fail($sformatf("read of %h not accepted after %0d AXI cycles", op[75:64], AXI_TIMEOUT));
+    end while (s_axi_arready !== 1'b1);
+    @(negedge clk);
+    s_axi_arvalid = 0;
+
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fail($sformatf("no read response for %h after %0d AXI cycles", op[75:64], AXI_TIMEOUT));
+    end while (s_axi_rvalid !== 1'b1);
+    if (s_axi_rresp !== op[33:32] || s_axi_rdata !== op[31:0])
+      fail($sformatf("read of %h waiting for rready: expected %h with response %b, got %h with %b",
+                     op[75:64], op[31:0], op[33:32], s_axi_rdata, s_axi_rresp));
+
+    @(negedge clk);
+    axi_rst_n = 0;
+    repeat (op[95:88]) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1;
+    s_axi_rready = 1;
+    repeat (op[87:80]) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("read of %h answered after an AXI reset cut its response", op[75:64]));
+    end
+    @(negedge clk);
+    s_axi_rready = 0;
+  endtask
+
   // Map race
   initial begin
     logic [127:0] request;
@@ -748,6 +796,8 @@ module scu_tb;
           OP_RESET_ACCESS: reset_access(op);
 
           OP_WRITE_RESET_B: write_reset_response(op);
+
+          OP_READ_RESET_R: read_reset_response(op);
 
           OP_WAIT_TVALID: begin
             start = cycle;
