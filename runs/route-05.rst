@@ -60,6 +60,38 @@ sign-off. Reading the constraints again after the SPEF left 0.65 ps, which is wh
 both corners loaded differs from sign-off's sessions of one corner each (0.20 ps with the fast
 corner alone).
 
+With both changes in, the flow's final timing and sign-off read the same 20 worst hold ends of the
+route-06 layout (route-06 differs from route-05 only in its scan order) as follows::
+
+    route-06 layout, the flow's final timing
+    hold end at FF                                        sign-off      flow    diff
+    u_raw_pipe.raw_west[220]/D                               +7.31     +7.92   -0.61
+    u_axi_regs.write_data_q[15]/D                            +7.58     +7.64   -0.06
+    u_raw_pipe.raw_west[148]/D                               +7.63     +8.26   -0.63
+    u_centroid_div.shifted_area_q[35]/SI                     +7.65     +7.66   -0.01
+    u_centroid_div.g_stage[5].area_q[8]/SI                   +8.18     +8.19   -0.01
+    u_raw_pipe.raw_west[157]/D                               +8.29     +8.91   -0.62
+    u_axi_regs.write_data_q[16]/D                            +8.30     +8.36   -0.06
+    u_adc_in.in_data[12]/SI                                  +8.34     +8.37   -0.03
+    u_peak_out.g_entry[3].entry_q[102]/SI                    +8.36     +8.36   -0.00
+    u_raw_pipe.raw_west[235]/D                               +8.36     +8.96   -0.60
+    u_raw_pipe.raw_west[230]/D                               +8.52     +9.14   -0.62
+    u_centroid_div.g_stage[10].height_q[7]/SI                +8.53     +8.54   -0.01
+    u_raw_pipe.raw_west[93]/D                                +8.58     +9.18   -0.60
+    u_centroid_div.g_stage[5].quotient_q[2]/SI               +8.61     +8.61   -0.00
+    u_peak_detect.pd_area[16]/SI                             +8.61     +8.61   +0.00
+    u_centroid_div.g_stage[8].area_q[10]/SI                  +8.62     +8.63   -0.01
+    u_peak_out.held_q[86]/SI                                 +8.68     +8.70   -0.02
+    u_peak_out.g_entry[1].entry_q[27]/SI                     +8.69     +8.71   -0.02
+    u_smooth.g_stage[2].carry_q[57]/SI                       +8.70     +8.73   -0.03
+    u_centroid_div.g_stage[4].quotient_q[9]/SI               +8.71     +8.73   -0.02
+    worst 200 ends: sign-off minus flow -0.65 to +0.03 ps; all 14622 ends: -0.79 to +22.44 ps
+
+The registers behind input ports keep the largest difference, 0.6 ps, which is the two-corner
+session. The ends that sign-off reads up to 22 ps better than the flow are mostly the output ports, whose
+budgets also count from the mean clock arrival; the flow is pessimistic there, and we did not trace
+it further.
+
 Changes
 -------
 
