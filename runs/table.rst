@@ -221,3 +221,11 @@ and fillers.
      - 1
      - 0
      - 31,876 cells (52.6%)
+   * - `signoff-10 <signoff-10.rst>`_
+     - clean checkout, sign-off with --record, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +7.3 (FF)
+     - 1
+     - 0
+     - 31,876 cells (52.6%)
