@@ -2,102 +2,371 @@
 Hessite-SCU integration notes
 =============================
 
-The chip carries two instances of ``scu``, one for each detector gain channel.
-Each is a flat hard block with a row of eight SRAM banks along its south edge.
-The die is 276.912 x 231.660 um, the outline frozen with the RTL
-(specification, section Derived sizes and margins). The ports and registers are specified in the Hessite-SCU
-interface specification.
+``scu`` is a flat hard block of 276.912 x 231.660 um with a row of eight SRAM
+banks along its south edge and the readout logic in the strip above them. The
+chip carries two instances, one for each detector gain channel. The outline was
+frozen with the RTL (Hessite-SCU specification, section Derived sizes and
+margins), and the ports and registers are specified in the Hessite-SCU interface
+specification.
+
+Figures that come from a layout name their run. They describe the layout of
+route-06, the layout of release 1.0, which sign-off judged in signoff-10.
+
+Pins
+====
+
+Every signal pin is a 0.084 x 0.024 um shape at the die edge, on M4 on the west
+and east edges and on M5 on the north edge. The south edge has no pins. The
+positions below are pin centres along the edge, measured from the die's
+south-west corner (y on the west and east edges, x on the north edge). The pins
+of a group are packed rather than spread evenly. The closest are 0.096 um apart,
+on every second track, with wider gaps between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 22 24
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Closest pitch
+   * - ``adc_data``, ``adc_start``
+     - 41
+     - west
+     - M4
+     - 90.540 to 100.428
+     - 0.096 um
+   * - ``raw_in``
+     - 256
+     - west
+     - M4
+     - 79.980 to 149.100
+     - 0.096 um
+   * - ``scan_in``
+     - 16
+     - west
+     - M4
+     - 9.276 to 222.396
+     - 14.208 um
+   * - ``raw_out``
+     - 256
+     - east
+     - M4
+     - 79.980 to 149.100
+     - 0.096 um
+   * - ``pk_tdata``, ``pk_tvalid``, ``pk_tlast``, ``pk_tready``
+     - 131
+     - east
+     - M4
+     - 170.316 to 208.812
+     - 0.096 um
+   * - ``scan_out``
+     - 16
+     - east
+     - M4
+     - 9.276 to 222.396
+     - 14.208 um
+   * - ``s_axi_*``
+     - 106
+     - north
+     - M5
+     - 38.508 to 52.236, and six pins at 237.888 to 238.368
+     - 0.096 um
+   * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - 4
+     - north
+     - M5
+     - 128.460 to 128.748
+     - 0.096 um
+   * - ``scan_en``
+     - 1
+     - north
+     - M5
+     - 140.460
+     -
+
+The six register port pins at the east end of its range are the ones that no
+logic uses (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_bresp[0]``
+and ``s_axi_rresp[0]``, the last two tied low). ``scan_in[i]`` and
+``scan_out[i]`` stand at the same height, so chain ``i`` crosses the block from
+west to east.
+
+The supply pins are the block's M9 straps. They run north to south over the
+whole core, and VDD and VSS alternate every 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 16 24 24
+
+   * - Net
+     - Straps
+     - Layer
+     - Width
+     - Left edges (x, um)
+     - Extent (y, um)
+   * - ``VDD``
+     - 12
+     - M9
+     - 1.6 um
+     - 20.16 to 257.76, every 21.6
+     - 2.151 to 229.509
+   * - ``VSS``
+     - 13
+     - M9
+     - 1.6 um
+     - 9.36 to 268.56, every 21.6
+     - 2.151 to 229.509
+
+Signals route on M1 to M7 inside the outline, and M8 and M9 carry the supply
+mesh. The chip must route no signal through the outline on any layer. The
+abstract's obstructions are the drawn shapes rather than one blockage per
+layer, so a parent router sees gaps between them, and the parent floorplan
+should place a routing blockage over the outline.
+
+The raw record bus from the ADC interface to the capture buffer crosses the
+block from ``raw_in`` to ``raw_out``. Inside, it is registered once in the west
+column and once in the east column and runs on M6 over the macro field, so it
+takes two ``clk`` cycles pin to pin, within the three allowed. It has no reset.
 
 Clocks
 ======
 
 ``clk`` runs at 800 MHz. ``axi_clk`` must be ``clk`` divided by two in the chip
-clock controller and phase-aligned with it, so that every rising edge of
-``axi_clk`` coincides with a rising edge of ``clk`` at our pins. We time every
-path between the two domains as one core period and have no synchronizers, so
-``axi_clk`` must not come from an unrelated or free-running source. Inside the
-block the AXI tree is balanced to the core tree at the registers on both sides
-of the crossing. Any skew between the two clock pins at the chip level comes out
-of that core period, so the chip tree must deliver both with the latencies that
-our Liberty views assume.
+clock controller and rising with it, so that every rising edge of ``axi_clk``
+coincides with a rising edge of ``clk`` at our pins. We time every path between
+the two domains as one core period and use no synchronizers, so ``axi_clk`` must
+never come from an unrelated or free-running source.
 
-Port budgets count from the mean clock arrival at our registers. The Liberty
-views carry our insertion delay in their arcs, and the chip's tree is balanced
-against them, so the chip's registers on the other side of a port should be
-clocked at that mean arrival. In the route-04 layout it is 237.5 ps for ``clk``
-and 253.4 ps for ``axi_clk`` at SS, and 144.3 and 151.1 ps at FF, after the
-clock pins. In scan shift both clock ports carry the same 100 MHz scan clock.
+The crossing paths lie inside the block and do not show in its timing models,
+so the parent cannot time them. Any skew between the two clock pins comes out of
+their margins. Their smallest hold slack at FF is 20.7 ps, and setup leaves at
+least 539 ps at SS (route-06, the extraction of the final timing). The chip's
+clock tree must therefore deliver the two pins within 20 ps of each other.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pins. The timing models carry that insertion delay in their arcs.
+A chip register on the other side of a port should therefore see its clock edge
+when our registers do, at the mean arrival after our clock pin. The table gives
+it from an ideal edge at the pin. A ``BUFx2_ASAP7_75t_L`` driver at the pin, as
+the block's own constraints assume, added about 12 ps for ``clk`` and 6 ps for
+``axi_clk`` at SS, and about half that at FF (route-04).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Mean arrival at SS (route-06)
+     - Mean arrival at FF (route-06)
+   * - ``clk``
+     - 1.25 ns
+     - 30 ps, 8 ps
+     - 240.3 ps
+     - 147.9 ps
+   * - ``axi_clk``
+     - 2.5 ns
+     - 60 ps, 8 ps
+     - 253.1 ps
+     - 150.1 ps
+
+The registers of each interface are balanced to their clock's mean. No register
+on a port path lies more than 7.9 ps from it at SS or 10.5 ps at FF (route-06,
+at registers of the raw bus). The table gives the clock arrival at the
+registers behind each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Interface
+     - Registers
+     - Arrival at SS (route-06)
+     - Arrival at FF (route-06)
+   * - ``adc_*``, ``raw_in`` (in)
+     - 297
+     - 240.1 to 248.2 ps
+     - 145.9 to 152.1 ps
+   * - ``raw_out`` (out)
+     - 256
+     - 236.0 to 246.0 ps
+     - 146.4 to 158.4 ps
+   * - ``pk_tready`` (in)
+     - 8
+     - 239.4 to 240.0 ps
+     - 147.5 to 148.3 ps
+   * - ``pk_tdata``, ``pk_tvalid``, ``pk_tlast`` (out)
+     - 471
+     - 235.2 to 241.7 ps
+     - 146.2 to 150.8 ps
+   * - ``s_axi_*`` (in)
+     - 91
+     - 251.9 to 258.4 ps
+     - 148.2 to 153.7 ps
+   * - ``s_axi_*`` (out)
+     - 39
+     - 251.9 to 258.4 ps
+     - 148.2 to 153.7 ps
+
+These figures were measured on the route-06 database with the parasitics of the
+final timing and the constraints of the timing models. In scan shift both clock
+ports carry the same 100 MHz scan clock.
 
 Resets
 ======
 
 ``rst_n`` and ``axi_rst_n`` come from the chip's reset controller, asserted and
 released synchronously to ``clk`` and ``axi_clk``. They are timed as inputs of
-their clocks. Each must be held low for at least two cycles of its clock, and
-either may be asserted alone. After power-up both must be asserted. The block
-then clears its spectrum (about 4,100 core cycles), and software must write all
-128 noise-map entries before the first readout.
+their own clocks, with the budgets of the interface specification (450 ps and
+1,000 ps). Each must be held low for at least two cycles of its clock, and
+either may be asserted alone. After power-up both must be asserted. The resets
+are synchronous, so both clocks must run while they are low. A domain is in
+reset from the edge after the one that first samples its reset port low,
+through the first edge that samples it high again.
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each interface does while one domain is in reset and the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Interface
+     - Core in reset (``rst_n``)
+     - AXI in reset (``axi_rst_n``)
+   * - ADC port
+     - ignored
+     - summed as usual, with the parameters that the run latched at START
+   * - peak stream
+     - ``pk_tvalid`` low, records not yet transferred are lost
+     - streams as usual, but a readout that has not yet started waits for the
+       AXI reset to end
+   * - register port
+     - accesses to CONTROL, STATUS and the counters held off with their ready
+       low, until one core edge after the reset ends. Other registers and
+       noise-map writes are served.
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+       and ``s_axi_rvalid`` low, and an access in flight gets no response
+   * - raw record bus
+     - unaffected
+     - unaffected
+
+When ``rst_n`` is first sampled high again at core edge ``t``, accesses to the
+core-owned registers are taken again at ``t+2``, and the block clears its
+spectrum and reports IDLE at ``t+4105``. The noise map keeps its contents
+through either reset, but it is unknown after power-up, so software must write
+all 128 entries before the first readout.
 
 ``rst_n`` is also the reset of the peak stream, as a shared ARESETn is in
 AXI4-Stream. A core reset can withdraw ``pk_tvalid`` before its handshake and
-leave a spectrum without ``pk_tlast``. The stream's receiver must therefore be
-reset by the same ``rst_n`` and ignore ``pk_tvalid`` while it is low. Likewise
-the AXI4-Lite master should share ``axi_rst_n``, because an access in flight at
-an AXI reset gets no response.
-
-Raw record bus
-==============
-
-The 256-bit raw record bus from the ADC interface to the capture buffer crosses
-our outline from west to east. ``raw_in`` enters on the west edge and
-``raw_out`` leaves on the east edge, both on M4. Inside, the bus is registered
-twice, once in the west column and once in the east column, and runs on M6 over
-the macro field with repeaters in the channels between the banks. Pin to pin it
-takes two ``clk`` cycles, within the three allowed. The bus has no reset. Each
-side has a budget of 450 ps at our pins.
-
-Pins and edges
-==============
-
-The ADC port, ``raw_in`` and ``scan_in`` are on the west edge, ``raw_out``, the
-peak stream and ``scan_out`` on the east edge, and the register port, clocks,
-resets and ``scan_en`` in the middle of the north edge. West and east
-pins are on M4 and north pins on M5. The specification, section Floorplan, gives
-the count on each edge. The south edge has no pins. The supply pins ``VDD`` and
-``VSS`` are the M9 straps of the block's mesh.
-
-The router uses the 2.16 um margin between the core and the die edge. On the
-south side it runs 133 nets there, under the banks, on M2, M4 and M6 (run
-route-04). These are scan hops between channels and the low bits of the raw bus.
-They lie inside the die and pass the router's checks, but a parent that abuts
-the south edge must keep its own shapes clear of them.
-
-Signals use M1 to M7 inside the outline. M8 and M9 carry the supply mesh, so the
-chip routes no signal over the block on those layers.
+leave a spectrum without ``pk_tlast``, so the stream's receiver must be reset
+by the same ``rst_n`` and ignore ``pk_tvalid`` while it is low. The AXI4-Lite
+master should share ``axi_rst_n`` too, because an access in flight at an AXI
+reset gets no response.
 
 Scan
 ====
 
-The scan ports are ``scan_in[15:0]`` on the west edge, ``scan_out[15:0]`` on the
-east edge and ``scan_en`` on the north edge. Each of the 16 chains holds flops of
-one clock domain only, and the netlist's chain list gives which chains belong to
-``axi_clk``. The chains invert, so a chain of odd length delivers its input
-inverted. ``scan_en`` must be held low in functional mode, because it opens
-every clock gate and selects the scan path of every flop. The ``axi_clk`` chain
-holds 145 flops and the fifteen ``clk`` chains 442 or 443 each.
+The block has 16 scan chains, each of flops on one clock only, stitched by
+location after placement and reordered by clock leaf after the clock tree. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
+chain ``i``. The scan flops have only an inverted output, so a chain of odd
+length delivers its input inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Chains
+     - Clock
+     - Flops each (route-06)
+     - At ``scan_out``
+   * - 0
+     - ``clk``
+     - 442
+     - as shifted in
+   * - 1 to 13, 15
+     - ``clk``
+     - 443
+     - inverted
+   * - 14
+     - ``axi_clk``
+     - 145
+     - inverted
+
+At 100 MHz the longest chain loads in 4.43 us. ``scan_en`` enters on the north
+edge and is buffered as a tree inside the block. It selects the scan input of
+every flop and opens every clock gate, so it must be held low in functional
+mode. The constraints hold it at a constant in both modes, low in the
+functional mode and high in scan shift, so its transitions are timed in neither.
+The tester should therefore change it only while both clocks are stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Scan shift constraint
+     - Value
+   * - ``clk`` and ``axi_clk``
+     - one 100 MHz clock (10 ns) on both ports, with the functional
+       uncertainties
+   * - ``scan_en``
+     - held high
+   * - ``scan_in`` input delay, ``scan_out`` output delay
+     - 0 to 2,500 ps, a quarter of the shift period, from the mean clock arrival
+   * - other ports
+     - the functional budgets, against the 10 ns clock
+   * - hold at FF
+     - met in the shift mode as in the functional one (+7.3 ps, signoff-10)
+
+In the functional mode the scan ports take the budget of the core inputs
+(450 ps), so that the chain ends stay timed.
 
 Power and IR drop
 =================
 
-The block's static drop limit is 2% per rail, judged from our M9 supply pins at
-the typical corner with 3 mW for each bank and 0.5 mW for the noise map on top
-of the workload's power. Drops add through the hierarchy, so the chip's own grid,
-from its bumps to our pins, must stay within the chip's total allowance less our
-2%. The block itself takes 1.23% of its 2% budget at TT (8.6 mV on VDD, run
-signoff-06), a margin of 0.77% within its own limit. The figure rests on the
-typical SRAM views and is an estimate. The chip's M9 straps over the block
-must continue ours, which are 1.6 um wide every 21.6 um, at the positions of
-our layout.
+The block's static drop limit is 2% per rail, judged from its M9 supply pins at
+the typical corner. Drops add through the hierarchy, so the block takes its 2%
+out of the chip's budget, and the chip's own grid, from its bumps to our pins,
+must stay within the chip's total allowance less that 2%. The chip's M9 straps
+over the block must continue ours, at the positions given in section Pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Rail
+     - Limit at 0.7 V
+     - Measured at TT (signoff-10)
+     - Left
+   * - ``VDD``
+     - 2% (14 mV)
+     - 1.21% (8.5 mV)
+     - 0.79%
+   * - ``VSS``
+     - 2% (14 mV)
+     - 0.98% (6.8 mV)
+     - 1.02%
+
+The drop was judged with 53.7 mW at TT (signoff-10), which includes the
+workload's logic power and the macro powers below. The macro powers are assumed
+and the macros have typical-only views, so the measured drop is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Power each
+     - Count and total
+   * - ``fakeram7_2048x39`` (spectrum bank)
+     - 3 mW
+     - 8, 24 mW
+   * - ``fakeregfile_128x64`` (noise map)
+     - 0.5 mW
+     - 1, 0.5 mW
 
 Hand-off views
 ==============
@@ -117,36 +386,68 @@ Hand-off views
    * - SPEF
      - extracted parasitics of the routed block
    * - LEF
-     - abstract with pins, supply straps and routing obstructions
+     - abstract with pins, supply straps and the drawn obstructions
    * - netlist
-     - final Verilog netlist with stitched scan chains, without and with
-       supplies
+     - final Verilog netlist with stitched scan chains, without supplies
+       (``scu.v``) and with them (``scu_pg.v``)
    * - Liberty
      - timing models at SS, TT and FF, each written with its corner alone and
        without a driving cell at the ports
    * - SDC
-     - constraints of the functional mode
+     - constraints of each mode as read on the routed layout: the functional
+       mode (``scu.sdc``), from which the timing models were written, and scan
+       shift (``scu_shift.sdc``)
 
 The timing models hold the block's own 5% OCV in their setup and hold checks
 but nominal delays on their clock-to-output arcs. The chip must therefore derate
 the block's cell delays as it derates its own cells (``set_timing_derate
--cell_delay``), which changes only those arcs. ``make parent-timing`` times the
-models in a parent that passes every port through, with the specification's
-budgets counted from the mean clock arrival, and compares each port group with
-the routed netlist at the same corner. On the route-04 layout every group meets
-setup and hold, and the models lie within 0.5 ps of the netlist. Without the
-derate on the model, its output paths read 17 to 32 ps better than the netlist
-at SS.
+-cell_delay``), which changes only those arcs.
 
-``make check-lef-pins`` holds the abstract to the GDS. On route-04 its 852 pin
-shapes (829 pins, the supply straps included) are pin shapes of the same layer
-in the GDS, each pin carries its own label, and the two have the same size.
+The SRAM macros have typical-only Liberty views, and the same view stands in at
+every corner. The block's constraints derate the macros by 10% instead of 5%
+for that reason, so a read takes 218 x 1.1 = 240 ps and each input needs 55 ps
+of setup and hold. Every figure that passes through a macro, in the models and
+in the run records, is therefore an estimate.
 
-The macro timing in these views rests on typical-only SRAM models with a 10%
-derate, so the macro paths in them are estimates.
+Every wire of the block lies inside its core. The router once used the 2.16 um
+margin south of the core as a channel under the banks (133 nets in route-04),
+because the banks stand on the core edge and block M1 to M4. The floorplan now
+puts a routing blockage on M2 to M7 over that margin, so no block wire runs
+there (route-05), and the parent's wires along the south edge meet none of the
+block's. The parent must still keep its signals off the whole outline, as
+section Pins says, because the abstract's obstructions are drawn shapes and do
+not cover the margins.
 
-Status
-======
+The table gives which views a parent flow has read and timed. Both checks run in
+``make signoff`` and passed in signoff-10.
 
-The block passes sign-off on its frozen outline (run signoff-06). The README
-lists what is open.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - View
+     - Read and timed at a parent
+     - Not yet used
+   * - Liberty (SS, TT, FF)
+     - timed as the only cell of a parent that passes every port through
+       (``make parent-timing``). All seven port groups meet setup and hold, at
+       most 0.2 ps better than the routed netlist.
+     - timing inside a real parent
+   * - netlist and SPEF
+     - timed flat in the same parent as the reference for the models
+       (``make parent-timing``), and linked by ``make check-views``
+     - flat timing inside a real parent
+   * - LEF
+     - read back for its size and pins against the RTL (``make check-views``),
+       and its 852 pin shapes matched to the GDS (``make check-lef-pins``)
+     - placement and routing in a parent floorplan
+   * - GDS
+     - its pins and labels matched to the LEF (``make check-lef-pins``), and
+       the block's DRC and LVS at sign-off
+     - merging into a parent layout
+   * - SDC
+     - read onto the netlist by ``make check-views``
+     - any parent
+   * - netlist with supplies
+     - not read by any check
+     - LVS at a parent

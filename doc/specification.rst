@@ -637,7 +637,10 @@ shift in scan mode.
 
 All flops are scan flops. The 16 chains are split by clock domain, so that each
 chain holds flops of one clock only, and they are stitched by location after the
-first global placement. ``scan_en`` is buffered as a tree. ASAP7 scan flops have
+first global placement. Once the clock tree is built, each chain is reordered so
+that consecutive flops share a clock leaf, or at least a clock gate, because a
+hop between two gates needs about 9 ps more hold than one inside a leaf (run
+route-06). The reorder keeps each chain's flops, length and ports. ``scan_en`` is buffered as a tree. ASAP7 scan flops have
 only an inverted output, so each stage inverts, and a chain of odd length
 delivers its input inverted. ``scan_en`` must be low in functional mode. In scan
 shift both clock ports carry the 100 MHz scan clock.
@@ -746,7 +749,7 @@ Layout results
 ==============
 
 The routed layout with ``SMOOTH_TAPS`` = 9 on the frozen outline measures as
-follows at sign-off (run signoff-06). The power and static drop are given in
+follows at sign-off (run signoff-10). The power and static drop are given in
 section `Static IR drop`_.
 
 .. list-table::
@@ -756,29 +759,31 @@ section `Static IR drop`_.
    * - Figure
      - Value
    * - setup slack at SS, functional mode
-     - +37.2 ps
+     - +64.9 ps
    * - hold slack at FF, functional and scan shift
-     - +15.3 ps
+     - +7.3 ps
    * - clock skew
-     - 24.3 ps
+     - 20.9 ps
    * - port skew
-     - 11.1 ps
+     - 10.5 ps
    * - clock pin slew at TT
-     - 32.0 ps
+     - 33.6 ps
    * - routed cells (taps and fillers aside)
-     - 37,001
+     - 31,876
    * - SLVT share
-     - 6.5%
+     - 8.4%
    * - hold buffers
-     - 9,092
+     - 3,824
    * - utilization (cells, taps and macros)
-     - 53.28%
+     - 52.6%
 
-Hold is repaired to 15 ps at FF before and after detailed routing. Half of the
-hold buffers sit on scan paths, where a flop's output drives the next flop's
-scan input directly. Of the 9,092, 4,596 lead to a scan input, 2,759 to a
-flop's data input, 132 to a macro input and 1,605 elsewhere (route-04). The paths through the macros
-rest on the typical-only SRAM views, so their slack is an estimate.
+Hold is repaired to 2 ps at FF before and after detailed routing, and an ECO on
+the routed database mends any end that still fails on the parasitics that
+sign-off extracts (run route-05). Of the 3,824 hold buffers, 2,133 serve macro
+inputs, 922 serve paths from input ports, whose minimum budget is 0 ps, 563
+serve other data inputs and 206 serve scan hops (run route-06). The paths
+through the macros rest on the typical-only SRAM views, so their slack is an
+estimate.
 
 Derived sizes and margins
 =========================
@@ -1027,8 +1032,10 @@ current through one pair of core M5 straps. We halved the M7 pitch to 10.8 um
 and the M8 and M9 pitch to 21.6 um, and placed M5 straps every 1.08 um over the
 noise map. Sign-off then read 1.31% (9.2 mV) on VDD and 0.95% (6.7 mV) on VSS
 at TT with 53.9 mW (runs route-03 and signoff-02), and on the frozen outline
-1.23% (8.6 mV) and 1.00% (7.0 mV) with 53.8 mW (run signoff-06). The macro currents come from
-their typical views, so these figures are estimates.
+1.23% (8.6 mV) and 1.00% (7.0 mV) with 53.8 mW (run signoff-06). The layout of
+release 1.0 reads 1.21% (8.5 mV) and 0.98% (6.8 mV) with 53.7 mW (run
+signoff-10). The macro currents come from their typical views, so these figures
+are estimates.
 
 Scan chains
 -----------

@@ -1,0 +1,126 @@
+=============================
+Hessite-SCU 1.0 release notes
+=============================
+
+Release 1.0 hands over ``scu``, the spectrum summing and centroiding unit, as a
+flat hard block on ASAP7 of 276.912 x 231.660 um. It closes at 800 MHz at SS
+(0.63 V, 100 C) with 5% OCV, with hold also met at FF, and it is built with
+``SMOOTH_TAPS`` = 9. The chip places two instances, one for each detector gain
+channel.
+
+The release is the commit that the README names as release 1.0. From a clean
+checkout of that commit, ``make signoff`` rebuilds the layout of route-06 and
+must give SIGNOFF PASS with every own check, the views' checks included, and
+``signoff run signoff/scu.toml --release`` must pass the release bars on the
+same build; the README lists both runs. In signoff-10 the layout had +64.9 ps
+of setup slack at SS, +7.3 ps of hold at FF, and a static drop of 1.21% of
+VDD.
+
+Contents
+========
+
+The release is the source of the block. Built files (netlists, databases, GDS,
+SPEF, Liberty and logs) are not committed, and every one of them is rebuilt from
+the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Contents
+   * - RTL
+     - the block in SystemVerilog, and our own models of both SRAM macros
+   * - verification
+     - the reference model and its cases, the self-checking testbench with its
+       12 runs, the probe bench that counts forwarding on every bank, the
+       deliberate faults that sign-off must catch, and the two Murphi models
+   * - constraints
+     - the functional and scan shift modes, and the constraints of the timing
+       models
+   * - flow
+     - synthesis, floorplan, power grid, placement, scan stitching, clock trees
+       with the scan reorder, routing, extraction, the ECO stage, GDS merge and
+       hand-off views, driven by make. The
+       files that name a particular tool are kept in their own folder.
+   * - sign-off
+     - the sign-off configuration, the locked limits and the block's own checks
+   * - documents
+     - the specification, the interface specification, the integration notes,
+       the design review, the model checking and the run records
+
+Views
+=====
+
+The views are written to ``build/flow/scu/views/``. The Hessite-SCU integration
+notes describe each one, the figures that a parent needs, and which views a
+parent flow has already read and timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - View
+   * - ``scu.gds``
+     - layout, with empty cells for the SRAM macros
+   * - ``scu.lef``
+     - abstract with pins, M9 supply straps and obstructions
+   * - ``scu.v``, ``scu_pg.v``
+     - final netlist without and with supplies
+   * - ``scu_SS.lib``, ``scu_TT.lib``, ``scu_FF.lib``
+     - timing models
+   * - ``scu.spef``
+     - parasitics of the routed block
+   * - ``scu.sdc``, ``scu_shift.sdc``
+     - constraints of the functional mode, as the timing models were written
+       from them, and of scan shift
+
+A stage is rebuilt when the content of its inputs changes, and at its pinned
+thread count the flow repeats exactly. The clean checkout of signoff-10 rebuilt
+the routed layout of route-06 bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make views``
+     - synthesis and the flow to the routed layout where they are out of date,
+       then the views
+   * - ``make check-views``
+     - reads the views back against the RTL's ports and checks the die size,
+       the clock arcs and the netlist's links
+   * - ``make parent-timing``
+     - times the models in a parent that passes every port through, against the
+       routed netlist, at SS, TT and FF
+   * - ``make check-lef-pins``
+     - matches the abstract's pins to the GDS
+   * - ``make signoff``
+     - all of the above from a clean checkout, with the own checks and the
+       sign-off command
+
+Known limitations
+=================
+
+* The SRAM macros have typical-only views, so paths through them, their power
+  and the static drop are estimates.
+* Sign-off's DRC ran its deck on 135 of the die's 672 windows, a sample that it
+  draws. The other windows were not checked.
+* The paths between the two clock domains are inside the block and not in its
+  timing models. Their smallest hold slack at FF is 20.7 ps, so the chip's clock
+  tree must deliver ``clk`` and ``axi_clk`` within 20 ps of each other.
+* The views have been read back, timed in a pass-through parent and matched to
+  the GDS, but no real parent has used them.
+* The RTL equivalence check proves 20,608 of 21,368 compare points and leaves
+  760 to random cycles (signoff-10).
+* Some mutants survive each draw of the mutant check. The notes on the tests
+  (Tests, section Mutants that no test can show) give the reason for each, and
+  list the survivors of a review draw that still want a test.
+* Samples that arrive after a STOP write are checked only through STATUS and the
+  counters, because the reference model cannot place the STOP's core edge
+  exactly.
+* The first cell estimate of 48,000 did not hold. The planned size is now about
+  25,000 logic cells at nine taps, under a ceiling of 50,000, and synthesis
+  gives 25,080.

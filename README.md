@@ -13,47 +13,44 @@ macros.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture (made by `make doc-picture` from the routed layout of route-04, which also writes the
+The picture (made by `make doc-picture` from the routed layout of route-06, which also writes the
 placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south
 edge, two to a pair around the channel that holds the pair's lane logic, with the readout pipeline
 in the strip above and the noise map at its west end.
 
-**Status: signed off on the frozen outline.** `signoff run signoff/scu.toml` gives SIGNOFF PASS
-on the layout of the frozen outline, 276.912 x 231.660 um (run signoff-06). `make signoff`
-rebuilds the same layout from a clean checkout and passes again with the record check and every
-own check, the views' port timing at a parent and their pins against the GDS included
-(signoff-08). Nothing is pending, so there is no `signoff/pending`. The outline is derived in the
-specification and set in the floorplan script. It is not among the limits that sign-off compares,
-so the own floorplan check holds the placed design to 53% and 1.2:1.
+**Status: signed off on the frozen outline.** From a clean checkout, the flow rebuilds the layout
+of route-06 and `signoff run signoff/scu.toml` gives SIGNOFF PASS against the locked limits, the
+die area goal included, with every own check passing (signoff-10, which also recorded the figures
+that the record check compares). Nothing is pending, so there is no `signoff/pending`. Release 1.0
+is declared here, with its commit, once the release run has passed.
 
-The RTL was frozen at commit `8dfb3a7` and changed once after that, at commits `a19795b` and
-`2ca68ce`, for a case of the second design review (records of different lengths in one run, R11)
-and a STOP defect that the new test of that case found. The figures below come from the layout
-built at commit `b077872` (the same RTL and flow as every later commit, rebuilt identically at
-`2d5b55f` in signoff-08) and judged at commit `bd8c0e0` unless a row names another run; the runs
-are recorded in [runs/](runs/table.rst).
+The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
+rebuilt identically from a clean checkout of commit `c314c54` in signoff-10; the later commits
+change no RTL, constraint or layout script. The RTL was frozen at commit `8dfb3a7` and changed once after that, at
+`a19795b` and `2ca68ce`, for a case of the second design review (R11) and a STOP defect that its
+test found. The runs are recorded in [runs/](runs/table.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +37.2 ps | signoff-06 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +37.2 ps worst setup slack | signoff-06 |
-| Hold at FF, 8 ps uncertainty | met | +15.3 ps (func and shift) | signoff-06 |
-| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-05, signoff-06 |
-| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass | signoff-06 |
-| Outline | about 1.2:1 at 53% utilization | core 272.592 x 227.340 um (1.199:1), frozen at 52.9% of the signoff-03 routed area; the routed block fills 53.3%, placed 52.0% | route-04, signoff-05 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-05 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7 | signoff-06 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.23% VDD, 1.00% VSS at TT with 53.8 mW (estimate: typical-only macro views) | signoff-06 |
-| SLVT share of cells | at most 32% | 6.5% of 37,001 cells | signoff-05 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-05 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-06 |
-| 2,000 back-to-back 8-bin records, bit-exact | pass | pass (forward2000) | signoff-06 |
-| Accumulate loop at SS and FF | one cycle, not pipelined | worst setup +124.2 ps (SS), hold +26.2 ps (FF) | loop-paths-02 |
-| Cells | about 48,000 (limit 96,000) | 25,080 at synthesis, 37,001 routed (9,092 hold buffers) | signoff-06, route-04 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations | signoff-06, route-04 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-06 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-10 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-10 |
+| Hold at FF, 8 ps uncertainty | met | +7.3 ps (func and shift) | signoff-10 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-10 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-10 |
+| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-10 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-10 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-10, route-05 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-10 |
+| SLVT share of cells | at most 32% | 8.4% of 31,876 cells | signoff-10 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-10 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-10 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-10 |
+| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | loop-paths-03 |
+| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,876 placed and routed, 3,824 of them hold buffers | signoff-10, route-06 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-10 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-10 |
 
 ## Building
 
@@ -64,11 +61,11 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, GDS and SPEF |
-| `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (abstract LEF, netlists, Liberty at SS, TT and FF, SDC), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, the ECO on it, GDS and SPEF |
+| `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make signoff` | the flow to GDS and the views, the own checks and `signoff run signoff/scu.toml` |
-| `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop report, four-state reset run |
-| `make bench`, `make bench-one TEST=name` | the testbench in both simulators |
+| `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop and bank pin report, four-state reset run |
+| `make bench`, `make bench-one TEST=name`, `make bench-probes` | the testbench in both simulators, and the probe bench that counts forwarding per bank |
 | `make cases`, `make cases-check`, `make model-test` | the reference model's cases and tests |
 | `make model` | the two Murphi models (outside CI) |
 | `make equivalence`, `make check-floorplan` | equivalence of the placed netlist, floorplan and scan targets |
@@ -79,23 +76,41 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 - [Specification](doc/specification.rst), with the floorplan, clocking and derived margins
 - [Interface](doc/interface.rst): ports, registers and what happens where requests meet
-- [Integration notes](doc/integration.rst)
+- [Integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst)
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
 
+## Closed since signoff-08
+
+- Hold is repaired at its causes: the flow reads routed timing on the extraction that sign-off
+  uses (the 20 worst hold ends within 0.7 ps of sign-off's), the repair margin fell from 15 to 2 ps,
+  and the scan chains are reordered by clock leaf after the clock tree. Hold buffers fell from 9,092
+  to 3,824 (route-05, route-06).
+- An ECO stage mends what remains on the routed database and reports what it changed; on route-06
+  nothing was left (route-05, eco-01).
+- No wire runs in the margin south of the core any more (route-05).
+- The loop report covers the bank pin paths (loop-paths-03), and the back-to-back run shows
+  forwarding on every bank (forward-01).
+- The pair clock gate held open, which survived the mutant check, is now caught by the probe bench.
+
 ## Open and weak points
 
-- The routed block fills 53.3% of the core, 0.3 points over the 52.9% that the outline was sized
-  for, because hold is now repaired to 15 ps (9,092 hold buffers, half of them on scan hops).
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
-- The block has about half the planned 48,000 cells at every smoothing window (25,080 at nine
-  taps), so the cell estimate of the plan does not hold.
-- 133 nets run in the 2.16 um strip between the core and the die edge on the south side (route-04).
+- Sign-off's DRC ran its deck on 135 of the die's 672 windows, a sample that it draws; the rest were
+  not checked.
+- The crossings between the clock domains lie inside the block and do not show in its timing
+  models. Their smallest hold slack at FF is 20.7 ps, so the chip must deliver the two clock pins
+  within 20 ps of each other (integration notes).
+- 2,133 hold buffers serve the macro inputs, against the plan's 1,700, and 922 serve paths from
+  input ports, whose minimum budget is 0 ps (route-06).
 - The hand-off views are read back against the RTL's ports, timed in a pass-through parent
   against the routed netlist (`make parent-timing`, within 0.5 ps at SS, TT and FF), and the
   LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
-- The RTL check proves 20,596 of 21,368 compare points and leaves 772 to random cycles.
-- Mutants survive on each draw; `tests/README.rst` gives the reason each is unreachable.
+- The RTL check proves 20,608 of 21,368 compare points and leaves 760 to random cycles.
+- Mutants survive on each draw; `tests/README.rst` gives the reason for each, and lists the
+  survivors of a review draw that still want a test.
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
   the reference model cannot place the STOP's core edge exactly.
+- Global routing leaves one gcell edge one track over the capacity that it keeps for itself; the
+  detailed router finishes clean.
