@@ -229,3 +229,19 @@ and fillers.
      - 1
      - 0
      - 31,876 cells (52.6%)
+   * - `signoff-11 <signoff-11.rst>`_
+     - make signoff from a clean checkout of the release commit, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +7.3 (FF)
+     - 1
+     - 0
+     - 31,876 cells (52.6%)
+   * - `signoff-12 <signoff-12.rst>`_
+     - release run on signoff-11's build, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +7.3 (FF)
+     - 1
+     - 0
+     - 31,876 cells (52.6%)

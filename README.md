@@ -18,15 +18,18 @@ placed one to `doc/img/placed.png`) shows the block: the eight banks stand in on
 edge, two to a pair around the channel that holds the pair's lane logic, with the readout pipeline
 in the strip above and the noise map at its west end.
 
-**Status: signed off on the frozen outline.** From a clean checkout, the flow rebuilds the layout
-of route-06 and `signoff run signoff/scu.toml` gives SIGNOFF PASS against the locked limits, the
-die area goal included, with every own check passing (signoff-10, which also recorded the figures
-that the record check compares). Nothing is pending, so there is no `signoff/pending`. Release 1.0
-is declared here, with its commit, once the release run has passed.
+**Status: release 1.0 at commit `078fb2d`, signed off on the frozen outline.** From a clean
+checkout of that commit, `make signoff` rebuilds the layout of route-06 and gives SIGNOFF PASS
+against the locked limits, the die area goal and the record check included, with every own check
+passing (signoff-11), and `signoff run signoff/scu.toml --release` passes the release bars on the
+same build (signoff-12). Nothing is pending, so there is no `signoff/pending`. The commits after
+`078fb2d` add only run records and notes on the release runs. The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
-rebuilt identically from a clean checkout of commit `c314c54` in signoff-10; the later commits
-change no RTL, constraint or layout script. The RTL was frozen at commit `8dfb3a7` and changed once after that, at
+rebuilt identically from clean checkouts of commits `c314c54` (signoff-10) and `078fb2d`
+(signoff-11, signoff-12); those commits change no RTL, constraint or layout script after
+`b37e608`. The RTL was frozen at commit `8dfb3a7` and changed once after that, at
 `a19795b` and `2ca68ce`, for a case of the second design review (R11) and a STOP defect that its
 test found. The runs are recorded in [runs/](runs/table.rst).
 
@@ -34,23 +37,23 @@ test found. The runs are recorded in [runs/](runs/table.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-10 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-10 |
-| Hold at FF, 8 ps uncertainty | met | +7.3 ps (func and shift) | signoff-10 |
-| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-10 |
-| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-10 |
-| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-10 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-10 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-10, route-05 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-10 |
-| SLVT share of cells | at most 32% | 8.4% of 31,876 cells | signoff-10 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-10 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-10 |
-| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-10 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-11 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-11 |
+| Hold at FF, 8 ps uncertainty | met | +7.3 ps (func and shift) | signoff-11 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-11 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-11 |
+| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-11 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-11 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-11, route-05 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-11 |
+| SLVT share of cells | at most 32% | 8.4% of 31,876 cells | signoff-11 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-11 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-11 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-11 |
 | Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | loop-paths-03 |
-| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,876 placed and routed, 3,824 of them hold buffers | signoff-10, route-06 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-10 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-10 |
+| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,876 placed and routed, 3,824 of them hold buffers | signoff-11, route-06 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-11 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and the release bars | signoff-11, signoff-12 |
 
 ## Building
 
@@ -108,8 +111,9 @@ A stage is redone when the content of its inputs changes, not their dates.
   against the routed netlist (`make parent-timing`, within 0.5 ps at SS, TT and FF), and the
   LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
 - The RTL check proves 20,608 of 21,368 compare points and leaves 760 to random cycles.
-- Mutants survive on each draw; `tests/README.rst` gives the reason for each, and lists the
-  survivors of a review draw that still want a test.
+- Mutants survive on each draw; `tests/README.rst` gives the reason for each. At a release,
+  sign-off counts only the design's own bench, so the pair clock gate held open, which the probe
+  bench catches, survives there (18 of 20 control mutants caught, signoff-12).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
   the reference model cannot place the STOP's core edge exactly.
 - Global routing leaves one gcell edge one track over the capacity that it keeps for itself; the
