@@ -17,6 +17,7 @@ layout then read::
     slow  setup   105.2 ps   hold    30.4 ps
     fast  setup   416.5 ps   hold    12.0 ps
 
-so both targets were met on the extracted wires. The buffer report of that scratch run counted
+so both targets were met on the extracted wires. Each of the 552 buffers added 9.3 to 16.0 ps at
+FF, 11.2 ps on average, from its input to its output pin. The buffer report of that scratch run counted
 only the flow's own hold buffers; it has counted the ECO's (``eco_hold``) since. Sign-off was not
 run on the scratch layout, and nothing of it was kept.

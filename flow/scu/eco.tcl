@@ -9,6 +9,6 @@ set eco_hold_margin 1
 
 # Cells
 # Hold is mended by a buffer in front of the failing pin, placed under it, one per round. At FF
-# a BUFx2 adds 8 to 10 ps with its short wire.
+# a BUFx2 added 9 to 16 ps with its short wire, 11 ps on average (eco-01).
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_rounds 4

@@ -23,7 +23,8 @@ checkout of that commit, `make signoff` rebuilds the layout of route-06 and give
 against the locked limits, the die area goal and the record check included, with every own check
 passing (signoff-11), and `signoff run signoff/scu.toml --release` passes the release bars on the
 same build (signoff-12). Nothing is pending, so there is no `signoff/pending`. The commits after
-`078fb2d` add only run records and notes on the release runs. The release notes are in
+`078fb2d` add only run records, notes on the release runs and a corrected comment in the ECO
+settings. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
