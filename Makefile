@@ -227,6 +227,7 @@ include tools/sim.mk
 include ci.mk
 include model/murphi/murphi.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture

@@ -23,12 +23,15 @@ ci-early: place
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-early
 
-# Sign-off: the flow to GDS, the sign-off command and the own checks, all of them even when one fails.
+# Sign-off: the 1.0 flow to GDS and the release 1.1 ECO on it, the sign-off command on each layout
+# and the own checks, all of them even when one fails.
 .PHONY: signoff
-signoff: final views
+signoff: final views eco-views
 	@status=0; \
 	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report check-views parent-timing check-lef-pins \
 	    CHECK_DB=$(RESULTS)/final.odb LOOP_SPEF_SLOW=$(RESULTS)/$(BLOCK).spef \
 	    LOOP_SPEF_FAST=$(RESULTS)/$(BLOCK).spef || status=1; \
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks || status=1; \
+	signoff run signoff/scu_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu_eco || status=1; \
 	exit $$status
