@@ -24,7 +24,8 @@ ci-early: place
 	    --out $(SIGNOFF_OUT)/ci-early
 
 # Sign-off: the 1.0 flow to GDS and the release 1.1 ECO on it, the sign-off command on each layout
-# and the own checks, all of them even when one fails.
+# and the own checks, all of them even when one fails. The crossing checks read the parasitics of
+# both sign-off runs.
 .PHONY: signoff
 signoff: final views eco-views
 	@status=0; \
@@ -34,4 +35,5 @@ signoff: final views eco-views
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	signoff run signoff/scu_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu_eco || status=1; \
+	$(MAKE) -k --no-print-directory crossing-report pin-skew || status=1; \
 	exit $$status

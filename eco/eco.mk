@@ -49,3 +49,5 @@ eco-checks: eco-views
 	@$(ECO_MAKE) -k scan-sim check-targets loop-report check-views parent-timing check-lef-pins \
 	    CHECK_DB=$(ECO_RESULTS)/final.odb CHECKS_DIR=$(ECO_CHECKS) SCAN_MAP=$(RESULTS)/scan_chains.map \
 	    LOOP_SPEF_SLOW=$(ECO_RESULTS)/$(BLOCK).spef LOOP_SPEF_FAST=$(ECO_RESULTS)/$(BLOCK).spef
+
+include eco/checks.mk

@@ -1,0 +1,51 @@
+# Crossing and clock pin skew checks of the 1.0 and ECO layouts
+
+ECO_RESULTS ?= build/eco/$(BLOCK)
+SIGNOFF_OUT ?= build/signoff
+ECO_CHECKS ?= build/eco/checks
+ECO_CHECK_JOBS ?= 4
+ECO_CHECK_THREADS ?= 2
+ECO_CHECK_SESSIONS = $(foreach layout,1.0 eco,$(foreach mode,func shift,\
+    $(foreach corner,SS FF,$(layout)_$(mode)_$(corner))))
+
+.PHONY: crossing-report pin-skew
+
+# Four sessions at a time with two threads each keep the machine's share at eight threads.
+crossing-report pin-skew: override THREADS = $(ECO_CHECK_THREADS)
+
+# Sessions side by side
+# Each session leaves its log, its report and its exit status, and the table step judges them.
+# $(1) target, $(2) script, $(3) constraints folder, $(4) output folder
+define eco_check_sessions
+	@mkdir -p $(4)
+	@rm -f $(4)/*.log $(4)/*.rpt $(4)/*.status
+	@start=$$(date +%s); \
+	for session in $(ECO_CHECK_SESSIONS); do \
+	  IFS=_ read layout mode corner <<< "$$session"; \
+	  if [ $$layout = 1.0 ]; then \
+	    db=$(RESULTS)/final.odb; parasitics=$(SIGNOFF_OUT)/$(BLOCK)/parasitics; \
+	  else \
+	    db=$(ECO_RESULTS)/final.odb; parasitics=$(SIGNOFF_OUT)/$(BLOCK)_eco/parasitics; \
+	  fi; \
+	  while [ $$(jobs -rp | wc -l) -ge $(ECO_CHECK_JOBS) ]; do wait -n || true; done; \
+	  ( status=0; \
+	    DESIGN_DB=$$db SPEF=$$parasitics/$$corner.spef CORNER=$$corner MODE=$$mode \
+	        SDC=$(3)/$(BLOCK)_$$mode.sdc REPORT=$(4)/$$session.rpt \
+	        $(ROUTER) $(2) > $(4)/$$session.log 2>&1 || status=$$?; \
+	    echo $$status > $(4)/$$session.status ) & \
+	done; \
+	wait; \
+	echo "$(1): $(words $(ECO_CHECK_SESSIONS)) sessions in $$(( $$(date +%s) - start )) s, logs in $(4)"
+endef
+
+# Crossing report, 1.0 and ECO layouts on the ECO constraints
+crossing-report:
+	$(call eco_check_sessions,$@,eco/crossing_report.tcl,eco/constraints,$(ECO_CHECKS)/crossing)
+	@python3 eco/check_table.py crossing $(ECO_CHECKS)/crossing $(ECO_CHECKS)/crossing_table.txt \
+	    $(ECO_CHECK_SESSIONS)
+
+# Clock pins apart, 1.0 and ECO layouts on the 1.0 constraints
+pin-skew:
+	$(call eco_check_sessions,$@,eco/pin_skew.tcl,constraints,$(ECO_CHECKS)/pin_skew)
+	@python3 eco/check_table.py pin_skew $(ECO_CHECKS)/pin_skew $(ECO_CHECKS)/pin_skew_table.txt \
+	    $(ECO_CHECK_SESSIONS)
