@@ -4,9 +4,9 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-function ci-bench ci-flow ci-early
+.PHONY: ci ci-model ci-function ci-bench ci-flow ci-early ci-eco
 
-ci: ci-model ci-function ci-bench ci-flow ci-early
+ci: ci-model ci-function ci-bench ci-flow ci-early ci-eco
 
 ci-model: cases-check model-test
 
@@ -22,6 +22,12 @@ ci-flow: place check-floorplan equivalence scan-sim check-targets
 ci-early: place
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-early
+
+# The release 1.1 configuration is read and compared with the locked limits; its layout is built
+# only by make signoff.
+ci-eco:
+	signoff validate signoff/scu_eco.toml
+	signoff run signoff/scu_eco.toml --only lock --out $(SIGNOFF_OUT)/ci-eco
 
 # Sign-off: the 1.0 flow to GDS and the release 1.1 ECO on it, the sign-off command on each layout
 # and the own checks, all of them even when one fails. The crossing checks read the parasitics of

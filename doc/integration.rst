@@ -11,6 +11,10 @@ specification.
 
 Figures that come from a layout name their run. They describe the layout of
 route-06, the layout of release 1.0, which sign-off judged in signoff-10.
+Release 1.1 is an ECO on that layout that adds 101 delay cells on the paths
+between the two clock domains and moves or changes no other cell, pin or wire
+of the clock trees (run eco-02). The figures of route-06 therefore hold for
+release 1.1 too, except where this document gives a figure of its own.
 
 Pins
 ====
@@ -140,10 +144,30 @@ the two domains as one core period and use no synchronizers, so ``axi_clk`` must
 never come from an unrelated or free-running source.
 
 The crossing paths lie inside the block and do not show in its timing models,
-so the parent cannot time them. Any skew between the two clock pins comes out of
-their margins. Their smallest hold slack at FF is 20.7 ps, and setup leaves at
-least 539 ps at SS (route-06, the extraction of the final timing). The chip's
-clock tree must therefore deliver the two pins within 20 ps of each other.
+so the parent cannot time them, and any skew between the two clock pins comes
+out of their margins. The chip's clock tree must deliver ``clk`` and ``axi_clk``
+within 50 ps of each other, either one first, at SS and FF and in scan shift as
+well as in functional mode. The Hessite-SCU specification, section Clock pin
+skew, derives the 50 ps and splits it into 20 ps of nominal balance and 30 ps of
+variation on the unshared branches. The table gives the crossing margins that
+are left with the pins 50 ps apart (eco-02, on sign-off's parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing paths with the pins 50 ps apart
+     - ``axi_clk`` 50 ps late
+     - ``axi_clk`` 50 ps early
+   * - hold at FF
+     - +4.4 ps
+     - +5.2 ps
+   * - setup at SS
+     - +489.5 ps
+     - +442.0 ps
+
+The layout of release 1.0 has only 20.7 ps of hold on these paths at FF and
+needs the pins within 20 ps of each other.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The timing models carry that insertion delay in their arcs.
@@ -371,8 +395,12 @@ and the macros have typical-only views, so the measured drop is an estimate.
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed database into
-``build/flow/scu/views/``.
+``make eco-views`` builds the views of release 1.1 from the ECO's database into
+``build/eco/scu/views/``, and ``make views`` those of release 1.0 into
+``build/flow/scu/views/``. The crossing paths are not in the timing models, so
+the models of the two releases differ only by small amounts, mostly in the
+last digits of table indices, and ``make parent-timing`` checks each set
+against its own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +424,10 @@ Hand-off views
    * - SDC
      - constraints of each mode as read on the routed layout: the functional
        mode (``scu.sdc``), from which the timing models were written, and scan
-       shift (``scu_shift.sdc``)
+       shift (``scu_shift.sdc``). They are the 1.0 constraints in both
+       releases, without the 50 ps of inter-clock uncertainty that the block is
+       signed off with, because a parent that times the block flat has the real
+       skew in its own clock arrivals.
 
 The timing models hold the block's own 5% OCV in their setup and hold checks
 but nominal delays on their clock-to-output arcs. The chip must therefore derate
@@ -418,8 +449,9 @@ block's. The parent must still keep its signals off the whole outline, as
 section Pins says, because the abstract's obstructions are drawn shapes and do
 not cover the margins.
 
-The table gives which views a parent flow has read and timed. Both checks run in
-``make signoff`` and passed in signoff-10.
+The table gives which views a parent flow has read and timed. These checks run
+in ``make signoff`` on the views of both releases, and passed on the 1.0 views
+in signoff-11 and on the 1.1 views with signoff-13.
 
 .. list-table::
    :header-rows: 1

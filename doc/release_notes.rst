@@ -1,6 +1,69 @@
-=============================
-Hessite-SCU 1.0 release notes
-=============================
+=========================
+Hessite-SCU release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 lets the chip deliver ``clk`` and ``axi_clk`` up to 50 ps apart,
+either one first, at SS and FF and in both modes. Release 1.0 needed them within
+20 ps. The specification, section Clock pin skew, derives the 50 ps and what it
+leaves to the chip's clock tree.
+
+What changed
+------------
+
+Release 1.1 is a timing ECO on the routed layout of release 1.0, with no RTL,
+testbench or flow change. Its constraints read those of 1.0 and add the skew as
+inter-clock uncertainty on the paths between the two clocks (the capturing
+clock's own figure plus 50 ps). A delay cell goes in front of every crossing
+endpoint that missed hold at FF by then, in a free site next to its pin, and
+only the nets of the new cells are routed again. ``make signoff`` rebuilds the
+1.0 layout, checks that it is the released one, applies the ECO and signs off
+both layouts, each with its own configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ECO figure (eco-02, sign-off's frozen check)
+     - Value
+   * - crossing endpoints (``clk`` to ``axi_clk``, ``axi_clk`` to ``clk``)
+     - 41, 74
+   * - endpoints given a delay cell
+     - 98
+   * - cells added (``HB4xp67``, ``BUFx2``)
+     - 101 (90, 11)
+   * - cells of the 1.0 layout moved, removed or resized
+     - 0
+   * - nets routed again
+     - 199
+   * - crossing hold at FF with the 50 ps in, before and after
+     - -29.3 ps, +4.4 ps
+   * - crossing setup at SS with the 50 ps in, after
+     - +442.0 ps
+
+The whole layout keeps +64.9 ps of setup at SS and has +5.3 ps of hold at FF on
+the release 1.1 constraints, where the crossings are now the tightest hold
+paths. Timed on the 1.0 constraints with ``axi_clk`` 50 ps late and then 50 ps
+early at its pin, the 1.1 layout passes at SS and FF in both modes and the 1.0
+layout fails hold by 29.3 ps (eco-02).
+
+The views of release 1.1 are built from the ECO's layout into
+``build/eco/scu/views/`` by ``make eco-views``. The crossing paths are not in
+the timing models, so these differ from 1.0's only by small amounts. The SDC
+files are the 1.0 constraints, since a parent that times the block flat has the
+real skew in its own clock arrivals.
+
+What stays open
+---------------
+
+The known limitations of 1.0 below hold for 1.1, except the 20 ps requirement,
+which is now 50 ps. The crossings keep 4.4 ps of hold at FF beyond the 50 ps,
+so the chip must meet the 50 ps itself and not count on more.
+
+Release 1.0
+===========
 
 Release 1.0 hands over ``scu``, the spectrum summing and centroiding unit, as a
 flat hard block on ASAP7 of 276.912 x 231.660 um. It closes at 800 MHz at SS
@@ -17,7 +80,7 @@ of setup slack at SS, +7.3 ps of hold at FF, and a static drop of 1.21% of
 VDD.
 
 Contents
-========
+--------
 
 The release is the source of the block. Built files (netlists, databases, GDS,
 SPEF, Liberty and logs) are not committed, and every one of them is rebuilt from
@@ -50,7 +113,7 @@ the release commit.
        the design review, the model checking and the run records
 
 Views
-=====
+-----
 
 The views are written to ``build/flow/scu/views/``. The Hessite-SCU integration
 notes describe each one, the figures that a parent needs, and which views a
@@ -102,7 +165,7 @@ the routed layout of route-06 bit for bit.
        sign-off command
 
 Known limitations
-=================
+-----------------
 
 * The SRAM macros have typical-only views, so paths through them, their power
   and the static drop are estimates.
@@ -110,7 +173,8 @@ Known limitations
   draws. The other windows were not checked.
 * The paths between the two clock domains are inside the block and not in its
   timing models. Their smallest hold slack at FF is 20.7 ps, so the chip's clock
-  tree must deliver ``clk`` and ``axi_clk`` within 20 ps of each other.
+  tree must deliver ``clk`` and ``axi_clk`` within 20 ps of each other. Release
+  1.1 raises that to 50 ps.
 * The views have been read back, timed in a pass-through parent and matched to
   the GDS, but no real parent has used them.
 * The RTL equivalence check proves 20,608 of 21,368 compare points and leaves

@@ -12,3 +12,16 @@ scu,setup_slack_ns,0.064912
 scu,synth_cells,25080
 scu,timed_endpoints,29244
 scu,wire_length_um,294317
+scu_eco,bench_readout_cycles,4085
+scu_eco,cell_area_um2,4970.54
+scu_eco,core_area_um2,61971.1
+scu_eco,die_area_um2,64149.4
+scu_eco,excepted_endpoints,0
+scu_eco,exceptions,2
+scu_eco,hold_slack_ns,0.005344
+scu_eco,period_ns,1.25
+scu_eco,power_mw,53.6858
+scu_eco,setup_slack_ns,0.064912
+scu_eco,synth_cells,25080
+scu_eco,timed_endpoints,29244
+scu_eco,wire_length_um,294408

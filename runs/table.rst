@@ -245,3 +245,19 @@ and fillers.
      - 1
      - 0
      - 31,876 cells (52.6%)
+   * - `eco-02 <eco-02.rst>`_
+     - release 1.1 ECO on route-06: delay cells at the crossing endpoints for 50 ps of clock pin skew
+     - +64.9
+     - 0
+     - +5.3 (FF, 1.1 constraints)
+     - 0 new
+     - 0
+     - 31,977 cells, 101 added
+   * - `signoff-13 <signoff-13.rst>`_
+     - sign-off of the release 1.1 layout with --record, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +5.3 (FF)
+     - 1
+     - 0
+     - 31,977 cells (52.6%)

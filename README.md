@@ -16,45 +16,49 @@ macros.
 The picture (made by `make doc-picture` from the routed layout of route-06, which also writes the
 placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south
 edge, two to a pair around the channel that holds the pair's lane logic, with the readout pipeline
-in the strip above and the noise map at its west end.
+in the strip above and the noise map at its west end. The ECO of release 1.1 adds 101 small delay
+cells to this layout, too few to see at this scale.
 
-**Status: release 1.0 at commit `078fb2d`, signed off on the frozen outline.** From a clean
-checkout of that commit, `make signoff` rebuilds the layout of route-06 and gives SIGNOFF PASS
-against the locked limits, the die area goal and the record check included, with every own check
-passing (signoff-11), and `signoff run signoff/scu.toml --release` passes the release bars on the
-same build (signoff-12). Nothing is pending, so there is no `signoff/pending`. The commits after
-`078fb2d` add only run records, notes on the release runs and a corrected comment in the ECO
-settings. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.1 signed off on the frozen outline; its release runs are to follow.** Release
+1.1 is a timing ECO on the released 1.0 layout that lets the chip deliver the two clock pins up to
+50 ps apart, where 1.0 needed 20 ps ([eco/](eco/README.rst), eco-02). `make signoff` rebuilds the
+1.0 layout, checks that it is the released one, applies the ECO, and signs off both layouts, each
+with its own configuration (`signoff/scu.toml` for 1.0, `signoff/scu_eco.toml` for 1.1). The ECO
+layout gave SIGNOFF PASS against the locked limits, the die area goal, a goal of no moved cell and
+a frozen table of the 1.0 layout (signoff-13), and its figures are recorded. Nothing is pending, so
+there is no `signoff/pending`. Release 1.0 stays at commit `078fb2d` (signoff-11, signoff-12). The
+release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
 rebuilt identically from clean checkouts of commits `c314c54` (signoff-10) and `078fb2d`
-(signoff-11, signoff-12); those commits change no RTL, constraint or layout script after
-`b37e608`. The RTL was frozen at commit `8dfb3a7` and changed once after that, at
-`a19795b` and `2ca68ce`, for a case of the second design review (R11) and a STOP defect that its
-test found. The runs are recorded in [runs/](runs/table.rst).
+(signoff-11, signoff-12), and from the ECO on it at commit `e99b72f` (eco-02, signoff-13). Those
+commits change no RTL, 1.0 constraint or 1.0 layout script after `b37e608`. The RTL was frozen at
+commit `8dfb3a7` and changed once after that, at `a19795b` and `2ca68ce`, for a case of the second
+design review (R11) and a STOP defect that its test found. The runs are recorded in
+[runs/](runs/table.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-11 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-11 |
-| Hold at FF, 8 ps uncertainty | met | +7.3 ps (func and shift) | signoff-11 |
-| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-11 |
-| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-11 |
-| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-11 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | signoff-11 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-11, route-05 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-11 |
-| SLVT share of cells | at most 32% | 8.4% of 31,876 cells | signoff-11 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-11 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-11 |
-| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-11 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-13 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-13 |
+| Hold at FF, 8 ps uncertainty | met | +5.3 ps (func and shift) on a crossing path with 50 ps of clock pin skew added; +7.3 ps on 1.0 | signoff-13, signoff-11 |
+| Clock pin skew that the crossings allow (release 1.1) | 50 ps either way, SS and FF, both modes | crossings +4.4 ps hold at FF and +442 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | eco-02 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-13 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-13 |
+| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-13 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass (on the placed layout, which the ECO shares) | signoff-11 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-13, route-05 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-13 |
+| SLVT share of cells | at most 32% | 8.4% of 31,977 cells | signoff-13 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-13 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-13 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-13 |
 | Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | loop-paths-03 |
-| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,876 placed and routed, 3,824 of them hold buffers | signoff-11, route-06 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-11 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and the release bars | signoff-11, signoff-12 |
+| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,977 placed and routed, 3,824 of them hold buffers of the flow and 101 delay cells of the ECO | signoff-13, route-06 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-13 |
+| Sign-off command | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 30 checks, the frozen table included; release 1.0: SIGNOFF PASS and the release bars | signoff-13; signoff-11, signoff-12 |
 
 ## Building
 
@@ -67,7 +71,9 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, the ECO on it, GDS and SPEF |
 | `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
-| `make signoff` | the flow to GDS and the views, the own checks and `signoff run signoff/scu.toml` |
+| `make eco-layout`, `make eco-final`, `make eco-views`, `make eco-checks` | the release 1.1 ECO on the 1.0 layout, into `build/eco/scu/`, then its GDS and SPEF, its views and its own checks |
+| `make crossing-report`, `make pin-skew` | the crossing endpoints of both layouts by direction and unit, and both layouts timed with the clock pins 50 ps apart (after the sign-off runs, on their parasitics) |
+| `make signoff` | the flow to GDS and the views, the ECO, the own checks, `signoff run` on both configurations, then the crossing report and the pin-skew run |
 | `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop and bank pin report, four-state reset run |
 | `make bench`, `make bench-one TEST=name`, `make bench-probes` | the testbench in both simulators, and the probe bench that counts forwarding per bank |
 | `make cases`, `make cases-check`, `make model-test` | the reference model's cases and tests |
@@ -84,7 +90,13 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
 
-## Closed since signoff-08
+## Closed since release 1.0
+
+- The block tolerates 50 ps between its clock pins, either way and in both modes, through an ECO
+  that adds 101 delay cells at 98 crossing endpoints and moves no cell (eco-02, signoff-13). Timed
+  with the pins 50 ps apart, the 1.1 layout passes and the 1.0 layout fails hold by 29.3 ps.
+
+## Closed from signoff-08 to release 1.0
 
 - Hold is repaired at its causes: the flow reads routed timing on the extraction that sign-off
   uses (the 20 worst hold ends within 0.7 ps of sign-off's), the repair margin fell from 15 to 2 ps,
@@ -104,8 +116,9 @@ A stage is redone when the content of its inputs changes, not their dates.
 - Sign-off's DRC ran its deck on 135 of the die's 672 windows, a sample that it draws; the rest were
   not checked.
 - The crossings between the clock domains lie inside the block and do not show in its timing
-  models. Their smallest hold slack at FF is 20.7 ps, so the chip must deliver the two clock pins
-  within 20 ps of each other (integration notes).
+  models. With the pins 50 ps apart they keep 4.4 ps of hold at FF, so the chip must keep the two
+  clock pins within 50 ps of each other itself (integration notes). The skew is modelled as one
+  figure for both edges of a path.
 - 2,133 hold buffers serve the macro inputs, against the plan's 1,700, and 922 serve paths from
   input ports, whose minimum budget is 0 ps (route-06).
 - The hand-off views are read back against the RTL's ports, timed in a pass-through parent
@@ -115,6 +128,8 @@ A stage is redone when the content of its inputs changes, not their dates.
 - Mutants survive on each draw; `tests/README.rst` gives the reason for each. At a release,
   sign-off counts only the design's own bench, so the pair clock gate held open, which the probe
   bench catches, survives there (18 of 20 control mutants caught, signoff-12).
+- The ECO's delay cells (`HB4xp67`) are among the cells that the flow keeps out of repair for their
+  weak drive; each drives one flop pin within 1.35 um, and the router routed all of them (eco-02).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
   the reference model cannot place the STOP's core edge exactly.
 - Global routing leaves one gcell edge one track over the capacity that it keeps for itself; the
