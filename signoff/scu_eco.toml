@@ -24,3 +24,10 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placeme
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The ECO's size, recorded so that a later run that changes it shows in the record check
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
