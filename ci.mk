@@ -1,5 +1,6 @@
 # Checks run on every landing: model, testbench and mutants, the flow through placement,
-# equivalence of the placed netlist, the early constraint check and the floorplan targets.
+# equivalence of the placed netlist, the early constraint check of both configurations and the
+# floorplan targets.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
@@ -23,11 +24,12 @@ ci-early: place
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-early
 
-# The release 1.1 configuration is read and compared with the locked limits; its layout is built
-# only by make signoff.
-ci-eco:
+# The release 1.1 configuration, with its own constraints, on the placed layout that it shares
+# with 1.0. Its routed layout is built only by make signoff.
+ci-eco: place
 	signoff validate signoff/scu_eco.toml
-	signoff run signoff/scu_eco.toml --only lock --out $(SIGNOFF_OUT)/ci-eco
+	signoff run signoff/scu_eco.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci-eco
 
 # Sign-off: the 1.0 flow to GDS and the release 1.1 ECO on it, the sign-off command on each layout
 # and the own checks, all of them even when one fails. The crossing checks read the parasitics of

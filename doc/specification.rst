@@ -65,45 +65,6 @@ a core signal that it reads is either a level or held for at least two core
 cycles. The AXI clock tree is balanced to the core tree at the registers on both
 sides of the crossing.
 
-Clock pin skew
---------------
-
-The crossing paths lie inside the block, so the parent cannot time them from our
-timing models, and any skew between the two clock pins comes straight out of
-their margins. From release 1.1 the block allows the chip to deliver ``clk`` and
-``axi_clk`` up to 50 ps apart, either one first, at SS and at FF. Release 1.0
-allowed 20 ps. The 50 ps is the chip's budget for two things:
-
-* the nominal difference between the two branches of the chip's clock tree,
-  where ``axi_clk`` leaves the clock controller through its divider flop and
-  ``clk`` through a buffer. The chip's tree must balance the two pins to within
-  20 ps.
-* on-chip variation on the unshared parts of the two branches. At the 5% that
-  we time with, 300 ps of unshared insertion delay on each branch at SS gives up
-  to 30 ps between the pins. The same branches are faster at FF, so that corner
-  takes less.
-
-This leaves the balance and the length of the unshared branches to the chip.
-A chip that cannot keep to them must show with its own flat timing that the two
-pins stay within 50 ps at both corners.
-
-We time the skew as inter-clock uncertainty on the paths between the two
-clocks, in both directions. Such a figure replaces the capturing clock's own
-uncertainty, so it is that figure plus 50 ps: 110 ps of setup into ``axi_clk``,
-80 ps of setup into ``clk`` and 58 ps of hold both ways. The constraints of
-release 1.1 read those of 1.0 and add these four lines and nothing else.
-
-In scan shift the tester drives one clock, but the chip's test clock still
-reaches our two pins through the same two branches, so the shift constraints
-carry the same figures. Shift setup has over 7 ns to spare, so only hold
-matters there, and the hold paths are the functional ones together with the
-scan port paths.
-
-Release 1.0's layout had 20.7 ps of hold on the crossings at FF. Release 1.1
-is an ECO on that layout that puts a delay cell in front of each of the 98
-crossing endpoints that fell short, and leaves 4.4 ps of hold at FF with the
-50 ps in (run eco-02).
-
 Both resets are active low and synchronous to their own clocks. Each is
 registered once in ``scu`` (``core_rst_q`` and ``axi_rst_q``, which have no reset
 themselves), and the logic uses these registered copies as a synchronous,
@@ -157,6 +118,45 @@ section Timing at the register port.
 a flop loaded with ``~rst_n | core_rst_q``. It rises with ``core_rst_q`` and
 falls one edge after it. The AXI side samples it only on alternate core edges,
 and the extra edge makes even a one-cycle core reset visible there.
+
+Clock pin skew
+--------------
+
+The crossing paths lie inside the block, so the parent cannot time them from our
+timing models, and any skew between the two clock pins comes straight out of
+their margins. From release 1.1 the block allows the chip to deliver ``clk`` and
+``axi_clk`` up to 50 ps apart, either one first, at SS and at FF. Release 1.0
+allowed 20 ps. The 50 ps is the chip's budget for two things:
+
+* the nominal difference between the two branches of the chip's clock tree,
+  where ``axi_clk`` leaves the clock controller through its divider flop and
+  ``clk`` through a buffer. The chip's tree must balance the two pins to within
+  20 ps.
+* on-chip variation on the unshared parts of the two branches. At the 5% that
+  we time with, 300 ps of unshared insertion delay on each branch at SS gives up
+  to 30 ps between the pins. The same branches are faster at FF, so that corner
+  takes less.
+
+This leaves the balance and the length of the unshared branches to the chip.
+A chip that cannot keep to them must show with its own flat timing that the two
+pins stay within 50 ps at both corners.
+
+We time the skew as inter-clock uncertainty on the paths between the two
+clocks, in both directions. Such a figure replaces the capturing clock's own
+uncertainty, so it is that figure plus 50 ps: 110 ps of setup into ``axi_clk``,
+80 ps of setup into ``clk`` and 58 ps of hold both ways. The constraints of
+release 1.1 read those of 1.0 and add these four lines and nothing else.
+
+In scan shift the tester drives one clock, but the chip's test clock still
+reaches our two pins through the same two branches, so the shift constraints
+carry the same figures. Shift setup has over 7 ns to spare, so only hold
+matters there, and the hold paths are the functional ones together with the
+scan port paths.
+
+Release 1.0's layout had 20.7 ps of hold on the crossings at FF. Release 1.1 is
+an ECO on that layout that puts a delay cell in front of each of the 98 crossing
+endpoints that then had less than 4 ps of hold, and leaves 4.4 ps of hold at FF
+with the 50 ps in (run eco-02).
 
 Summing
 =======

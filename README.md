@@ -68,7 +68,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check and the floorplan check |
+| `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check of both sign-off configurations and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, the ECO on it, GDS and SPEF |
 | `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make eco-layout`, `make eco-final`, `make eco-views`, `make eco-checks` | the release 1.1 ECO on the 1.0 layout, into `build/eco/scu/`, then its GDS and SPEF, its views and its own checks |
