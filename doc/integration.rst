@@ -450,8 +450,8 @@ section Pins says, because the abstract's obstructions are drawn shapes and do
 not cover the margins.
 
 The table gives which views a parent flow has read and timed. These checks run
-in ``make signoff`` on the views of both releases, and passed on the 1.0 views
-in signoff-11 and on the 1.1 views with signoff-13.
+in ``make signoff`` on the views of both releases, and passed on both sets in
+signoff-14.
 
 .. list-table::
    :header-rows: 1

@@ -10,6 +10,12 @@ either one first, at SS and FF and in both modes. Release 1.0 needed them within
 20 ps. The specification, section Clock pin skew, derives the 50 ps and what it
 leaves to the chip's clock tree.
 
+The release is the commit that the README names as release 1.1. From a clean
+checkout of it, ``make signoff`` rebuilds the 1.0 layout, applies the ECO and
+gives SIGNOFF PASS on both layouts with every own check (signoff-14), and
+``signoff run signoff/scu_eco.toml --release`` passes the release bars on the
+same build (signoff-15).
+
 What changed
 ------------
 

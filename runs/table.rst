@@ -261,3 +261,19 @@ and fillers.
      - 1
      - 0
      - 31,977 cells (52.6%)
+   * - `signoff-14 <signoff-14.rst>`_
+     - make signoff from a clean checkout of the release 1.1 commit, both layouts, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +7.3 (1.0), +5.3 (1.1, FF)
+     - 1
+     - 0
+     - 31,876 and 31,977 cells (52.6%)
+   * - `signoff-15 <signoff-15.rst>`_
+     - release run of release 1.1 on signoff-14's build, SIGNOFF PASS
+     - +64.9
+     - 0
+     - +5.3 (FF)
+     - 1
+     - 0
+     - 31,977 cells (52.6%)

@@ -19,46 +19,48 @@ edge, two to a pair around the channel that holds the pair's lane logic, with th
 in the strip above and the noise map at its west end. The ECO of release 1.1 adds 101 small delay
 cells to this layout, too few to see at this scale.
 
-**Status: release 1.1 signed off on the frozen outline; its release runs are to follow.** Release
-1.1 is a timing ECO on the released 1.0 layout that lets the chip deliver the two clock pins up to
-50 ps apart, where 1.0 needed 20 ps ([eco/](eco/README.rst), eco-02). `make signoff` rebuilds the
-1.0 layout, checks that it is the released one, applies the ECO, and signs off both layouts, each
-with its own configuration (`signoff/scu.toml` for 1.0, `signoff/scu_eco.toml` for 1.1). The ECO
-layout gave SIGNOFF PASS against the locked limits, the die area goal, a goal of no moved cell and
-a frozen table of the 1.0 layout (signoff-13), and its figures are recorded. Nothing is pending, so
-there is no `signoff/pending`. Release 1.0 stays at commit `078fb2d` (signoff-11, signoff-12). The
-release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.1 at commit `e3619a1`, signed off on the frozen outline.** Release 1.1 is a
+timing ECO on the released 1.0 layout that lets the chip deliver the two clock pins up to 50 ps
+apart, where 1.0 needed 20 ps ([eco/](eco/README.rst), eco-02). From a clean checkout of that
+commit, `make signoff` rebuilds the 1.0 layout bit for bit, checks that it is the released one,
+applies the ECO and gives SIGNOFF PASS on both configurations (`signoff/scu.toml` for 1.0,
+`signoff/scu_eco.toml` for 1.1), against the locked limits, with the die area goal, the record
+check and, for 1.1, a frozen table of the 1.0 layout and a goal of no moved cell, and every own
+check passes (signoff-14). `signoff run signoff/scu_eco.toml --release` passes the release bars on
+the same build (signoff-15). Nothing is pending, so there is no `signoff/pending`. Release 1.0
+stays at commit `078fb2d` (signoff-11, signoff-12). The commits after `e3619a1` add only run
+records and notes. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
 rebuilt identically from clean checkouts of commits `c314c54` (signoff-10) and `078fb2d`
-(signoff-11, signoff-12), and from the ECO on it at commit `e99b72f` (eco-02, signoff-13). Those
-commits change no RTL, 1.0 constraint or 1.0 layout script after `b37e608`. The RTL was frozen at
-commit `8dfb3a7` and changed once after that, at `a19795b` and `2ca68ce`, for a case of the second
-design review (R11) and a STOP defect that its test found. The runs are recorded in
-[runs/](runs/table.rst).
+(signoff-11, signoff-12), and from the ECO on it at commit `e99b72f` (eco-02, signoff-13), rebuilt
+identically from a clean checkout of `e3619a1` (signoff-14, signoff-15). Those commits change no
+RTL, 1.0 constraint or 1.0 layout script after `b37e608`. The RTL was frozen at commit `8dfb3a7`
+and changed once after that, at `a19795b` and `2ca68ce`, for a case of the second design review
+(R11) and a STOP defect that its test found. The runs are recorded in [runs/](runs/table.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-13 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-13 |
-| Hold at FF, 8 ps uncertainty | met | +5.3 ps (func and shift) on a crossing path with 50 ps of clock pin skew added; +7.3 ps on 1.0 | signoff-13, signoff-11 |
-| Clock pin skew that the crossings allow (release 1.1) | 50 ps either way, SS and FF, both modes | crossings +4.4 ps hold at FF and +442 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | eco-02 |
-| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-13 |
-| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-13 |
-| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-13 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass (on the placed layout, which the ECO shares) | signoff-11 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-13, route-05 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-13 |
-| SLVT share of cells | at most 32% | 8.4% of 31,977 cells | signoff-13 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-13 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-13 |
-| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-13 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-14 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-14 |
+| Hold at FF, 8 ps uncertainty | met | +5.3 ps (func and shift) on a crossing path with 50 ps of clock pin skew added; +7.3 ps on 1.0 | signoff-14 |
+| Clock pin skew that the crossings allow (release 1.1) | 50 ps either way, SS and FF, both modes | crossings +4.4 ps hold at FF and +442 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | eco-02, signoff-14 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-14 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-14 |
+| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-14 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass (on the placed layout, which the ECO shares) | signoff-14 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-14, route-05 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-14 |
+| SLVT share of cells | at most 32% | 8.4% of 31,977 cells | signoff-14 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-14 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-14 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-14 |
 | Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | loop-paths-03 |
-| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,977 placed and routed, 3,824 of them hold buffers of the flow and 101 delay cells of the ECO | signoff-13, route-06 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-13 |
-| Sign-off command | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 30 checks, the frozen table included; release 1.0: SIGNOFF PASS and the release bars | signoff-13; signoff-11, signoff-12 |
+| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,977 placed and routed, 3,824 of them hold buffers of the flow and 101 delay cells of the ECO | signoff-14, route-06 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-14 |
+| Sign-off command | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 31 checks, the frozen table included, and the release bars; release 1.0: SIGNOFF PASS and the release bars | signoff-14, signoff-15; signoff-11, signoff-12 |
 
 ## Building
 
@@ -127,7 +129,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 - The RTL check proves 20,608 of 21,368 compare points and leaves 760 to random cycles.
 - Mutants survive on each draw; `tests/README.rst` gives the reason for each. At a release,
   sign-off counts only the design's own bench, so the pair clock gate held open, which the probe
-  bench catches, survives there (18 of 20 control mutants caught, signoff-12).
+  bench catches, survives there (18 of 20 control mutants caught, signoff-12 and signoff-15).
 - The ECO's delay cells (`HB4xp67`) are among the cells that the flow keeps out of repair for their
   weak drive; each drives one flop pin within 1.35 um, and the router routed all of them (eco-02).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
