@@ -48,5 +48,6 @@ sign-off's parasitics of each layout, run after the two sign-off runs:
   1.0 layout fails hold at FF, and it first measures that the latency moves ``axi_clk`` by exactly
   50 ps and leaves ``clk`` alone.
 
-``check_table.py`` writes the tables of both checks to ``build/eco/checks``. The results are in
+Both read their layout, parasitics and constraints through ``timing_session.tcl``, one corner a
+session, and ``check_table.py`` writes the tables of both checks to ``build/eco/checks``. The results are in
 the run record eco-02.

@@ -28,8 +28,9 @@ applies the ECO and gives SIGNOFF PASS on both configurations (`signoff/scu.toml
 check and, for 1.1, a frozen table of the 1.0 layout and a goal of no moved cell, and every own
 check passes (signoff-14). `signoff run signoff/scu_eco.toml --release` passes the release bars on
 the same build (signoff-15). Nothing is pending, so there is no `signoff/pending`. Release 1.0
-stays at commit `078fb2d` (signoff-11, signoff-12). The commits after `e3619a1` add only run
-records and notes. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+stays at commit `078fb2d` (signoff-11, signoff-12). The commits after `e3619a1` add run records
+and notes, and move the crossing checks' common session into one file, which gives the same
+tables on the clean build of signoff-14. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
 rebuilt identically from clean checkouts of commits `c314c54` (signoff-10) and `078fb2d`
