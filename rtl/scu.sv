@@ -77,6 +77,7 @@ module scu #(
   logic [31:0]  cnt_ignored;
   logic [31:0]  cnt_truncated;
   logic [31:0]  cnt_peaks;
+  logic [31:0]  cnt_adc_clips;
 
   // noise map read port
   logic         map_ren;
@@ -101,6 +102,7 @@ module scu #(
   logic         acc_odd;
   logic [10:0]  acc_addr;
   logic [39:0]  acc_data;
+  logic [2:0]   acc_clips;
   logic         bank_clock_on;
   logic         sweep_load;
   logic         sweep_read;
@@ -188,6 +190,7 @@ module scu #(
     .acc_odd          (acc_odd),
     .acc_addr         (acc_addr),
     .acc_data         (acc_data),
+    .acc_clips        (acc_clips),
     .strobe_summed    (strobe_summed),
     .strobe_framing   (strobe_framing),
     .strobe_ignored   (strobe_ignored),
@@ -215,6 +218,7 @@ module scu #(
     .record_truncated   (record_truncated),
     .record_open        (record_open),
     .run_full           (run_full),
+    .acc_clips          (acc_clips),
     .phase              (phase),
     .accept_run         (accept_run),
     .final_next         (final_next),
@@ -247,7 +251,8 @@ module scu #(
     .cnt_framing        (cnt_framing),
     .cnt_ignored        (cnt_ignored),
     .cnt_truncated      (cnt_truncated),
-    .cnt_peaks          (cnt_peaks)
+    .cnt_peaks          (cnt_peaks),
+    .cnt_adc_clips      (cnt_adc_clips)
   );
 
   // bank pairs, each on its own gated clock
@@ -415,6 +420,7 @@ module scu #(
     .cnt_ignored        (cnt_ignored),
     .cnt_truncated      (cnt_truncated),
     .cnt_peaks          (cnt_peaks),
+    .cnt_adc_clips      (cnt_adc_clips),
     .cfg_record_count   (cfg_record_count),
     .cfg_length         (cfg_length),
     .cfg_offset         (cfg_offset),

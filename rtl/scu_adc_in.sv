@@ -21,6 +21,7 @@ module scu_adc_in (
   output logic        acc_odd,
   output logic [10:0] acc_addr,
   output logic [39:0] acc_data,
+  output logic [2:0]  acc_clips,
 
   output logic        strobe_summed,
   output logic        strobe_framing,
@@ -139,6 +140,23 @@ module scu_adc_in (
     acc_odd <= align_late ? late_cycle[0] : record_cycle[0];
     acc_addr <= align_late ? late_cycle[11:1] : record_cycle[11:1];
     acc_data <= align_late ? late_data : record_data;
+  end
+
+  // clipped samples of the summed stream, one edge behind it
+  logic [2:0] lane_clips;
+
+  always_comb begin
+    lane_clips = 3'd0;
+    for (int lane = 0; lane < 4; lane++)
+      if (acc_data[10*lane +: 10] == 10'h000 || acc_data[10*lane +: 10] == 10'h3FF)
+        lane_clips = lane_clips + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      acc_clips <= 3'd0;
+    else
+      acc_clips <= acc_valid ? lane_clips : 3'd0;
   end
 
 endmodule

@@ -42,6 +42,7 @@ module scu_axi_regs #(
   input  logic [31:0] cnt_ignored,
   input  logic [31:0] cnt_truncated,
   input  logic [31:0] cnt_peaks,
+  input  logic [31:0] cnt_adc_clips,
 
   output logic [29:0] cfg_record_count,
   output logic [11:0] cfg_length,
@@ -67,6 +68,7 @@ module scu_axi_regs #(
   localparam logic [9:0] WORD_TRUNCATED_RECORDS = 10'h008;
   localparam logic [9:0] WORD_PEAKS_SENT = 10'h009;
   localparam logic [9:0] WORD_SMOOTH_TAPS = 10'h00A;
+  localparam logic [9:0] WORD_ADC_CLIPS = 10'h00B;
 
   localparam logic [29:0] RECORD_COUNT_RESET = 30'd1;
   localparam logic [11:0] LENGTH_RESET = 12'd2048;
@@ -76,7 +78,7 @@ module scu_axi_regs #(
 
   function automatic logic is_core_owned(input logic [9:0] word);
     return word == WORD_CONTROL || word == WORD_STATUS
-        || (word >= WORD_RECORDS_SUMMED && word <= WORD_PEAKS_SENT);
+        || (word >= WORD_RECORDS_SUMMED && word <= WORD_PEAKS_SENT) || word == WORD_ADC_CLIPS;
   endfunction
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] data,
@@ -341,6 +343,7 @@ module scu_axi_regs #(
       WORD_TRUNCATED_RECORDS: read_value = cnt_truncated;
       WORD_PEAKS_SENT: read_value = cnt_peaks;
       WORD_SMOOTH_TAPS: read_value[3:0] = 4'(SMOOTH_TAPS);
+      WORD_ADC_CLIPS: read_value = cnt_adc_clips;
       default: read_error = 1'b1;
     endcase
   end

@@ -23,6 +23,7 @@ module scu_run_ctrl (
   input  logic        record_truncated,
   input  logic        record_open,
   input  logic        run_full,
+  input  logic [2:0]  acc_clips,
   output logic        phase,
   output logic        accept_run,
   output logic        final_next,
@@ -59,7 +60,8 @@ module scu_run_ctrl (
   output logic [31:0] cnt_framing,
   output logic [31:0] cnt_ignored,
   output logic [31:0] cnt_truncated,
-  output logic [31:0] cnt_peaks
+  output logic [31:0] cnt_peaks,
+  output logic [31:0] cnt_adc_clips
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -236,6 +238,7 @@ module scu_run_ctrl (
       cnt_ignored <= 32'd0;
       cnt_truncated <= 32'd0;
       cnt_peaks <= 32'd0;
+      cnt_adc_clips <= 32'd0;
       st_done <= 1'b0;
       st_no_peaks <= 1'b0;
       st_framing <= 1'b0;
@@ -252,6 +255,7 @@ module scu_run_ctrl (
         cnt_truncated <= cnt_truncated + 32'd1;
       if (peak_sent)
         cnt_peaks <= cnt_peaks + 32'd1;
+      cnt_adc_clips <= cnt_adc_clips + {29'd0, acc_clips};
       if (strobe_framing)
         st_framing <= 1'b1;
       if (record_short)
