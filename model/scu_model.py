@@ -23,11 +23,12 @@ IGNORED_RECORDS = 0x01C
 TRUNCATED_RECORDS = 0x020
 PEAKS_SENT = 0x024
 SMOOTH_TAPS = 0x028
+ADC_CLIPS = 0x02C
 MAP_BASE = 0x800
 MAP_END = MAP_BASE + 8 * SEGMENTS
 
 CORE_REGISTERS = (STATUS, RECORDS_SUMMED, FRAMING_ERRORS, IGNORED_RECORDS,
-                  TRUNCATED_RECORDS, PEAKS_SENT)
+                  TRUNCATED_RECORDS, PEAKS_SENT, ADC_CLIPS)
 
 OKAY = 0
 SLVERR = 2
@@ -52,6 +53,7 @@ RESET_LENGTH = 2048
 RESET_OFFSET = 512
 MAX_RECORD_COUNT = 1 << 29
 MAX_LENGTH = 2048
+CLIP_CODES = (0x000, 0x3FF)
 
 # Conditions of an expected peak record
 ALWAYS = 0
@@ -70,6 +72,7 @@ COMMAND_SEEN = (4, 7)       # op start to the core edge that acts on a command
 HELD_EXTRA = (2, 0)         # more than AXI_OP when an access waits for a core reset to end
 RESET_ACCESS_MARGIN = 12    # reset cycles beyond the start of an access that must end inside it
 EVENT_SEEN = 3              # ADC cycle to the first sample that sees its counts
+CLIP_SEEN = 6               # summed ADC cycle to the first sample that surely sees its clipped samples
 STOP_IN_GAP = 1             # STOP write end to DRAINING, with no record open
 POLL_PERIOD = 6
 POLL_END = (5, 10)          # stage start to the end of the poll that sees it
@@ -235,6 +238,16 @@ def merge_alternatives(alternatives):
     return result
 
 
+def clipped_lanes(data):
+    """Lanes of one ADC cycle whose code is at either end of the range."""
+    return sum(1 for lane in range(4) if (data >> (10 * lane)) & 0x3FF in CLIP_CODES)
+
+
+def add_clips(count, clips):
+    """ADC_CLIPS after clips more samples, wrapping at 2^32. An unknown count stays unknown."""
+    return None if count is None or clips is None else (count + clips) & WORD_MASK
+
+
 def status_word(fields):
     """STATUS value and the mask of its bits that are known."""
     value = 0
@@ -325,6 +338,7 @@ class CoreRegisters:
     ignored: int = 0
     truncated: int = 0
     peaks_sent: int | None = 0
+    clips: int | None = 0
 
 
 @dataclass
@@ -337,9 +351,15 @@ class Run:
 
 @dataclass
 class Record:
-    """Cycles since the last accepted strobe, and whether its record is still summed."""
+    """Cycles since the last accepted strobe, and whether its record is still summed.
+
+    data_cycles and data_clips cover the summed cycles with nonzero ADC data.
+    Every other summed cycle carries zero in all four lanes.
+    """
     elapsed: Span = field(default_factory=Span)
     open: bool = True
+    data_cycles: int = 0
+    data_clips: int = 0
 
 
 @dataclass
@@ -409,6 +429,14 @@ class ScuModel:
       CORE_RESET op, whose edge still sees the registered reset.
     * NO_PEAKS is written at the end of each readout, and MAP_LOCKED shows the
       core's map_lock level.
+    * ADC_CLIPS counts the samples at 0x000 or 0x3FF in every summed cycle of
+      a record, from its strobe to the strobe that ends it or to cycle
+      2*LENGTH. The testbench drives zero samples outside ADC ops, so a record
+      left open across any other op collects four clipped samples a cycle.
+      The count is added when the record ends, and a read is refused while a
+      record is open or within CLIP_SEEN cycles of its last summed cycle. A
+      record cut at a place that the model does not know leaves the count
+      unknown until the next START or core reset.
     * A write cut by an AXI reset may or may not have landed. A register
       target reads its reset value afterwards, and a noise-map target is
       unknown until it is written again.
@@ -449,6 +477,7 @@ class ScuModel:
         self.event = Span(INF, INF)
         self.status_event = Span(INF, INF)
         self.event_status = set()
+        self.clip_event = Span(INF, INF)
 
     # bookkeeping
 
@@ -459,6 +488,7 @@ class ScuModel:
         self.timeline.advance(low, high, nominal)
         self.event = self.event.after(low, high)
         self.status_event = self.status_event.after(low, high)
+        self.clip_event = self.clip_event.after(low, high)
         self.cycles += nominal
         if self.record is not None:
             self.record.elapsed = self.record.elapsed.after(low, high)
@@ -570,6 +600,7 @@ class ScuModel:
                 IGNORED_RECORDS: (regs.ignored & WORD_MASK, WORD_MASK),
                 TRUNCATED_RECORDS: (0, 0) if truncated is None else (truncated & WORD_MASK, WORD_MASK),
                 PEAKS_SENT: (0, 0) if peaks_sent is None else (peaks_sent & WORD_MASK, WORD_MASK),
+                ADC_CLIPS: (0, 0) if regs.clips is None else (regs.clips, WORD_MASK),
             }
             options.append((index, values))
         return options
@@ -606,6 +637,7 @@ class ScuModel:
         self.event = Span(INF, INF)
         self.status_event = Span(INF, INF)
         self.event_status = set()
+        self.clip_event = Span(INF, INF)
         self.core_known = True
         self.reset_edge = True
         self.cycles += cycles
@@ -662,12 +694,12 @@ class ScuModel:
                 if start and not self.run.accepting:
                     self._mark_event(status=True)
                     self.regs.ignored += 1
-                    self.record = None
+                    self._end_record(elapsed, Span(1, 1))
                     self._finish_summing(Span())
                     self._advance(1, 1)
                     return
                 if start:
-                    self.record = None
+                    self._end_record(elapsed, Span(1, 1))
                 else:
                     self._close_by_length(Span())
             elif not elapsed.exact and elapsed.high >= limit:
@@ -705,13 +737,15 @@ class ScuModel:
             if not run.accepting:
                 self.regs.ignored += 1
                 if short:
-                    self.record = None
+                    self._end_record(record.elapsed, Span(1, 1))
                     self._finish_summing(Span())
                 self._advance(1, 1)
                 return
             if early:
                 self.regs.framing_errors += 1
                 self.regs.framing = 1
+                if short:
+                    self._end_record(record.elapsed, Span(1, 1), keep=True)
                 if record.elapsed.low % 2 == 1:
                     record.open = False
                     self._advance(1, 1)
@@ -723,6 +757,8 @@ class ScuModel:
             base = 4 * int(record.elapsed.low)
             for lane in range(4):
                 self.spectrum[base + lane] += (data >> (10 * lane)) & 0x3FF
+            record.data_cycles += 1
+            record.data_clips += clipped_lanes(data)
         self._advance(1, 1)
 
     def _open_record(self):
@@ -736,10 +772,25 @@ class ScuModel:
             self.timeline = Timeline([Stage(SUMMING, summing, summing, nominal=summing)]
                                      + self._drain_stages(None))
 
+    def _end_record(self, summed, since, keep=False):
+        """Adds the clipped samples of a record that ends after summed cycles.
+
+        since is the time from its last summed cycle. The record is dropped
+        unless keep is set, when a framing error leaves it to time the window.
+        """
+        record = self.record
+        clips = record.data_clips + 4 * (int(summed.low) - record.data_cycles)
+        self.regs.clips = add_clips(self.regs.clips, clips if summed.exact else None)
+        self.clip_event = since
+        if keep:
+            record.open = False
+        else:
+            self.record = None
+
     def _close_by_length(self, since):
         self._mark_event(since, status=not self.run.accepting)
         self.regs.truncated += 1
-        self.record = None
+        self._end_record(Span(2 * self.run.length, 2 * self.run.length), since.after(1, 1))
         if not self.run.accepting:
             self._finish_summing(since)
 
@@ -816,6 +867,7 @@ class ScuModel:
         regs.framing = regs.short = regs.stopped = 0
         regs.records_summed = regs.framing_errors = regs.ignored = regs.truncated = 0
         regs.peaks_sent = 0
+        regs.clips = 0
         self.run = Run(self.record_count, self.length, self.offset)
         self.record = None
         self.offset_sum = 0
@@ -925,6 +977,10 @@ class ScuModel:
             self._require_core()
             if self.event.low < EVENT_SEEN:
                 raise ModelError("read of a core register before the last ADC event has surely reached it")
+            if word == ADC_CLIPS and self.record is not None and self.record.open:
+                raise ModelError("read of ADC_CLIPS while a record is summed")
+            if word == ADC_CLIPS and self.clip_event.low < CLIP_SEEN:
+                raise ModelError("read of ADC_CLIPS before the last summed cycle has surely reached it")
             options = self._core_options(READ_SAMPLE[1])
             value, mask = options[0][1][word]
             for _, values in options[1:]:
@@ -1094,6 +1150,7 @@ class ScuModel:
         self.cycles += nominal_wait
         self.event = self.event.after(AXI_OP[0], INF)
         self.status_event = self.status_event.after(AXI_OP[0], INF)
+        self.clip_event = self.clip_event.after(AXI_OP[0], INF)
         self._enter(target, elapsed)
         self.timeline.nominal = NOMINAL_AXI_OP
         return nominal_wait
@@ -1138,6 +1195,7 @@ class ScuModel:
         self.cycles += nominal_wait
         self.event = self.event.after(1, INF)
         self.status_event = self.status_event.after(1, INF)
+        self.clip_event = self.clip_event.after(1, INF)
         self._enter(index, Span(0, INF))
         return nominal_wait
 

@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import scu_model as scu  # noqa: E402
 from scu_model import (BINS, CONTROL, STATUS, RECORD_COUNT, LENGTH, OFFSET, RECORDS_SUMMED,  # noqa: E402
                        FRAMING_ERRORS, IGNORED_RECORDS, TRUNCATED_RECORDS, PEAKS_SENT,
-                       SMOOTH_TAPS, MAP_BASE, OKAY, SLVERR, IDLE, CLEARING, SUMMING, DRAINING,
+                       SMOOTH_TAPS, ADC_CLIPS, MAP_BASE, OKAY, SLVERR, IDLE, CLEARING, SUMMING, DRAINING,
                        READOUT, WORD_MASK, DONE, FRAMING, SHORT, STOPPED, MAP_LOCKED, ModelError)
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -559,6 +559,214 @@ def test_race_merges_conditions():
     assert merged == [(scu.IF_SLVERR, 0, 0, 1), (scu.IF_OKAY, 0, 0, 2), (scu.ALWAYS, 0, 1, 9)]
 
 
+# ADC_CLIPS
+
+PLAIN = 0x3FE << 30 | 0x200 << 20 | 0x0FF << 10 | 0x001
+
+
+def lanes(*codes):
+    return sum(code << (10 * lane) for lane, code in enumerate(codes))
+
+
+def test_clipped_lanes_are_the_two_end_codes():
+    assert scu.clipped_lanes(lanes(0x000, 0x3FF, 0x001, 0x3FE)) == 2
+    assert scu.clipped_lanes(PLAIN) == 0
+    assert scu.clipped_lanes(lanes(0x3FF, 0x3FF, 0x3FF, 0x3FF)) == 4
+    assert scu.clipped_lanes(0) == 4
+    for lane in range(4):
+        for code, counted in ((0x000, 1), (0x3FF, 1), (0x001, 0), (0x3FE, 0), (0x1FF, 0), (0x200, 0)):
+            codes = [0x155] * 4
+            codes[lane] = code
+            assert scu.clipped_lanes(lanes(*codes)) == counted
+
+
+def test_clip_register_map():
+    model = ready_model()
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+    assert model.read(ADC_CLIPS + 3) == (0, WORD_MASK, OKAY)
+    assert model.write(ADC_CLIPS, 1) == SLVERR
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+    for addr in (0x030, 0x034, 0x400, 0x7FC):
+        assert model.read(addr) == (0, WORD_MASK, SLVERR)
+        assert model.write(addr, 1) == SLVERR
+    assert model.core_reset_access(20, 2, ADC_CLIPS, is_read=True) == (True, 0, WORD_MASK, OKAY)
+    assert model.core_reset_access(20, 1, ADC_CLIPS, data=5) == (True, 5, WORD_MASK, SLVERR)
+    assert model.core_reset_access(20, 2, 0x030, is_read=True) == (False, 0, WORD_MASK, SLVERR)
+
+
+def test_clips_count_both_ends_and_not_their_neighbours():
+    model = ready_model()
+    start(model, 1, 1)
+    model.adc(lanes(0x000, 0x3FF, 0x001, 0x3FE), True)
+    model.adc(lanes(0x3FE, 0x001, 0x3FF, 0x000), False)
+    model.idle(12)
+    assert model.read(ADC_CLIPS) == (4, WORD_MASK, OKAY)
+
+
+def test_clips_of_all_four_lanes_in_one_cycle():
+    model = ready_model()
+    start(model, 2, 1)
+    model.adc(lanes(0x3FF, 0x3FF, 0x3FF, 0x3FF), True)
+    model.adc(PLAIN, False)
+    model.adc(PLAIN, True)
+    model.adc(lanes(0x000, 0x000, 0x000, 0x000), False)
+    model.adc(PLAIN, True)
+    model.wait_status(DONE, DONE)
+    assert model.read(ADC_CLIPS)[0] == 8
+    assert model.read(RECORDS_SUMMED)[0] == 2
+
+
+def test_clips_of_dropped_and_ignored_records_are_not_counted():
+    model = ready_model()
+    clipped = lanes(0x3FF, 0x000, 0x3FF, 0x000)
+    model.adc(clipped, True)
+    model.adc(clipped, False)
+    model.idle(8)
+    assert model.read(IGNORED_RECORDS)[0] == 1
+    assert model.read(ADC_CLIPS)[0] == 0
+    start(model, 2, 2)
+    model.adc(clipped, False)              # before the first record
+    for data, strobe in ((PLAIN, True), (clipped, False), (PLAIN, False),
+                         (clipped, True), (clipped, False), (clipped, False),
+                         (PLAIN, True), (PLAIN, False), (PLAIN, False), (PLAIN, False),
+                         (clipped, True), (clipped, False)):
+        model.adc(data, strobe)
+    model.wait_status(DONE, DONE)
+    values = counters(model)
+    assert values[RECORDS_SUMMED] == 2
+    assert values[FRAMING_ERRORS] == 1
+    assert values[IGNORED_RECORDS] == 1
+    assert model.read(ADC_CLIPS)[0] == 4
+
+
+def test_clips_of_a_truncated_record_stop_at_its_length():
+    model = ready_model()
+    start(model, 1, 1)
+    model.adc(lanes(0x3FF, 0x100, 0x100, 0x100), True)
+    model.adc(lanes(0x100, 0x000, 0x100, 0x100), False)
+    model.adc(lanes(0x000, 0x000, 0x3FF, 0x3FF), False, repeat=5)
+    model.wait_status(DONE, DONE)
+    assert model.read(TRUNCATED_RECORDS)[0] == 1
+    assert model.read(ADC_CLIPS)[0] == 2
+
+
+def test_clips_of_a_record_cut_short_by_a_strobe():
+    model = ready_model()
+    start(model, 2, 4)
+    model.adc(lanes(0x3FF, 0x100, 0x100, 0x100), True)
+    model.adc(lanes(0x100, 0x000, 0x100, 0x100), False)
+    model.adc(PLAIN, True)                 # even framing error, 8 bins summed
+    model.adc(lanes(0x100, 0x3FF, 0x3FF, 0x000), False)
+    model.adc(PLAIN, True)                 # ignored, ends the last record after two cycles
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE | FRAMING | SHORT
+    assert model.read(ADC_CLIPS)[0] == 5
+
+
+def test_zero_cycles_of_an_open_record_count():
+    # Outside ADC ops the testbench drives zero samples, so a record left open across
+    # other ops counts them, four a cycle, up to its length.
+    model = ready_model()
+    start(model, 1, 8)
+    model.adc(PLAIN, True)
+    model.idle(5)
+    model.adc(PLAIN, False, repeat=2)
+    model.adc(0, False, repeat=30)
+    assert model.read(ADC_CLIPS)[0] == 4 * 13
+    model.wait_status(DONE, DONE)
+    start(model, 1, 64)
+    model.adc(PLAIN, True)
+    model.write(MAP_BASE, 3)
+    model.adc(0, False, repeat=200)
+    assert model.read(ADC_CLIPS)[0] == 4 * 127
+
+
+def test_record_open_at_stop_counts_to_its_end():
+    model = ready_model()
+    start(model, 100, 8)
+    model.adc(PLAIN, True)
+    model.write(CONTROL, 2)
+    model.idle(20)
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE | STOPPED
+    assert model.read(ADC_CLIPS)[0] == 4 * 15
+
+
+def test_record_cut_at_an_unknown_place_leaves_the_count_unknown():
+    model = ready_model()
+    start(model, 100, 16)
+    send(model, 32)
+    send(model, 5)
+    model.write(CONTROL, 2)
+    model.idle(4)
+    model.adc(PLAIN, True)
+    model.wait_status(DONE, DONE)
+    assert model.read(ADC_CLIPS)[1] == 0
+    assert model.read(RECORDS_SUMMED)[0] == 2
+    start(model, 1, 1)
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+
+
+def test_clip_count_clears_at_start_and_core_reset():
+    model = ready_model()
+    start(model, 1, 1)
+    model.adc(0, True)
+    model.adc(0, False)
+    model.idle(10)
+    assert model.read(ADC_CLIPS)[0] == 8
+    model.core_reset(3)
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+    model.wait_status(IDLE, 7)
+    start(model, 1, 1)
+    model.adc(0, True)
+    model.adc(0, False)
+    model.idle(4)
+    model.wait_status(DONE, DONE)
+    assert model.read(ADC_CLIPS)[0] == 8
+    model.write(CONTROL, 1)
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+
+
+def test_clip_count_is_read_after_its_last_summed_cycle_has_landed():
+    def ended_record(idle):
+        model = ready_model()
+        start(model, 1, 1)
+        model.adc(lanes(0x3FF, 0x3FF, 0x100, 0x100), True)
+        model.adc(PLAIN, False)
+        model.idle(idle)
+        return model
+
+    model = ended_record(0)
+    with pytest.raises(ModelError):
+        model.read(ADC_CLIPS)
+    model = ended_record(4)
+    assert model.read(TRUNCATED_RECORDS)[0] == 1
+    model = ended_record(4)
+    with pytest.raises(ModelError):
+        model.read(ADC_CLIPS)
+    model = ended_record(5)
+    assert model.read(ADC_CLIPS) == (2, WORD_MASK, OKAY)
+    model = ready_model()
+    start(model, 1, 4)
+    model.adc(PLAIN, True)
+    model.idle(2)
+    with pytest.raises(ModelError):
+        model.read(ADC_CLIPS)
+
+
+def test_clip_count_wraps_at_two_to_the_32():
+    assert scu.add_clips(WORD_MASK - 1, 4) == 2
+    assert scu.add_clips(WORD_MASK, 1) == 0
+    assert scu.add_clips(None, 4) is None
+    model = ready_model()
+    start(model, 1, 1)
+    model.regs.clips = WORD_MASK - 2
+    model.adc(lanes(0x000, 0x3FF, 0x000, 0x3FF), True)
+    model.adc(lanes(0x3FF, 0x000, 0x3FF, 0x000), False)
+    model.idle(12)
+    assert model.read(ADC_CLIPS) == (5, WORD_MASK, OKAY)
+
+
 # case files
 
 def read_hex(path):
@@ -667,6 +875,7 @@ class Replay:
         self.clear_end = self.t + 4105
         self.done = self.no_peaks = self.framing = self.short = self.stopped = 0
         self.summed = self.framing_errors = self.ignored = self.truncated = self.peaks_sent = 0
+        self.clips = 0
         self.lock = 0
         self.spectrum = [0] * BINS
         self.fifo = []
@@ -697,7 +906,7 @@ class Replay:
     def core_value(self, addr):
         return {STATUS: self.status(), RECORDS_SUMMED: self.summed, FRAMING_ERRORS: self.framing_errors,
                 IGNORED_RECORDS: self.ignored, TRUNCATED_RECORDS: self.truncated,
-                PEAKS_SENT: self.peaks_sent}[addr]
+                PEAKS_SENT: self.peaks_sent, ADC_CLIPS: self.clips}[addr]
 
     def count(self, name):
         def action():
@@ -705,6 +914,14 @@ class Replay:
             if name == "framing_errors":
                 self.framing = 1
         self.later(action)
+
+    def count_clips(self, data):
+        clips = scu.clipped_lanes(data)
+
+        def action():
+            self.clips = (self.clips + clips) & WORD_MASK
+        if clips:
+            self.at(self.t + self.clip_delay, action)
 
     def mark_short(self):
         def action():
@@ -722,6 +939,7 @@ class Replay:
             self.record_start = None
             self.done = self.no_peaks = self.framing = self.short = self.stopped = 0
             self.summed = self.framing_errors = self.ignored = self.truncated = self.peaks_sent = 0
+            self.clips = 0
         elif stop and self.state == SUMMING:
             self.stopped = 1
             if self.accepting:
@@ -750,6 +968,7 @@ class Replay:
         if start:
             if self.record_open:
                 self.mark_short()
+                self.record_open = False
             if not self.accepting:
                 self.count("ignored")
                 if ending:
@@ -763,6 +982,8 @@ class Replay:
                     return
             self.record_open = True
             self.record_start = self.t
+            # Either path to the banks, direct or through the alignment register
+            self.clip_delay = 4 + self.rng.randint(0, 1)
             self.count("summed")
             self.accepted += 1
             self.offset_sum += offset
@@ -772,6 +993,7 @@ class Replay:
             base = 4 * (self.t - self.record_start)
             for lane in range(4):
                 self.spectrum[base + lane] += (data >> (10 * lane)) & 0x3FF
+            self.count_clips(data)
 
     def start_readout(self):
         baselines = [entry[0] for entry in self.map]

@@ -402,7 +402,7 @@ module scu_tb;
   logic [4:0] rst_n_edges;
 
   function automatic bit core_owned(input logic [11:0] address);
-    return address[11:2] inside {10'h000, 10'h001, [10'h005 : 10'h009]};
+    return address[11:2] inside {10'h000, 10'h001, [10'h005 : 10'h009], 10'h00B};
   endfunction
 
   always @(posedge clk) begin
