@@ -33,13 +33,53 @@ proc read_constraints_strictly {file} {
 
 # Functional mode: every register has a clock, every port a delay, and no endpoint is left
 # unconstrained.
+# A spare flip-flop has its clock pin tied low until a metal-only change uses it. Such pins, of a
+# cell marked dont_touch and driven by a tie cell, are left out of the unclocked registers.
+proc tied_clock_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        return 0
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![[$iterm getInst] isDoNotTouch]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc require_constrained_endpoints {} {
     with_output_to_variable messages {
         set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
             -no_output_delay -multiple_clock -loops -generated_clocks]
     }
     if {!$clean} {
-        flow_check_failed endpoints [lmap line [split [string trim $messages] \n] {string trim $line}]
+        set tied 0
+        set faults {}
+        foreach line [split [string trim $messages] \n] {
+            set line [string trim $line]
+            if {[tied_clock_pin $line]} {
+                incr tied
+            } elseif {$line ne ""} {
+                lappend faults $line
+            }
+        }
+        set faults [lmap line $faults {
+            if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $tied} {
+                continue
+            }
+            set line
+        }]
+        if {[llength $faults] > 0 || $tied == 0} {
+            flow_check_failed endpoints [lmap line [split [string trim $messages] \n] {string trim $line}]
+        }
+        puts "flow check endpoints: every endpoint is constrained, $tied clock pins of spare flip-flops tied low"
+        return
     }
     puts "flow check endpoints: every endpoint is constrained"
 }
