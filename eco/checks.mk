@@ -5,6 +5,11 @@ SIGNOFF_OUT ?= build/signoff
 ECO_CHECKS ?= build/eco/checks
 ECO_CHECK_JOBS ?= 4
 ECO_CHECK_THREADS ?= 2
+# The layouts compared: 1.0, which must fail with the skew, and the latest ECO layout
+CHECK_BASE_DB ?= $(RESULTS)/final.odb
+CHECK_BASE_SPEF ?= $(RESULTS)/$(BLOCK).spef
+CHECK_ECO_DB ?= $(ECO_RESULTS)/final.odb
+CHECK_ECO_PARASITICS ?= $(SIGNOFF_OUT)/$(BLOCK)_eco/parasitics
 ECO_CHECK_SESSIONS = $(foreach layout,1.0 eco,$(foreach mode,func shift,\
     $(foreach corner,SS FF,$(layout)_$(mode)_$(corner))))
 
@@ -23,13 +28,13 @@ define eco_check_sessions
 	for session in $(ECO_CHECK_SESSIONS); do \
 	  IFS=_ read layout mode corner <<< "$$session"; \
 	  if [ $$layout = 1.0 ]; then \
-	    db=$(RESULTS)/final.odb; parasitics=$(SIGNOFF_OUT)/$(BLOCK)/parasitics; \
+	    db=$(CHECK_BASE_DB); spef=$(CHECK_BASE_SPEF); \
 	  else \
-	    db=$(ECO_RESULTS)/final.odb; parasitics=$(SIGNOFF_OUT)/$(BLOCK)_eco/parasitics; \
+	    db=$(CHECK_ECO_DB); spef=$(CHECK_ECO_PARASITICS)/$$corner.spef; \
 	  fi; \
 	  while [ $$(jobs -rp | wc -l) -ge $(ECO_CHECK_JOBS) ]; do wait -n || true; done; \
 	  ( status=0; \
-	    DESIGN_DB=$$db SPEF=$$parasitics/$$corner.spef CORNER=$$corner MODE=$$mode \
+	    DESIGN_DB=$$db SPEF=$$spef CORNER=$$corner MODE=$$mode \
 	        SDC=$(3)/$(BLOCK)_$$mode.sdc REPORT=$(4)/$$session.rpt \
 	        $(ROUTER) $(2) > $(4)/$$session.log 2>&1 || status=$$?; \
 	    echo $$status > $(4)/$$session.status ) & \

@@ -33,7 +33,7 @@ $(ECO_RESULTS)/crossing_eco.sum: $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef
 ifneq ($(RESULTS),$(ECO_RESULTS))
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/crossing_eco.sum
 	@mkdir -p $(ECO_LOGS)
-	@sha256sum --check --quiet $(ECO_START_SUM) \
+	@echo "$$(cut -d' ' -f1 $(ECO_START_SUM))  $(RESULTS)/final.def" | sha256sum --check --quiet \
 	    || { echo "eco: $(RESULTS)/final.def is not the 1.0 layout of $(ECO_START_SUM)"; exit 1; }
 	@echo "eco: start $$(cut -c1-16 $(ECO_START_SUM))..., the 1.0 layout"
 	@start=$$(date +%s); \
