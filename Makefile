@@ -228,6 +228,7 @@ include ci.mk
 include model/murphi/murphi.mk
 include tools/checks.mk
 include eco/eco.mk
+include eco/clip_counter.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture

@@ -1,5 +1,28 @@
+ECOs on the released layouts
+============================
+
+Two releases were made as ECOs on a routed layout. Release 1.1 added delay cells for 50 ps
+between the clock pins, and release 1.2 adds the clipped-sample counter and spare cells. Each
+starts from the layout of the release before it, rebuilt by make and checked against its
+checksum.
+
+The base
+--------
+
+At the head, ``rtl/`` holds the release 1.2 RTL. The 1.0 layout, on which both ECOs stand, is
+built from the RTL of release 1.1, which ``base_rtl.patch`` gives back: ``make base-rtl`` copies
+``rtl/`` to ``build/base/rtl`` and applies the patch, which takes the 1.2 change out again. ``make
+base-layout`` then runs the unchanged 1.0 flow on that copy into ``build/base/scu``, the release 1.1
+ECO on it into ``build/base/eco/scu``, and checks the 1.1 layout's ``final.def`` against
+``base.sha256`` (the checksum of the signed-off 1.1 layout). We keep the old RTL as a patch rather
+than building an older commit from the checkout's history, because a checkout need not hold the
+history (a shallow clone has none) and because the patch shows in one place what the 1.2 change
+is. The flow reads only ``rtl/`` of the sources that changed, so the copy is enough. Synthesis of
+the copy gives the same netlist, byte for byte, as synthesis of the 1.1 commit, and the whole base
+rebuilds to the same checksums from a clean clone.
+
 Release 1.1 ECO
-===============
+---------------
 
 Release 1.1 lets the chip deliver ``clk`` and ``axi_clk`` up to 50 ps apart, either one first,
 in both modes. Release 1.0 needed them within 20 ps. The paths between the two domains sit inside
@@ -13,10 +36,8 @@ How it is built
 
 ``make eco-layout`` first checks that the 1.0 layout that make rebuilt is the released one
 (``start.sha256`` holds the checksum of its ``final.def``), then runs ``crossing_eco.tcl`` in the
-router on it. ``make eco-final`` and ``make eco-views`` then run the 1.0 build's own extraction,
-final timing, GDS merge and views on the ECO folder, ``build/eco/scu``. ``make signoff`` builds
-both layouts and signs off each with its own configuration: ``signoff/scu.toml`` for 1.0 and
-``signoff/scu_eco.toml`` for 1.1.
+router on it. At the head it runs inside ``make base-layout``. The release 1.1 sign-off
+configuration left the head with the 1.1 RTL; its commit is named in the README.
 
 The script times the 1.0 layout on its extracted parasitics with the constraints in
 ``constraints/``, which read the 1.0 constraints of each mode and add the skew as inter-clock
@@ -29,13 +50,14 @@ crossing endpoint is still short, if setup at a served endpoint falls under 50 p
 has moved or if the router leaves a violation. Its settings are in ``settings.tcl`` and its
 summary in ``build/eco/scu/reports/eco.rpt``.
 
-Checks
-------
+Checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's frozen check holds the ECO layout to the 1.0 layout's ports, pins, pin order, outline,
+Sign-off's frozen check held the ECO layout to the 1.0 layout's ports, pins, pin order, outline,
 logic, clock tree and placement, and its figures ``cells_added``, ``cells_moved`` and
-``nets_rerouted`` are recorded. A goal keeps ``cells_moved`` at 0. Two own checks, both on
-sign-off's parasitics of each layout, run after the two sign-off runs:
+``nets_rerouted`` were recorded. A goal kept ``cells_moved`` at 0. Two own checks run after
+sign-off. At the head they compare the 1.0 layout, on the flow's extracted parasitics, with the
+release 1.2 layout on sign-off's parasitics:
 
 ``make crossing-report``
   lists every crossing endpoint of the 1.0 and the ECO layout with the ECO constraints, setup at
@@ -49,5 +71,77 @@ sign-off's parasitics of each layout, run after the two sign-off runs:
   50 ps and leaves ``clk`` alone.
 
 Both read their layout, parasitics and constraints through ``timing_session.tcl``, one corner a
-session, and ``check_table.py`` writes the tables of both checks to ``build/eco/checks``. The results are in
-the run record eco-02.
+session, and ``check_table.py`` writes the tables of both checks to ``build/eco12/checks``. The
+release 1.1 results are in the run record eco-02.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ADC_CLIPS, the count of clipped ADC samples (specification, section Clipped
+samples), and seeds spare cells for later metal-only changes. The RTL change is small and came
+after the layout was released, so it is made on the routed 1.1 layout and no cell of it moves.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The 1.2 RTL is synthesized with the 1.0 synthesis settings (``make synth``, into
+``build/flow/scu/synth.v``); that netlist is the one that sign-off compares the layout with. No
+tool computes the patch. ``make clip-layout`` runs two router sessions on the 1.1 layout of ``make
+base-layout``, into ``build/eco12/scu``:
+
+``clip_counter_eco.tcl``
+  runs ``cone_patch.py``, which compares the 1.2 netlist with the netlist of the 1.1 layout. The
+  registers and clock gates that the RTL change touches are named in ``clip_counter_settings.tcl``
+  (the read data, read error, arready, write ready and both payload gates), and the new registers
+  are found by name. Synthesis maps even unchanged logic a little differently (2,237 other
+  endpoints have a cone of another structure), so the list names the endpoints whose function
+  changed and the equivalence check proves the rest. For each changed endpoint the script copies
+  the fan-in cone from the 1.2 netlist, down to registers, macros and ports, except where a net of
+  the cone has the same structure, cell sizes aside, as a net of the 1.1 layout: the copy then
+  connects to the gate that the layout already holds. Ports are joined behind their input buffers.
+  The old cone of each endpoint is cut off at the endpoint, or at the first of the delay cells that
+  release 1.1 put in front of it, which stay with the hold that they give. Every gate that then
+  drives nothing is removed, one level after the other. New cells start at the mean position of
+  the pins that they connect to, found again for 20 rounds, and the legalizer takes them to the
+  nearest free site with every 1.1 cell locked. A new register is the scan twin of the synthesized
+  flop and goes into the chain of its clock right after the nearest register of that chain. It
+  joins the nearest leaf net of the core clock that no clock gate stands on, since the RTL gives the
+  counter no gate, with at most three new registers on a leaf. The spare cells go in with the same
+  legalization (below). Only the nets that the ECO touched lose their wires and are routed again.
+  The script writes the chain map of the new layout, the list of added cells and the removed cells
+  with the endpoint whose cone held them.
+
+``clip_counter_repair.tcl``
+  reads the extracted ECO layout and times it with the release 1.1 constraints, both corners in
+  one session and the scan enable free so that shift paths are timed too. It repairs setup to
+  20 ps and hold to 1 ps on the new cells and nets: the cells of the 1.1 layout are marked
+  dont_touch during setup repair, and hold buffers go in front of the failing pins. The changed
+  nets are then routed again.
+
+``make clip-final`` and ``make clip-views`` run the 1.0 build's own extraction, final timing, GDS
+merge and views on ``build/eco12/scu``, and ``make clip-checks`` its own checks (the floorplan check
+on the shared placement, scan shift with the new chain map, the targets, the loop report, the views'
+read-back, parent timing and the LEF pins). ``make frozen-except`` writes ``signoff/scu_frozen.toml``
+(the cells removed and the new clock sinks) from the ECO's lists with ``frozen_except.py``.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster of spare cells stands on every point of a 27.0 x 22.68 um grid over the core that is at
+least 5 um clear of a macro. That leaves the readout strip, the side columns and the channels
+between the bank pairs, and keeps them off the banks and out of the south margin. A cluster has two
+``INVx1``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, a ``BUFx2``, an ``AO22x1`` in
+place of a 2:1 mux, which the kit lacks, and a ``DFFHQNx1``, with every input, the flop's clock and
+data included, tied low by the cluster's own ``TIELOx1`` and the outputs left open. The cells are
+marked dont_touch. The flow's endpoint check leaves out the clock pins of such flops (dont_touch,
+driven by a tie cell), and the sign-off configuration lists them under the frozen clock tree's
+exceptions, where they show as added sinks.
+
+Checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/scu.toml`` is the release 1.2 configuration. Its frozen table holds the 1.2 layout to the
+1.1 layout's ports, pins, pin order, outline, placement and clock tree, with the removed cells, the
+new registers and the spare flops under the exceptions, and records ``cells_added``,
+``cells_removed`` and ``nets_rerouted``. A goal keeps ``cells_moved`` at 0. The crossing report and
+the pin-skew run read the 1.2 layout as the ECO layout.

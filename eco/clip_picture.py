@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Draw the release 1.2 layout with the ECO's cells and the spare cells marked.
+
+Writes a PNG of the placed cells of a DEF: macros dark grey, the 1.1 cells light grey, the ECO's
+cells red and the spare cells blue, the marked cells drawn a little larger so that they show.
+Fillers and taps are left out.
+"""
+
+import argparse
+import re
+import struct
+import zlib
+
+import numpy
+
+SCALE = 4.0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--cells", required=True, help="eco_cells.txt of the ECO")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cell sizes")
+    parser.add_argument("--out", required=True, help="PNG file")
+    args = parser.parse_args()
+
+    sizes = {}
+    for lef in args.lef:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    eco = {line.split()[1].replace("\\", "") for line in open(args.cells) if line.strip()}
+
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    width = int(die[2] * SCALE)
+    height = int(die[3] * SCALE)
+    layers = {"macro": [], "cell": [], "eco": [], "spare": []}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\w+)", components, re.M):
+        if master.startswith(("FILLER", "TAPCELL")):
+            continue
+        cell_width, cell_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        left = float(x) / units * SCALE
+        top = height - (float(y) / units + cell_height) * SCALE
+        box = (left, top, left + cell_width * SCALE, top + cell_height * SCALE)
+        name = name.replace("\\", "")
+        if master.startswith(("fakeram", "fakeregfile")):
+            layers["macro"].append(box)
+        elif name.startswith("spare_"):
+            layers["spare"].append(box)
+        elif name in eco or name.startswith("eco12_"):
+            layers["eco"].append(box)
+        else:
+            layers["cell"].append(box)
+
+    colours = {"macro": (96, 96, 96), "cell": (208, 208, 208), "eco": (224, 0, 0), "spare": (0, 64, 255)}
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    for layer in ("macro", "cell", "eco", "spare"):
+        grow = 2 if layer in ("eco", "spare") else 0
+        for x0, y0, x1, y1 in layers[layer]:
+            image[max(0, int(y0) - grow):min(height, int(y1) + 1 + grow),
+                  max(0, int(x0) - grow):min(width, int(x1) + 1 + grow)] = colours[layer]
+    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(args.out, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+    print(f"clip_picture: {len(layers['eco'])} ECO cells, {len(layers['spare'])} spare cells, "
+          f"{len(layers['cell'])} other cells, {width} x {height} pixels")
+
+
+if __name__ == "__main__":
+    main()
