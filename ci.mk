@@ -1,13 +1,12 @@
-# Checks run on every landing: model, testbench and mutants, the flow through placement,
-# equivalence of the placed netlist, the early constraint check of both configurations and the
-# floorplan targets.
+# Checks run on every landing: model, testbench and mutants, the flow of the head's RTL through
+# placement, equivalence of the placed netlist, the early constraint check and the floorplan targets.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-function ci-bench ci-flow ci-early ci-eco
+.PHONY: ci ci-model ci-function ci-bench ci-flow ci-early
 
-ci: ci-model ci-function ci-bench ci-flow ci-early ci-eco
+ci: ci-model ci-function ci-bench ci-flow ci-early
 
 ci-model: cases-check model-test
 
@@ -20,28 +19,30 @@ ci-bench:
 
 ci-flow: place check-floorplan equivalence scan-sim check-targets
 
+# The release 1.2 configuration on a new placement of the head's RTL, as the next base-layer release
+# would be made. Its routed layout comes from the ECO and is built only by make signoff.
 ci-early: place
+	signoff validate signoff/scu.toml
 	signoff run signoff/scu.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-early
 
-# The release 1.1 configuration, with its own constraints, on the placed layout that it shares
-# with 1.0. Its routed layout is built only by make signoff.
-ci-eco: place
-	signoff validate signoff/scu_eco.toml
-	signoff run signoff/scu_eco.toml --early $(RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
-	    --out $(SIGNOFF_OUT)/ci-eco
-
-# Sign-off: the 1.0 flow to GDS and the release 1.1 ECO on it, the sign-off command on each layout
-# and the own checks, all of them even when one fails. The crossing checks read the parasitics of
-# both sign-off runs.
+# Sign-off: the 1.0 layout and the release 1.1 ECO rebuilt from the 1.1 sources, the release 1.2 ECO
+# on them, its views and own checks, the sign-off command, then the crossing checks on the sign-off's
+# parasitics and the power breakdown, all of them even when one fails.
 .PHONY: signoff
-signoff: final views eco-views
+signoff: clip-views synth
 	@status=0; \
-	$(MAKE) -k --no-print-directory check-floorplan scan-sim check-targets loop-report check-views parent-timing check-lef-pins \
-	    CHECK_DB=$(RESULTS)/final.odb LOOP_SPEF_SLOW=$(RESULTS)/$(BLOCK).spef \
-	    LOOP_SPEF_FAST=$(RESULTS)/$(BLOCK).spef || status=1; \
+	$(MAKE) -k --no-print-directory clip-checks || status=1; \
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks || status=1; \
-	signoff run signoff/scu_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu_eco || status=1; \
-	$(MAKE) -k --no-print-directory crossing-report pin-skew || status=1; \
+	$(MAKE) -k --no-print-directory crossing-report pin-skew CHECK_BASE_DB=$(BASE_RESULTS)/final.odb \
+	    CHECK_BASE_SPEF=$(BASE_RESULTS)/$(BLOCK).spef CHECK_ECO_DB=$(CLIP_RESULTS)/final.odb \
+	    CHECK_ECO_PARASITICS=$(SIGNOFF_OUT)/$(BLOCK)/parasitics ECO_CHECKS=$(CLIP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
+
+# Power of the signed-off layout by kind of cell, from sign-off's report
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CLIP_CHECKS)
+	python3 checks/power_breakdown.py $(SIGNOFF_OUT)/$(BLOCK) --limits signoff/$(BLOCK).limits.toml \
+	    --out $(CLIP_CHECKS)/power_breakdown.txt
