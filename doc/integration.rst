@@ -13,8 +13,10 @@ Figures that come from a layout name their run. They describe the layout of
 route-06, the layout of release 1.0, which sign-off judged in signoff-10.
 Release 1.1 is an ECO on that layout that adds 101 delay cells on the paths
 between the two clock domains and moves or changes no other cell, pin or wire
-of the clock trees (run eco-02). The figures of route-06 therefore hold for
-release 1.1 too, except where this document gives a figure of its own.
+of the clock trees (run eco-02). Release 1.2 is an ECO on the 1.1 layout that
+adds the clipped-sample counter and spare cells and moves no cell (run eco-03),
+signed off in signoff-16. The figures of route-06 therefore hold for releases
+1.1 and 1.2 too, except where this document gives a figure of its own.
 
 Pins
 ====
@@ -149,8 +151,12 @@ out of their margins. The chip's clock tree must deliver ``clk`` and ``axi_clk``
 within 50 ps of each other, either one first, at SS and FF and in scan shift as
 well as in functional mode. The Hessite-SCU specification, section Clock pin
 skew, derives the 50 ps and splits it into 20 ps of nominal balance and 30 ps of
-variation on the unshared branches. The table gives the crossing margins that
-are left with the pins 50 ps apart (eco-02, on sign-off's parasitics).
+variation on the unshared branches. The table gives the crossing margins of
+release 1.2 that are left with the pins 50 ps apart (pin-skew run on the
+parasitics of signoff-16). Release 1.1 left +4.4 and +5.2 ps of hold (eco-02).
+The new counter registers added load to some leaves of the core clock tree,
+which made those leaves' registers see their clock up to 3 ps later, so the
+hold on the AXI registers into the core fell by about 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +166,11 @@ are left with the pins 50 ps apart (eco-02, on sign-off's parasitics).
      - ``axi_clk`` 50 ps late
      - ``axi_clk`` 50 ps early
    * - hold at FF
-     - +4.4 ps
-     - +5.2 ps
+     - +5.6 ps
+     - +3.0 ps
    * - setup at SS
-     - +489.5 ps
-     - +442.0 ps
+     - +487.4 ps
+     - +442.7 ps
 
 The layout of release 1.0 has only 20.7 ps of hold on these paths at FF and
 needs the pins within 20 ps of each other.
@@ -291,6 +297,40 @@ by the same ``rst_n`` and ignore ``pk_tvalid`` while it is low. The AXI4-Lite
 master should share ``axi_rst_n`` too, because an access in flight at an AXI
 reset gets no response.
 
+Clipped ADC samples
+===================
+
+From release 1.2 each instance counts, in ADC_CLIPS (0x02C), the samples of the
+current run that its ADC delivered at code 0x000 or 0x3FF, the two ends of its
+range. Only the samples that the block adds into the spectrum are counted, so a
+count of 0 means that no sum of that run holds a clipped sample. A nonzero count
+means that some sums of that channel are distorted. The count does not say
+which bins, so it serves to choose a channel for the whole run.
+
+With the two instances, the firmware handles each run as follows:
+
+1. It starts the run on both instances as usual.
+2. When an instance sets STATUS.DONE, it reads ADC_CLIPS together with
+   RECORDS_SUMMED and the other counters of that instance, before the next
+   START, which clears them.
+3. It takes the spectrum of a channel whose count is 0. Where one channel
+   counts clipped samples, it uses the other channel for that run. Where both
+   do, neither spectrum is free of clipped samples.
+
+For example, a strong peak that drives the high-gain channel's ADC to 0x3FF in
+12 samples of a run leaves ADC_CLIPS at 12 on that instance. With 0 on the
+low-gain instance, the firmware takes the low-gain spectrum for that run.
+
+The count of a run is final before the core enters READOUT, and it holds until
+the next START or core reset. A read during SUMMING returns the count so far.
+Like the other counters, ADC_CLIPS is held off during a core reset, reads 0
+after it, and is left alone by an AXI reset. A sample whose true value lies on
+an end code counts as well, since the block cannot tell it from a clipped one.
+The count wraps at 2^32. At four samples a cycle that takes more than 1.3 s of
+input clipped in every lane, and only then could a clipped run read 0. The
+exact timing is in the interface specification, section Timing at the register
+port.
+
 Scan
 ====
 
@@ -305,22 +345,32 @@ length delivers its input inverted.
 
    * - Chains
      - Clock
-     - Flops each (route-06)
+     - Flops each (release 1.2, eco-03)
      - At ``scan_out``
    * - 0
      - ``clk``
      - 442
      - as shifted in
-   * - 1 to 13, 15
+   * - 1, 2, 5, 7, 8, 10 to 13, 15
      - ``clk``
      - 443
+     - inverted
+   * - 3, 6, 9
+     - ``clk``
+     - 444, 448, 470
+     - as shifted in
+   * - 4
+     - ``clk``
+     - 445
      - inverted
    * - 14
      - ``axi_clk``
      - 145
      - inverted
 
-At 100 MHz the longest chain loads in 4.43 us. ``scan_en`` enters on the north
+The 35 registers of release 1.2 joined the chains of their nearest ``clk``
+registers, so chains 3, 4, 6 and 9 grew by 1, 2, 5 and 27 flops. At 100 MHz the
+longest chain, chain 9, loads in 4.70 us (4.43 us in releases 1.0 and 1.1). ``scan_en`` enters on the north
 edge and is buffered as a tree inside the block. It selects the scan input of
 every flop and opens every clock gate, so it must be held low in functional
 mode. The constraints hold it at a constant in both modes, low in the
@@ -363,7 +413,7 @@ over the block must continue ours, at the positions given in section Pins.
 
    * - Rail
      - Limit at 0.7 V
-     - Measured at TT (signoff-10)
+     - Measured at TT (signoff-16)
      - Left
    * - ``VDD``
      - 2% (14 mV)
@@ -374,9 +424,51 @@ over the block must continue ours, at the positions given in section Pins.
      - 0.98% (6.8 mV)
      - 1.02%
 
-The drop was judged with 53.7 mW at TT (signoff-10), which includes the
-workload's logic power and the macro powers below. The macro powers are assumed
-and the macros have typical-only views, so the measured drop is an estimate.
+The notes of releases 1.0 and 1.1 gave the block's power as 53.7 mW. That figure counts the macros
+twice: once by their Liberty views and once by the macro powers below, which
+sign-off adds on top for the drop. The block's own power on the workload at TT
+is the logic and the macros' views. The table breaks down sign-off's figures of
+release 1.2 (signoff-16, ``make power-breakdown`` from sign-off's power of each
+instance).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Part
+     - Cells
+     - Power
+   * - clock tree (tree buffers and clock gates)
+     - 434
+     - 1.74 mW
+   * - registers
+     - 6,860
+     - 3.03 mW
+   * - hold buffers and the ECOs' delay cells
+     - 3,931
+     - 0.42 mW
+   * - other logic
+     - 21,415
+     - 2.40 mW
+   * - logic in all
+     -
+     - 7.59 mW
+   * - macros, by their typical Liberty views
+     - 9
+     - 21.68 mW
+   * - block power (logic and macro views)
+     -
+     - 29.26 mW
+   * - macro allowance of the specification, added for the drop
+     -
+     - 24.50 mW
+   * - total that the drop was judged with
+     -
+     - 53.76 mW
+
+The drop is judged with both the macros' views and the allowance, which is
+conservative. The macro powers are assumed and the macros have typical-only
+views, so the power and the measured drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -392,15 +484,33 @@ and the macros have typical-only views, so the measured drop is an estimate.
      - 0.5 mW
      - 1, 0.5 mW
 
+Spare cells
+===========
+
+Release 1.2 places 360 spare cells in 36 clusters for later metal-only changes
+(specification, section Spare cells). Each cluster holds two ``INVx1``, a
+``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, a ``BUFx2``, an
+``AO22x1`` (a 2:1 mux with one of the inverters) and a ``DFFHQNx1``, all named
+``spare_N_K``, with every input tied low by the cluster's ``spare_N_tie``
+(``TIELOx1``) on net ``spare_N_low`` and every output open. The clusters stand in
+two rows across the readout strip, 30.33 um apart, and five down each of the
+four channels between the banks of a pair, 32.4 um apart.
+
+A metal-only change disconnects the inputs that it needs from ``spare_N_low``,
+wires them and the output in the metal layers, and leaves the unused cells tied.
+The flop is a plain flop without scan, so a register made from it is not on a
+scan chain, and its clock must be taken from a leaf net of the tree nearby. The
+cells are marked dont_touch, so repair leaves them alone. No metal-only change
+has been made with them yet.
+
 Hand-off views
 ==============
 
-``make eco-views`` builds the views of release 1.1 from the ECO's database into
-``build/eco/scu/views/``, and ``make views`` those of release 1.0 into
-``build/flow/scu/views/``. The crossing paths are not in the timing models, so
-the models of the two releases differ only by small amounts, mostly in the
-last digits of table indices, and ``make parent-timing`` checks each set
-against its own netlist.
+``make clip-views`` builds the views of release 1.2 from the ECO's database into
+``build/eco12/scu/views/``. The views of releases 1.0 and 1.1 are built at their
+own commits. The crossing paths are not in the timing models, so the models of
+the releases differ only by small amounts, and ``make parent-timing`` checks
+each set against its own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +560,8 @@ section Pins says, because the abstract's obstructions are drawn shapes and do
 not cover the margins.
 
 The table gives which views a parent flow has read and timed. These checks run
-in ``make signoff`` on the views of both releases, and passed on both sets in
-signoff-14.
+in ``make signoff`` on the views of release 1.2 and passed in signoff-16, as
+they passed on the views of releases 1.0 and 1.1 in signoff-14.
 
 .. list-table::
    :header-rows: 1

@@ -236,7 +236,7 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI
   domain is in reset, and so are ``s_axi_bvalid`` and ``s_axi_rvalid``.
 * While the core is in reset, accesses to the core-owned registers (CONTROL,
-  STATUS and the five counters) are held off with their ready low. The hold lasts
+  STATUS and the six counters) are held off with their ready low. The hold lasts
   one core edge longer than the reset, so that the AXI side sees even a
   one-cycle core reset (section `Timing at the register port`_).
 * ``pk_tvalid`` is low while the core is in reset.
@@ -251,10 +251,11 @@ ADC port
 Each ``clk`` cycle carries four consecutive bins, lane 0 first. A cycle with
 ``adc_start`` high carries bins 0 to 3 of a new record, and each following cycle
 the next four bins, until the next strobe. Samples are unsigned codes from 0 to
-1,023. The port is ignored while no run is summing, and strobes that start no
-summed record count in IGNORED_RECORDS (section `Register map`_). The rules for
-record length, framing and truncation are in the specification, section Framing
-and parity alignment.
+1,023, and a summed sample at either end code counts in ADC_CLIPS. The port is
+ignored while no run is summing, and strobes that start no summed record count
+in IGNORED_RECORDS (section `Register map`_). The rules for record length,
+framing and truncation are in the specification, section Framing and parity
+alignment.
 
 Raw record bus
 ==============
@@ -369,6 +370,9 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
      - RECORDS_SUMMED, FRAMING_ERRORS, IGNORED_RECORDS, TRUNCATED_RECORDS,
        STATUS.FRAMING, STATUS.SHORT, end of SUMMING
      - ``t+2``
+   * - summed ADC cycle sampled at edge ``t``
+     - ADC_CLIPS, by the number of its samples at 0x000 or 0x3FF
+     - ``t+4``, or ``t+5`` for a record on the extra parity register
    * - transfer on the peak stream at edge ``t``
      - PEAKS_SENT
      - ``t+1``, at least one edge before DONE
@@ -381,6 +385,24 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
 
 The lock and the steps from DRAINING to READOUT are timed in the specification,
 section Noise map and its lock.
+
+ADC_CLIPS trails RECORDS_SUMMED because it counts the samples in the lane
+stream that feeds the banks. A record goes through the extra parity register
+when its strobe is sampled an even number of edges after the end of the last
+core reset, the edge at which ``rst_n`` was first sampled high again
+(specification, section Framing and parity alignment). Take that edge as 0 and
+a strobe cycle with 0x3FF in one lane. Sampled at edge 20,001, the record counts in RECORDS_SUMMED at 20,003 and
+the sample in ADC_CLIPS at 20,005. Sampled at edge 20,000, they count at 20,002
+and 20,005. The last samples of a run count at most two edges after SUMMING
+ends, so ADC_CLIPS is final before READOUT.
+
+ADC_CLIPS cannot change in IDLE, where START acts. A read whose
+``s_axi_arready`` edge is the START's write handshake (``w``) or its core edge
+(``w+2``) therefore returns the final count of the previous run, and a read at
+``w+4`` returns 0, because a sample of the new run counts at ``w+6`` at the
+earliest. After a core reset, the first access that is taken again (``t+2`` in
+the table) reads 0. An AXI reset leaves ADC_CLIPS and the other counters alone,
+so a read in the first cycle after it returns the count of the run in progress.
 
 Register map
 ============
@@ -452,6 +474,12 @@ Addresses are byte addresses.
      - R
      - parameter
      - bits 3:0, the ``SMOOTH_TAPS`` parameter (3, 5, 7 or 9)
+   * - 0x02C
+     - ADC_CLIPS
+     - R
+     - 0
+     - samples at code 0x000 or 0x3FF added into the spectrum in this run,
+       wrapping. Core-owned.
    * - 0x800 + 8e
      - MAP_BASELINE[e]
      - W
@@ -481,7 +509,7 @@ These accesses answer SLVERR. All others answer OKAY.
      - register unchanged
    * - write to STATUS, a counter or SMOOTH_TAPS
      - none
-   * - write or read at 0x02C to 0x7FC or 0xC00 to 0xFFC
+   * - write or read at 0x030 to 0x7FC or 0xC00 to 0xFFC
      - none, read data 0
    * - read at 0x800 to 0xBFC (noise-map window)
      - read data 0
@@ -555,9 +583,22 @@ the last record of the run has been accepted or STOP has been seen. A strobe in
 the cycle in which ``rst_n`` is first sampled high again still meets the reset
 and is not counted. IGNORED_RECORDS counts between runs too and clears at the
 next START. FRAMING_ERRORS and TRUNCATED_RECORDS follow the rules of the
-specification, section Framing and parity alignment. Each counter is 32 bits
-wide except RECORDS_SUMMED. When each count changes is given in section `Timing
-at the register port`_.
+specification, section Framing and parity alignment.
+
+ADC_CLIPS counts the samples at code 0x000 or 0x3FF, the two ends of the
+offset-binary range, among exactly the samples that are added into the
+spectrum. These are the samples of the records that RECORDS_SUMMED counts, from
+the strobe cycle to the last cycle that the record sums, up to four a cycle.
+Samples outside a summed record, past ``8 x LENGTH`` bins, of a dropped record
+or while no run is summing are not counted. For example, with LENGTH = 1 a
+record whose strobe cycle carries 0x3FF, 0x200, 0x200 and 0x000 in lanes 0 to 3
+and whose second cycle carries 0x3FF in lane 2 adds 3, and 0x3FF in every lane
+of the cycle after it, which is beyond the record, adds nothing. A sample whose
+true value lies on an end code counts as well, since the block cannot tell it
+from a clipped one.
+
+Each counter is 32 bits wide except RECORDS_SUMMED. When each count changes is
+given in section `Timing at the register port`_.
 
 Noise map window
 ================

@@ -2,6 +2,137 @@
 Hessite-SCU release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 adds ADC_CLIPS, a read-only count of the clipped ADC samples of each
+run, at register 0x02C. The chip places two instances, one for each detector
+gain channel, and its firmware merges their spectra. For each run it must know
+whether a channel's ADC reached either end of its range, because the sums of
+that channel are then distorted and the other channel must be used. Nothing in
+the block reported this before. The chip requested the function after RTL
+freeze, and that request is the reason for the RTL change of this release. The
+change is made as a functional ECO on the routed layout of release 1.1, which
+also places spare cells for later metal-only changes.
+
+What changed
+------------
+
+ADC_CLIPS counts the samples at code 0x000 or 0x3FF among those added into the
+spectrum, up to four a cycle. It is 32 bits wide, wraps, and clears at START and
+at a core reset like the other counters. The specification, section Clipped
+samples, gives where the count is made and how it reaches the register side, and
+the interface specification gives its timing at the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Change
+   * - ``scu_adc_in``
+     - registers the number of clipped lanes of each summed cycle (``acc_clips``)
+       one edge after the lane stream
+   * - ``scu_run_ctrl``
+     - adds ``acc_clips`` into ``cnt_adc_clips`` on the next edge
+   * - ``scu_axi_regs``
+     - reads ``cnt_adc_clips`` at 0x02C as a core-owned register
+   * - ``scu``
+     - connects the three
+
+A read at 0x02C now answers OKAY, and the range that answers SLVERR starts at
+0x030. A write to 0x02C answers SLVERR, as for the other counters, and an access
+to it is held off during a core reset. Software that relied on SLVERR at 0x02C
+must be changed.
+
+How it is built
+---------------
+
+The release is the commit that the README names as release 1.2. From a clean
+checkout of it, ``make signoff`` rebuilds the 1.0 layout and the release 1.1
+ECO from the 1.1 RTL (the head's RTL with ``eco/base_rtl.patch`` applied),
+checks the 1.1 layout against its checksum, synthesizes the 1.2 RTL with the
+1.0 synthesis settings, applies the release 1.2 ECO to the 1.1 layout and signs
+off the result with ``signoff/scu.toml``. The release 1.0 and 1.1
+configurations left the head with their RTL; their commits are named in the
+README. The ECO copies the fan-in cones of the new registers and of the
+registers whose next state the change touches (the read data, read error,
+arready, write ready and the two payload clock gates) from the 1.2 netlist into
+the routed 1.1 layout, removes the gates that then drive nothing, stitches the
+new registers into scan and into the clock tree, seeds the spare cells and
+routes only the nets that it touched (ECOs on the released layouts, section
+Release 1.2 ECO).
+
+ECO figures
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ECO figure (eco-03, sign-off's frozen check in signoff-16)
+     - Value
+   * - endpoints given a new cone
+     - 37
+   * - cells added: gates, registers, hold buffers, spare cells
+     - 861: 460, 35, 6, 360
+   * - cells of the 1.1 layout removed (old cones), moved, resized
+     - 198, 0, 0
+   * - nets routed again
+     - 1,271
+   * - new clock sinks, against the other sinks of their leaf at SS
+     - 0.2 to 3.2 ps later
+   * - scan chains lengthened (chain: flops added)
+     - 3: 1, 4: 2, 6: 5, 9: 27
+
+The 1.2 layout signs off with +35.7 ps of setup at SS, on the new counter's
+carry path from ``acc_clips`` to the top counter bit, and +3.2 ps of hold at FF,
+on a crossing path with the 50 ps in (signoff-16). Release 1.1 had +64.9 and
++5.3 ps. Timed with ``axi_clk`` 50 ps late and early at its pin, the crossings
+keep +5.6 and +3.0 ps of hold at FF and at least +442.7 ps of setup at SS, and
+the 1.0 layout still fails by 29.3 ps. The static drop is 1.21% on VDD and
+0.98% on VSS at TT, SLVT holds 8.1% of 32,640 cells, and the readout takes
+4,085 cycles.
+
+Spare cells
+-----------
+
+36 clusters of ten cells (two ``INVx1``, ``NAND2x1``, ``NOR2x1``,
+``AOI21x1``, ``OAI21x1``, ``BUFx2``, ``AO22x1`` in place of a 2:1 mux,
+``DFFHQNx1``, and a ``TIELOx1`` that ties their inputs low) stand on a grid of
+30.33 x 32.4 um over the readout strip and the four channels, 360 cells or
+1.1% of the layout (specification, section Spare cells; integration notes,
+section Spare cells).
+
+Power
+-----
+
+The hand-off notes of releases 1.0 and 1.1 gave the block's power as 53.7 mW.
+That figure counts the macros twice: sign-off's total adds the specification's
+macro powers (24.5 mW) to the macros' own Liberty power, for the static drop.
+The integration notes, section Power and IR drop, now break the total down
+from signoff-16: the logic takes 7.59 mW (clock tree 1.74,
+registers 3.03, hold buffers 0.42, other logic 2.40), the macros' views 21.68 mW
+and the allowance 24.50 mW, 53.76 mW in all. The drop is judged with both the
+views and the allowance, which is conservative.
+
+What stays open
+---------------
+
+The known limitations of 1.0 and 1.1 below still hold, and release 1.2 adds
+these:
+
+* The setup margin fell from +64.9 to +35.7 ps, on the new counter's carry path.
+* The crossings keep 3.0 ps of hold at FF beyond the 50 ps, against 4.4 ps in
+  release 1.1.
+* The ECO's settings name the endpoints whose function changed. Only the
+  equivalence check at sign-off shows that the list was complete.
+* Chain 9 holds 470 flops, 27 more than the other ``clk`` chains, which makes
+  the scan load 6% longer.
+* The bench bounds the edge on which ADC_CLIPS counts but does not pin it, and
+  counter bits above 17 are reached only by the model's tests of the wrap.
+* The spare cells have not served a metal-only change yet.
+
 Release 1.1
 ===========
 

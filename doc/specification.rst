@@ -36,7 +36,7 @@ Units
    * - ``scu``
      - top level, ``SMOOTH_TAPS`` parameter, reset registers, clock gates
    * - ``scu_adc_in``
-     - input registers, record framing, parity alignment
+     - input registers, record framing, parity alignment, clipped lanes of each summed cycle
    * - ``scu_run_ctrl``
      - run state, bank sweep, offset sum, counters, status
    * - ``scu_bank_pair`` (four)
@@ -156,7 +156,8 @@ scan port paths.
 Release 1.0's layout had 20.7 ps of hold on the crossings at FF. Release 1.1 is
 an ECO on that layout that puts a delay cell in front of each of the 98 crossing
 endpoints that then had less than 4 ps of hold, and leaves 4.4 ps of hold at FF
-with the 50 ps in (run eco-02).
+with the 50 ps in (run eco-02). Release 1.2 adds new clock sinks to some leaves
+of the core tree, and leaves 3.0 ps (run signoff-16).
 
 Summing
 =======
@@ -287,7 +288,10 @@ Framing and parity alignment
 A record's even cycles must reach the banks on group A's read edges. The ADC
 inputs are registered, and each record then goes to the banks either directly or
 through one extra register, whichever aligns its strobe cycle with group A. The
-choice is made at each accepted strobe.
+choice is made at each accepted strobe. Counting the first edge after a core
+reset as edge 0, a strobe sampled on an even edge ``t`` goes directly, so that
+its bank reads at the even edge ``t+4``, and one sampled on an odd edge takes
+the extra register and reads at ``t+5``.
 
 LENGTH (``L``, in 8-bin units) is the length of every record in a run, ``8L``
 bins in ``2L`` cycles. All records of a run must have this length, because the
@@ -349,6 +353,68 @@ other path. Three records are summed, three framing errors are counted, and
 STATUS.SHORT is set. With LENGTH = 2, records of 8 and 16 bins in turn at strobes
 0, 2, 6, 8, 12 and so on give a framing error and a short record at every
 strobe that follows an 8-bin record, although every record is summed.
+
+Clipped samples
+---------------
+
+The chip's firmware merges the spectra of the two gain channels, and for each
+run it must know whether a channel's ADC reached either end of its range,
+because the sums of that channel are then distorted and the other channel must
+be used. From release 1.2 the block counts the summed samples at either end of
+the offset-binary range, code 0x000 or 0x3FF, in ADC_CLIPS.
+
+We count at the lane stream that feeds the bank pairs (``acc_data`` with
+``acc_valid``), behind the parity alignment, because exactly the samples that
+the lane adders add pass there. ``scu_adc_in`` compares each of the four lanes
+with both end codes and registers the number of matches, 0 to 4, as
+``acc_clips`` one edge after the lane stream. It registers 0 when ``acc_valid``
+is low. ``scu_run_ctrl`` adds ``acc_clips`` into the 32-bit ``cnt_adc_clips`` on
+the next edge, beside the other counters, and clears it with them at START and
+at a core reset. The counter wraps. Samples outside a summed record, bins ``8L``
+and above, the samples of a dropped record and every sample while no run is
+summing never enter the lane stream, so they are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage, for an ADC cycle sampled at edge ``t``
+     - Direct
+     - Extra register
+   * - input registers
+     - ``t``
+     - ``t``
+   * - record stage, strobe classified
+     - ``t+1``
+     - ``t+1``
+   * - extra register
+     -
+     - ``t+2``
+   * - lane stream (``acc_data``, ``acc_valid``)
+     - ``t+2``
+     - ``t+3``
+   * - clipped lanes (``acc_clips``)
+     - ``t+3``
+     - ``t+4``
+   * - ``cnt_adc_clips``
+     - ``t+4``
+     - ``t+5``
+
+RECORDS_SUMMED counts a record at ``t+2`` of its strobe, so the samples of the
+strobe cycle count in ADC_CLIPS two or three edges after their record. The last
+summed cycle of a run counts at most two edges after SUMMING ends, while
+DRAINING lasts at least ten edges, so the count is final before READOUT. The
+compare and the 32-bit add sit in separate cycles, and neither lies on the
+accumulate loop.
+
+The register side reads ``cnt_adc_clips`` straight from its core flops into the
+read data register, as it reads the other counters. This is a core status
+crossing into the AXI side, an ordinary path of one core period, and it is timed
+with the inter-clock uncertainty of section `Clock pin skew`_ (110 ps of setup
+into ``axi_clk`` and 58 ps of hold). The count can change on every core edge,
+so unlike a command it is not held for two cycles. The AXI side reads it as a
+level, and a read returns the value that all 32 flops hold at its
+``s_axi_arready`` edge.
 
 Run sequence
 ============
@@ -829,6 +895,39 @@ and moves no cell (run eco-02). On the release 1.1 constraints that layout has
 +64.9 ps of setup at SS and +5.3 ps of hold at FF, on a crossing path, with
 31,977 cells and the same SLVT share, skews and utilization (run signoff-13).
 
+The ECO of release 1.2 copies the clipped-sample counter and the new cones of
+the read data, read error, arready, write ready and payload gate registers into
+that layout. It adds 460 gates and 35 registers, removes 198 gates of the old
+cones and puts 6 hold buffers in front of new paths, and no cell of the 1.1
+layout moves (run eco-03). Its sign-off figures are in run signoff-16.
+
+Spare cells
+===========
+
+Release 1.2 also seeds spare cells, so that a later change of a few gates can be
+made in the metal layers alone. A cluster of ten cells stands on each point of a
+grid over the core that lies at least 5 um from a macro: two ``INVx1``, a
+``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, a ``BUFx2``, an
+``AO22x1`` and a ``DFFHQNx1``, with a ``TIELOx1`` that ties every input low. The
+kit has no 2:1 mux, so the ``AO22x1`` with one of the inverters on its select
+stands in for one. The outputs are left open and the cells are marked
+dont_touch. The flop's clock and data are tied low as well, so it is an
+unclocked register until a change connects it. Sign-off's structure, constraint
+and equivalence checks accept it, the flow's endpoint check leaves out a clock
+pin that a tie cell drives on a dont_touch cell, and the sign-off configuration
+lists the spare flops under the frozen clock tree's exceptions, where they show
+as added sinks.
+
+The grid's columns stand half a bank pair (30.33 um) apart, placed so that one
+runs down the middle of each pair's channel, and its rows 32.4 um apart. That
+gives 36 clusters, 360 cells or 1.1% of the layout's cells: 16 clusters in two
+rows across the readout strip and 20 in the four channels, five in each. The
+side columns and the bank row get none, because no grid point lies 5 um clear
+of a macro there, and neither does the south margin. A change can therefore
+find a spare of each kind within about 15 um across and 16 um along any point
+of the strip and of each channel. The README's picture of release 1.2 shows the ECO's cells in red
+and the spares in blue.
+
 Derived sizes and margins
 =========================
 
@@ -1087,7 +1186,9 @@ Scan chains
 Synthesis gives 6,787 flops (run synth-taps), of which 145 are in the AXI
 domain (run cts-01). Splitting the 16 chains by clock domain gives one chain of
 145 flops for ``axi_clk`` and fifteen of 442 or 443 flops for ``clk``. At the
-100 MHz shift clock the longest chain loads in 4.43 us.
+100 MHz shift clock the longest chain loads in 4.43 us. The 35 registers of
+release 1.2 joined chains 3, 4, 6 and 9, which make chain 9 the longest at 470
+flops (4.70 us).
 
 SLVT share
 ----------
