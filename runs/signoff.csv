@@ -1,17 +1,17 @@
 name,figure,value
 scu,bench_readout_cycles,4085
-scu,cell_area_um2,4960.55
+scu,cell_area_um2,5040.39
 scu,core_area_um2,61971.1
 scu,die_area_um2,64149.4
 scu,excepted_endpoints,0
 scu,exceptions,2
-scu,hold_slack_ns,0.007306
+scu,hold_slack_ns,0.003173
 scu,period_ns,1.25
-scu,power_mw,53.6857
-scu,setup_slack_ns,0.064912
-scu,synth_cells,25080
-scu,timed_endpoints,29244
-scu,wire_length_um,294317
+scu,power_mw,53.7633
+scu,setup_slack_ns,0.035722
+scu,synth_cells,25294
+scu,timed_endpoints,29384
+scu,wire_length_um,301101
 scu_eco,bench_readout_cycles,4085
 scu_eco,cell_area_um2,4970.54
 scu_eco,core_area_um2,61971.1

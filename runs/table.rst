@@ -277,3 +277,19 @@ and fillers.
      - 1
      - 0
      - 31,977 cells (52.6%)
+   * - `eco-03 <eco-03.rst>`_
+     - release 1.2 ECO on the 1.1 layout: clip counter cones and 360 spare cells, routed
+     - +21.4 (ECO session), +35.5 (final, 1.0 constraints)
+     - 0
+     - +4.6 (FF, 1.0 constraints)
+     - 0 new
+     - 0
+     - 32,640 cells, 861 added, 198 removed
+   * - `signoff-16 <signoff-16.rst>`_
+     - sign-off of the release 1.2 layout with --record, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +3.2 (FF)
+     - 1
+     - 0
+     - 32,640 cells (52.7%)
