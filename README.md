@@ -11,57 +11,58 @@ record (centroid, area, height, width) per peak on an AXI4-Stream master. Softwa
 up each run and the noise map over AXI4-Lite. The block is flat on ASAP7 with nine SRAM
 macros.
 
-![Routed layout](doc/img/routed.png)
+![Layout of release 1.2](doc/img/eco12.png)
 
-The picture (made by `make doc-picture` from the routed layout of route-06, which also writes the
-placed one to `doc/img/placed.png`) shows the block: the eight banks stand in one row on the south
-edge, two to a pair around the channel that holds the pair's lane logic, with the readout pipeline
-in the strip above and the noise map at its west end. The ECO of release 1.1 adds 101 small delay
-cells to this layout, too few to see at this scale.
+The picture (made by `make clip-picture` from the release 1.2 layout of eco-03) shows the placed
+cells of the block: the eight banks stand in one row on the south edge, two to a pair around the
+channel that holds the pair's lane logic, with the readout pipeline in the strip above and the
+noise map at its west end. The cells of the release 1.2 ECO are red, near the register block and
+the ADC inputs in the north-west, and the 36 clusters of spare cells are blue, in two rows across
+the strip and down each channel. `doc/img/routed.png` is the routed layout of release 1.0.
 
-**Status: release 1.1 at commit `e3619a1`, signed off on the frozen outline.** Release 1.1 is a
-timing ECO on the released 1.0 layout that lets the chip deliver the two clock pins up to 50 ps
-apart, where 1.0 needed 20 ps ([eco/](eco/README.rst), eco-02). From a clean checkout of that
-commit, `make signoff` rebuilds the 1.0 layout bit for bit, checks that it is the released one,
-applies the ECO and gives SIGNOFF PASS on both configurations (`signoff/scu.toml` for 1.0,
-`signoff/scu_eco.toml` for 1.1), against the locked limits, with the die area goal, the record
-check and, for 1.1, a frozen table of the 1.0 layout and a goal of no moved cell, and every own
-check passes (signoff-14). `signoff run signoff/scu_eco.toml --release` passes the release bars on
-the same build (signoff-15). Nothing is pending, so there is no `signoff/pending`. Release 1.0
-stays at commit `078fb2d` (signoff-11, signoff-12). The commits after `e3619a1` add run records
-and notes, and move the crossing checks' common session into one file, which gives the same
-tables on the clean build of signoff-14. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.2 signed off on the frozen outline (signoff-16); its clean-checkout runs are
+still to be recorded.** Release 1.2 adds ADC_CLIPS, a count of the clipped ADC samples of each run,
+as a functional ECO on the routed 1.1 layout that moves no cell, and seeds 360 spare cells for later
+metal-only changes ([eco/](eco/README.rst), eco-03). `make signoff` rebuilds the 1.0 layout and the
+1.1 ECO bit for bit from the 1.1 RTL, checks the 1.1 layout against its checksum, applies the 1.2
+ECO and runs `signoff run signoff/scu.toml` against the locked limits, with the die area goal, the
+frozen table of the 1.1 layout, the goal of no moved cell and the record check, then every own
+check. Nothing is pending, so there is no `signoff/pending`. Release 1.1 stays at commit `e3619a1`
+(signoff-14, signoff-15) and release 1.0 at commit `078fb2d` (signoff-11, signoff-12); their
+sign-off configurations left the head with their RTL, and their `make signoff` passed at their own
+commits. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures below come from the layout of route-06, built with the scripts of commit `b37e608` and
-rebuilt identically from clean checkouts of commits `c314c54` (signoff-10) and `078fb2d`
-(signoff-11, signoff-12), and from the ECO on it at commit `e99b72f` (eco-02, signoff-13), rebuilt
-identically from a clean checkout of `e3619a1` (signoff-14, signoff-15). Those commits change no
-RTL, 1.0 constraint or 1.0 layout script after `b37e608`. The RTL was frozen at commit `8dfb3a7`
-and changed once after that, at `a19795b` and `2ca68ce`, for a case of the second design review
-(R11) and a STOP defect that its test found. The runs are recorded in [runs/](runs/table.rst).
+The figures below come from the release 1.2 layout of eco-03, signed off in signoff-16, unless the
+row names an older run. That layout is the 1.1 layout (eco-02 on route-06) with the ECO applied, so figures
+of the untouched logic, such as the accumulate loop, still come from route-06's runs. The RTL was
+frozen at commit `8dfb3a7`, changed at `a19795b` and `2ca68ce` for a case of the second design
+review (R11) and a STOP defect, and at `32ea95d` for ADC_CLIPS. The runs are recorded in
+[runs/](runs/table.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +64.9 ps | signoff-14 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same +64.9 ps worst setup slack | signoff-14 |
-| Hold at FF, 8 ps uncertainty | met | +5.3 ps (func and shift) on a crossing path with 50 ps of clock pin skew added; +7.3 ps on 1.0 | signoff-14 |
-| Clock pin skew that the crossings allow (release 1.1) | 50 ps either way, SS and FF, both modes | crossings +4.4 ps hold at FF and +442 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | eco-02, signoff-14 |
-| Scan shift | 100 MHz | 16 chains shift back in simulation; timed in the shift mode by sign-off | signoff-14 |
-| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.5 ps | signoff-14 |
-| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.6% | signoff-14 |
-| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass (on the placed layout, which the ECO shares) | signoff-14 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-14, route-05 |
-| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.7 mW (estimate: typical-only macro views) | signoff-14 |
-| SLVT share of cells | at most 32% | 8.4% of 31,977 cells | signoff-14 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-14 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-14 |
-| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-14 |
-| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | loop-paths-03 |
-| Cells | about 25,000 planned (limit 50,000) | 25,080 at synthesis, 31,977 placed and routed, 3,824 of them hold buffers of the flow and 101 delay cells of the ECO | signoff-14, route-06 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-14 |
-| Sign-off command | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 31 checks, the frozen table included, and the release bars; release 1.0: SIGNOFF PASS and the release bars | signoff-14, signoff-15; signoff-11, signoff-12 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 800 MHz (1.25 ns) | setup slack +35.7 ps, on the new counter's carry path | signoff-16 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 400 MHz (2.5 ns) | met within the same worst setup slack; crossings at least +442.7 ps with the pins 50 ps apart | signoff-16 |
+| Hold at FF, 8 ps uncertainty | met | +3.2 ps (func and shift) on a crossing path with 50 ps of clock pin skew added | signoff-16 |
+| Clock pin skew that the crossings allow (since release 1.1) | 50 ps either way, SS and FF, both modes | crossings +3.0 ps hold at FF and +442.7 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | signoff-16 |
+| Scan shift | 100 MHz | 16 chains shift back in simulation with the ECO's chain map; timed in the shift mode by sign-off | eco-03, signoff-16 |
+| Port budgets from the mean clock arrival | as the specification lists | sdc, constrained and clocks checks pass; port skew 10.1 ps | signoff-16 |
+| Outline | about 1.2:1 at 53% utilization | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160), core 1.199:1; placed 52.0%, routed 52.7% | signoff-16 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass (on the placed layout that every release shares) | eco-03 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no wire in the margins outside the core's south edge | signoff-16, route-05 |
+| Static IR drop per rail | 2% with 3 mW a bank, 0.5 mW noise map | 1.21% VDD, 0.98% VSS at TT with 53.76 mW: 7.59 mW of logic, 21.68 mW of macro views and the 24.50 mW macro allowance (estimate: typical-only macro views) | signoff-16 |
+| SLVT share of cells | at most 32% | 8.1% of 32,640 cells | eco-03 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | eco-03 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-16 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass; each of the 8 banks forwards 1,999 of its 2,000 record reads | forward-01, signoff-16 |
+| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +138.8 ps (SS, 28 of 35 gates SLVT), hold +26.6 ps (FF); bank pin paths at least +570 ps setup and +19.1 ps hold | eco-03, loop-paths-03 |
+| Cells | about 25,000 planned (limit 50,000) | 25,294 at synthesis, 32,640 placed and routed, with 3,824 hold buffers of the flow, 101 delay cells of release 1.1 and 861 cells of release 1.2 (360 of them spares) | signoff-16, eco-03 |
+| ADC_CLIPS (release 1.2) | counts the clipped samples of summed records | bench checks it from the model in mixed, core_reset, axi_reset and registers; equal to the 1.2 synthesis and matched to the 1.2 RTL at sign-off | signoff-16 |
+| ECO of release 1.2 | no cell of the 1.1 layout moved | 0 moved, 198 removed (old cones), 1,271 nets routed again; frozen table passes | signoff-16 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-16 |
+| Sign-off command | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 30 checks, the frozen table included | signoff-16 |
 
 ## Building
 
@@ -71,12 +72,15 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and cases, bench and mutants, the flow through placement, equivalence, the early constraint check of both sign-off configurations and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`, to the routed layout, the ECO on it, GDS and SPEF |
-| `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
-| `make eco-layout`, `make eco-final`, `make eco-views`, `make eco-checks` | the release 1.1 ECO on the 1.0 layout, into `build/eco/scu/`, then its GDS and SPEF, its views and its own checks |
-| `make crossing-report`, `make pin-skew` | the crossing endpoints of both layouts by direction and unit, and both layouts timed with the clock pins 50 ps apart (after the sign-off runs, on their parasitics) |
-| `make signoff` | the flow to GDS and the views, the ECO, the own checks, `signoff run` on both configurations, then the crossing report and the pin-skew run |
+| `make ci` | the test command: model tests and cases, bench and mutants, the flow of the head's RTL through placement, equivalence, the early constraint check of the sign-off configuration and the floorplan check |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`: synthesis of the head's RTL (the netlist that sign-off compares the 1.2 layout with), and a new layout of it, as the next base-layer release would be made |
+| `make base-layout` | the 1.0 layout and the release 1.1 ECO from the 1.1 RTL (the head's with `eco/base_rtl.patch`), into `build/base/`, checked against the 1.1 layout's checksum |
+| `make clip-layout`, `make clip-final`, `make clip-views`, `make clip-checks` | the release 1.2 ECO on the 1.1 layout, into `build/eco12/scu/`, then its GDS and SPEF, its views and its own checks |
+| `make frozen-except`, `make clip-picture` | the frozen table's exceptions and the layout picture, from the ECO's lists (both committed) |
+| `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode) of a layout folder, their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
+| `make crossing-report`, `make pin-skew` | the crossing endpoints of the 1.0 and 1.2 layouts by direction and unit, and both timed with the clock pins 50 ps apart (after sign-off, on its parasitics) |
+| `make power-breakdown` | sign-off's power by clock tree, registers, hold buffers, other logic, macro views and macro allowance |
+| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown |
 | `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop and bank pin report, four-state reset run |
 | `make bench`, `make bench-one TEST=name`, `make bench-probes` | the testbench in both simulators, and the probe bench that counts forwarding per bank |
 | `make cases`, `make cases-check`, `make model-test` | the reference model's cases and tests |
@@ -93,7 +97,19 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
 
-## Closed since release 1.0
+## Closed in release 1.2
+
+- ADC_CLIPS (0x02C) counts the clipped samples of each run, specified, modelled bit-exactly and
+  checked by the bench; it went into the routed 1.1 layout as an ECO with 460 gates and 35
+  registers added, 198 gates removed and no cell moved (eco-03), proved equal to the 1.2
+  synthesis and matched to the 1.2 RTL at sign-off.
+- 360 spare cells in 36 clusters over the readout strip and the four channels, a flop among them
+  in every cluster (eco-03).
+- The power that the notes gave, 53.7 mW, counted the macros twice; the integration notes now
+  break sign-off's total into 7.59 mW of logic, 21.68 mW of macro views and the 24.50 mW macro
+  allowance that sign-off adds for the drop (signoff-16).
+
+## Closed in release 1.1
 
 - The block tolerates 50 ps between its clock pins, either way and in both modes, through an ECO
   that adds 101 delay cells at 98 crossing endpoints and moves no cell (eco-02, signoff-13). Timed
@@ -116,24 +132,38 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
-- Sign-off's DRC ran its deck on 135 of the die's 672 windows, a sample that it draws; the rest were
-  not checked.
+- Sign-off's DRC ran its deck on a sample of the die's windows that it draws; the rest were not
+  checked.
 - The crossings between the clock domains lie inside the block and do not show in its timing
-  models. With the pins 50 ps apart they keep 4.4 ps of hold at FF, so the chip must keep the two
-  clock pins within 50 ps of each other itself (integration notes). The skew is modelled as one
-  figure for both edges of a path.
+  models. With the pins 50 ps apart they keep 3.0 ps of hold at FF, so the chip must keep
+  the two clock pins within 50 ps of each other itself (integration notes). The skew is modelled
+  as one figure for both edges of a path.
+- The ECO's setup margin is thinner than the 1.1 layout's: the new counter's carry path from the
+  ADC side to the register block is the worst setup path, at +35.7 ps at SS (signoff-16),
+  against +64.9 ps in release 1.1.
+- The ECO names the endpoints whose function changed in its settings. Synthesis mapped 2,237
+  other endpoints to cones of another structure, which keep their 1.1 logic; only the
+  equivalence check at sign-off shows that the list was complete.
+- Chain 9 took 27 of the 35 new registers and is now the longest, 470 flops against 443, which
+  lengthens the scan load by 6%.
 - 2,133 hold buffers serve the macro inputs, against the plan's 1,700, and 922 serve paths from
   input ports, whose minimum budget is 0 ps (route-06).
 - The hand-off views are read back against the RTL's ports, timed in a pass-through parent
-  against the routed netlist (`make parent-timing`, within 0.5 ps at SS, TT and FF), and the
+  against the routed netlist (`make parent-timing`, within 0.2 ps at SS, TT and FF), and the
   LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
-- The RTL check proves 20,608 of 21,368 compare points and leaves 760 to random cycles.
+- The RTL check proves 20,703 of 21,473 compare points and leaves 770 to random cycles.
 - Mutants survive on each draw; `tests/README.rst` gives the reason for each. At a release,
   sign-off counts only the design's own bench, so the pair clock gate held open, which the probe
-  bench catches, survives there (18 of 20 control mutants caught, signoff-12 and signoff-15).
-- The ECO's delay cells (`HB4xp67`) are among the cells that the flow keeps out of repair for their
-  weak drive; each drives one flop pin within 1.35 um, and the router routed all of them (eco-02).
+  bench catches, survives there. With another draw of the mutants, bit 25 of ADC_CLIPS held at 0
+  survived, because reaching it takes 2^25 clipped samples; only the model's tests cover the
+  counter's top bits and its wrap.
+- The bench bounds ADC_CLIPS's landing edge but does not pin it: a count one edge late on the
+  direct path would pass. ADC_CLIPS is never read while a record is open.
+- The spare cells have not yet served a metal-only change, and the side columns and the bank row
+  have none.
+- The ECO's delay cells of release 1.1 (`HB4xp67`) are among the cells that the flow keeps out of
+  repair for their weak drive; each drives one flop pin within 1.35 um (eco-02).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
   the reference model cannot place the STOP's core edge exactly.
-- Global routing leaves one gcell edge one track over the capacity that it keeps for itself; the
-  detailed router finishes clean.
+- Global routing of the 1.0 layout leaves one gcell edge one track over the capacity that it keeps
+  for itself; the detailed router finishes clean.
