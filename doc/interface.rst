@@ -389,10 +389,11 @@ section Noise map and its lock.
 ADC_CLIPS trails RECORDS_SUMMED because it counts the samples in the lane
 stream that feeds the banks. A record goes through the extra parity register
 when its strobe is sampled an even number of edges after the end of the last
-core reset, the edge at which ``rst_n`` was first sampled high again
-(specification, section Framing and parity alignment). Take that edge as 0 and
-a strobe cycle with 0x3FF in one lane. Sampled at edge 20,001, the record counts in RECORDS_SUMMED at 20,003 and
-the sample in ADC_CLIPS at 20,005. Sampled at edge 20,000, they count at 20,002
+core reset, the edge at which ``rst_n`` was first sampled high again. (The
+specification, section Framing and parity alignment, counts from the edge after
+this one, so its even edges are the odd ones here.) Take that edge as 0 and a
+strobe cycle with 0x3FF in one lane. Sampled at edge 20,001, the record counts
+in RECORDS_SUMMED at 20,003 and the sample in ADC_CLIPS at 20,005. Sampled at edge 20,000, they count at 20,002
 and 20,005. The last samples of a run count at most two edges after SUMMING
 ends, so ADC_CLIPS is final before READOUT.
 

@@ -288,8 +288,9 @@ Framing and parity alignment
 A record's even cycles must reach the banks on group A's read edges. The ADC
 inputs are registered, and each record then goes to the banks either directly or
 through one extra register, whichever aligns its strobe cycle with group A. The
-choice is made at each accepted strobe. Counting the first edge after a core
-reset as edge 0, a strobe sampled on an even edge ``t`` goes directly, so that
+choice is made at each accepted strobe. Counting as edge 0 the first edge on
+which the core logic is out of reset, one edge after the edge that first samples
+``rst_n`` high, a strobe sampled on an even edge ``t`` goes directly, so that
 its bank reads at the even edge ``t+4``, and one sampled on an odd edge takes
 the extra register and reads at ``t+5``.
 
