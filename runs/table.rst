@@ -293,3 +293,19 @@ and fillers.
      - 1
      - 0
      - 32,640 cells (52.7%)
+   * - `signoff-17 <signoff-17.rst>`_
+     - make signoff from a clean checkout of the release 1.2 commit, SIGNOFF PASS with the record check
+     - +35.7
+     - 0
+     - +3.2 (FF)
+     - 1
+     - 0
+     - 32,640 cells (52.7%)
+   * - `signoff-18 <signoff-18.rst>`_
+     - release run of release 1.2 on signoff-17's build, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +3.2 (FF)
+     - 1
+     - 0
+     - 32,640 cells (52.7%)
