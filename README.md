@@ -20,20 +20,24 @@ noise map at its west end. The cells of the release 1.2 ECO are red, near the re
 the ADC inputs in the north-west, and the 36 clusters of spare cells are blue, in two rows across
 the strip and down each channel. `doc/img/routed.png` is the routed layout of release 1.0.
 
-**Status: release 1.2 signed off on the frozen outline (signoff-16); its clean-checkout runs are
-still to be recorded.** Release 1.2 adds ADC_CLIPS, a count of the clipped ADC samples of each run,
-as a functional ECO on the routed 1.1 layout that moves no cell, and seeds 360 spare cells for later
-metal-only changes ([eco/](eco/README.rst), eco-03). `make signoff` rebuilds the 1.0 layout and the
-1.1 ECO bit for bit from the 1.1 RTL, checks the 1.1 layout against its checksum, applies the 1.2
-ECO and runs `signoff run signoff/scu.toml` against the locked limits, with the die area goal, the
-frozen table of the 1.1 layout, the goal of no moved cell and the record check, then every own
-check. Nothing is pending, so there is no `signoff/pending`. Release 1.1 stays at commit `e3619a1`
-(signoff-14, signoff-15) and release 1.0 at commit `078fb2d` (signoff-11, signoff-12); their
-sign-off configurations left the head with their RTL, and their `make signoff` passed at their own
-commits. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.2 at commit `728c09a`, signed off on the frozen outline.** Release 1.2
+adds ADC_CLIPS, a count of the clipped ADC samples of each run, as a functional ECO on the routed
+1.1 layout that moves no cell, and seeds 360 spare cells for later metal-only changes
+([eco/](eco/README.rst), eco-03). From a clean checkout of that commit, `make signoff` rebuilds the
+1.0 layout and the 1.1 ECO bit for bit from the 1.1 RTL, checks the 1.1 layout against its
+checksum, applies the 1.2 ECO and gives SIGNOFF PASS on `signoff/scu.toml` against the locked
+limits, with the die area goal, the frozen table of the 1.1 layout, the goal of no moved cell and
+the record check, and every own check passes (signoff-17). `signoff run signoff/scu.toml --release`
+passes the release bars on the same build (signoff-18). Nothing is pending, so there is no
+`signoff/pending`. Release 1.1 stays at commit `e3619a1` (signoff-14, signoff-15) and release 1.0
+at commit `078fb2d` (signoff-11, signoff-12); their sign-off configurations left the head with
+their RTL, and their `make signoff` passed at their own commits. The commits after `728c09a` add
+the run records, this status and a note in both specifications on the edge from which a strobe's
+parity is counted. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures below come from the release 1.2 layout of eco-03, signed off in signoff-16, unless the
-row names an older run. That layout is the 1.1 layout (eco-02 on route-06) with the ECO applied, so figures
+The figures below come from the release 1.2 layout of eco-03, signed off in signoff-16 and rebuilt
+identically from a clean checkout of `728c09a` (signoff-17, signoff-18), unless the row names
+an older run. That layout is the 1.1 layout (eco-02 on route-06) with the ECO applied, so figures
 of the untouched logic, such as the accumulate loop, still come from route-06's runs. The RTL was
 frozen at commit `8dfb3a7`, changed at `a19795b` and `2ca68ce` for a case of the second design
 review (R11) and a STOP defect, and at `32ea95d` for ADC_CLIPS. The runs are recorded in
@@ -62,7 +66,7 @@ review (R11) and a STOP defect, and at `32ea95d` for ADC_CLIPS. The runs are rec
 | ADC_CLIPS (release 1.2) | counts the clipped samples of summed records | bench checks it from the model in mixed, core_reset, axi_reset and registers; equal to the 1.2 synthesis and matched to the 1.2 RTL at sign-off | signoff-16 |
 | ECO of release 1.2 | no cell of the 1.1 layout moved | 0 moved, 198 removed (old cones), 1,271 nets routed again; frozen table passes | signoff-16 |
 | DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-16 |
-| Sign-off command | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 30 checks, the frozen table included | signoff-16 |
+| Sign-off command | SIGNOFF PASS | release 1.2: SIGNOFF PASS, 31 checks with the frozen table and the record check, and the release bars | signoff-16, signoff-17, signoff-18 |
 
 ## Building
 
