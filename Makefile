@@ -14,15 +14,19 @@ RESULTS = $(BUILD_DIR)/$(BLOCK)
 SYNTH_DIR = $(RESULTS)
 LOGS = $(RESULTS)/logs
 MACROS = fakeram7_2048x39 fakeregfile_128x64
-export BLOCK SMOOTH_TAPS THREADS PLATFORM_DIR MACROS
+# Constraint set and grade settings: the 800 MHz grade by default, the 900 MHz grade from grade900.mk
+SDC_SET ?= $(BLOCK)
+GRADE_SETTINGS ?=
+export BLOCK SMOOTH_TAPS THREADS PLATFORM_DIR MACROS SDC_SET GRADE_SETTINGS
 
 include tools/tools.mk
 
 RTL_LIST = rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^\s*+' | xargs)
 # The views' constraints are read by the views stage alone, so they stay out of the layout's checksums.
-CONSTRAINTS = $(filter-out constraints/$(BLOCK)_views.sdc,$(wildcard constraints/*.sdc))
-FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl tools/tools.mk $(ROUTER_SCRIPTS) $(CONSTRAINTS)
+CONSTRAINTS = constraints/$(SDC_SET)_func.sdc constraints/scu_io.sdc constraints/$(SDC_SET)_shift.sdc
+FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl tools/tools.mk $(ROUTER_SCRIPTS) \
+    $(CONSTRAINTS) $(GRADE_SETTINGS)
 
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
@@ -65,7 +69,7 @@ STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLay
 STAMP_picture = $(RESULTS)/detail_place.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_routed_picture = $(RESULTS)/final.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_views = $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef $(FLOW_SETUP) flow/lib/views.tcl \
-    constraints/$(BLOCK)_views.sdc
+    constraints/$(SDC_SET)_views.sdc
 SETTINGS_layout = $(ROUTER_VERSION) $(PLATFORM_DIR)
 
 $(RESULTS)/%.sum: FORCE
@@ -91,7 +95,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.sum
 	@mkdir -p $(LOGS)
 	@echo "synthesis of $(BLOCK), SMOOTH_TAPS=$(SMOOTH_TAPS)"
 	@start=$$(date +%s); \
-	SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) SDC_FUNC=constraints/$(BLOCK)_func.sdc \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) SDC_FUNC=constraints/$(SDC_SET)_func.sdc \
 	    $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s"; cat $(SYNTH_DIR)/synth_counts.txt
 
@@ -229,6 +233,7 @@ include model/murphi/murphi.mk
 include tools/checks.mk
 include eco/eco.mk
 include eco/clip_counter.mk
+include grade900.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture

@@ -20,13 +20,14 @@ for name in sorted(sys.argv[4:]):
     rows = [row for row in rows if len(row) == width and row[2] in ('setup', 'hold')]
     other = [line.rstrip() for line in open(log) if re.match(r'FAIL (?!setup |hold )|Error|\[ERROR', line)]
     finished = len(rows) > 0 and not other and status in ('0', '1') and (kind == 'crossing' or len(rows) == 2)
-    if not finished or (layout == 'eco' and status != '0'):
+    if not finished or (layout != '1.0' and status != '0'):
         broken.append('%s: exit %s, %d lines of results' % (name, status, len(rows)))
         broken.extend('    ' + line for line in other)
     sessions.append((name, layout, mode, corner, status, finished, rows))
 lines = []
 if kind == 'crossing':
     slacks = {}
+    checked = next((session[1] for session in sessions if session[1] != '1.0'), 'eco')
     for session in sessions:
         for row in session[-1]:
             key = (row[0], row[2], row[3], row[4])
@@ -35,7 +36,7 @@ if kind == 'crossing':
     lines.append(form % ('mode', 'check', 'direction', 'unit', 'endpoints', 'worst', 'worst', 'negative', 'negative'))
     lines.append(form % ('', '', '', '', '', 'before', 'after', 'before', 'after'))
     for key in sorted(slacks, key=lambda key: (key[0], key[1] == 'hold', key[2], key[3])):
-        found = [slacks[key].get(layout, []) for layout in ('1.0', 'eco')]
+        found = [slacks[key].get(layout, []) for layout in ('1.0', checked)]
         counts = [str(len(slack)) for slack in found]
         worst = [min(slack, key=float) if slack else '-' for slack in found]
         negative = [str(sum(value.startswith('-') for value in slack)) if slack else '-' for slack in found]

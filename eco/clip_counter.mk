@@ -13,6 +13,7 @@ BASE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(BASE_BUILD) RTL_LIST=$(BASE
     ECO_RESULTS=$(BASE_ECO)
 
 CLIP_RESULTS = build/eco12/$(BLOCK)
+CLIP_SUM = eco/eco12.sha256
 CLIP_LOGS = $(CLIP_RESULTS)/logs
 CLIP_CHECKS = build/eco12/checks
 CLIP_SCRIPTS = eco/clip_counter_eco.tcl eco/clip_counter_settings.tcl eco/cone_patch.py
@@ -74,7 +75,12 @@ $(CLIP_RESULTS)/final.odb: $(CLIP_RESULTS)/clip_repair.sum
 	@grep -v '^  ' $(CLIP_RESULTS)/reports/repair.rpt
 endif
 
+# The 1.2 layout must come out as released, since release 1.2 is still built and signed off from
+# the head.
 clip-layout: $(CLIP_RESULTS)/final.odb
+	@echo "$$(cut -d' ' -f1 $(CLIP_SUM))  $(CLIP_RESULTS)/final.def" | sha256sum --check --quiet \
+	    || { echo "eco: $(CLIP_RESULTS)/final.def is not the 1.2 layout of $(CLIP_SUM)"; exit 1; }
+	@echo "release 1.2: $$(cut -c1-16 $(CLIP_SUM))..., the 1.2 layout"
 
 clip-final: clip-layout
 	@$(CLIP_MAKE) final

@@ -1,6 +1,5 @@
-# Sign-off settings that the scu configurations share: the design, its macros, scan, faults,
-# the extra bench, the ports that the limits leave out and the listed structures.
-design = "design.json"
+# Sign-off settings that the scu configurations share: the macros, scan, faults, the extra bench,
+# the ports that the limits leave out and the listed structures.
 related_clocks = [["clk", "axi_clk"]]
 
 [[macro]]

@@ -1,6 +1,7 @@
 # Sign-off configuration of the scu block at release 1.2: the clipped-sample counter and the spare
 # cells added by ECO to the routed 1.1 layout. The limits are the specification's.
 include = ["signoff/scu.limits.toml", "signoff/scu.common.toml", "signoff/scu_frozen.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/scu/synth.v"

@@ -39,7 +39,7 @@ if {$corner eq "SS"} {
     write_sdc $views/${top}_shift.sdc
     set_mode func
 }
-read_constraints_strictly constraints/${top}_views.sdc
+read_constraints_strictly constraints/${sdc_set}_views.sdc
 if {$corner eq "SS"} {
     write_sdc $views/$top.sdc
 }

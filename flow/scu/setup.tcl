@@ -23,8 +23,9 @@ lappend slow_libs $lib_dir/$bank_master.lib $lib_dir/$map_master.lib
 
 # Fast corner, loaded from the clock tree on for hold
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
-set sdc_func constraints/scu_func.sdc
-set sdc_shift constraints/scu_shift.sdc
+set sdc_set $::env(SDC_SET)
+set sdc_func constraints/${sdc_set}_func.sdc
+set sdc_shift constraints/${sdc_set}_shift.sdc
 
 # Cells kept out of repair
 # Flops stay LVT and keep their scan twins; fractional drives crowd the pins.
@@ -102,3 +103,9 @@ set clock_wire_layer M5
 # parasitics.
 set hold_margin 2
 set routed_hold_margin 2
+
+# Grade
+# A speed grade other than the first overrides the settings above in a file of its own.
+if {$::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
