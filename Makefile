@@ -17,6 +17,7 @@ MACROS = fakeram7_2048x39 fakeregfile_128x64
 # Constraint set and grade settings: the 800 MHz grade by default, the 900 MHz grade from grade900.mk
 SDC_SET ?= $(BLOCK)
 GRADE_SETTINGS ?=
+GRADE_INPUTS ?=
 export BLOCK SMOOTH_TAPS THREADS PLATFORM_DIR MACROS SDC_SET GRADE_SETTINGS
 
 include tools/tools.mk
@@ -26,7 +27,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | gre
 # The views' constraints are read by the views stage alone, so they stay out of the layout's checksums.
 CONSTRAINTS = constraints/$(SDC_SET)_func.sdc constraints/scu_io.sdc constraints/$(SDC_SET)_shift.sdc
 FLOW_SETUP = flow/$(BLOCK)/setup.tcl flow/lib/stage.tcl flow/lib/flow_checks.tcl tools/tools.mk $(ROUTER_SCRIPTS) \
-    $(CONSTRAINTS) $(GRADE_SETTINGS)
+    $(CONSTRAINTS) $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF

@@ -6,7 +6,7 @@ G900_RESULTS = $(G900_BUILD)/$(BLOCK)
 G900_CHECKS = $(G900_BUILD)/checks
 G900_SIGNOFF = $(SIGNOFF_OUT)/$(BLOCK)_900
 G900_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G900_BUILD) SDC_SET=scu_900 \
-    GRADE_SETTINGS=flow/scu/grade_900.tcl
+    GRADE_SETTINGS=flow/scu/grade_900.tcl GRADE_INPUTS="flow/lib/spares.tcl flow/scu/pins_release12.txt"
 
 .PHONY: g900-synth g900-place g900-cts g900-grt g900-route g900-final g900-views g900-checks \
     g900-crossing g900-power g900-screen g900-picture
@@ -48,3 +48,12 @@ g900-screen:
 	    $(ROUTER) checks/slack_screen.tcl > $(G900_CHECKS)/screen_12.log 2>&1 \
 	    || { tail -5 $(G900_CHECKS)/screen_12.log; exit 1; }
 	@cat $(G900_CHECKS)/screen_12.txt
+
+# Pin table of the 1.2 layout, which the grade's floorplan places again (committed as
+# flow/scu/pins_release12.txt)
+.PHONY: pin-table
+pin-table: clip-layout
+	@DEF=$(CLIP_RESULTS)/final.def DEF_SHA256=$$(cut -c1-16 $(CLIP_SUM)) TABLE=flow/scu/pins_release12.txt \
+	    $(ROUTER) flow/lib/pin_table.tcl > $(CLIP_LOGS)/pin_table.log 2>&1 \
+	    || { tail -5 $(CLIP_LOGS)/pin_table.log; exit 1; }
+	@grep '^pin table:' $(CLIP_LOGS)/pin_table.log

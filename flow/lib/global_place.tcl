@@ -1,4 +1,10 @@
-# Global placement, scan chains by location, and a second pass with the chains in
+# Spare cells, global placement, scan chains by location, and a second pass with the chains in
+
+# A grade whose settings list spare cells gets them fixed in place first, so that the placer works
+# around them and the stitch and the tree builder take their flops like any other.
+if {[info exists spare_cells]} {
+    source flow/lib/spares.tcl
+}
 
 global_placement -timing_driven -density $place_density
 

@@ -156,3 +156,35 @@ set_io_pin_constraint -pin_names [get_ports {s_axi_*}] \
 set_io_pin_constraint -pin_names [get_ports {clk rst_n axi_clk axi_rst_n scan_en}] \
     -region top:[expr {$middle - 10}]-[expr {$middle + 10}]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top
+
+# Pins of an earlier layout
+# A grade that takes the same site in the chip puts every signal pin exactly where the table has
+# it, shape and layer included, and stops on a port that the table lacks or names wrongly.
+if {[info exists pin_table]} {
+    set table [open $pin_table]
+    set placed [dict create]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer_name x_min y_min x_max y_max status
+        set bterm [$layout findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin table names $name, which is no port"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus $status
+        dict set placed $name 1
+    }
+    close $table
+    foreach bterm [$layout getBTerms] {
+        if {![[$bterm getNet] isSpecial] && ![dict exists $placed [$bterm getName]]} {
+            error "floorplan: pin table has no entry for [$bterm getName]"
+        }
+    }
+    puts "floorplan: [dict size $placed] pins placed from $pin_table"
+}
