@@ -57,3 +57,8 @@ pin-table: clip-layout
 	    $(ROUTER) flow/lib/pin_table.tcl > $(CLIP_LOGS)/pin_table.log 2>&1 \
 	    || { tail -5 $(CLIP_LOGS)/pin_table.log; exit 1; }
 	@grep '^pin table:' $(CLIP_LOGS)/pin_table.log
+
+# Picture of the grade's layout with the spare cells in blue (committed as doc/img/g900.png)
+g900-picture:
+	python3 eco/clip_picture.py --def $(G900_RESULTS)/final.def --lef $(LAYOUT_LEFS) --out $(G900_RESULTS)/g900.png
+	convert $(G900_RESULTS)/g900.png -resize 640x -colors 64 doc/img/g900.png

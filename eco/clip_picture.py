@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Draw the release 1.2 layout with the ECO's cells and the spare cells marked.
+"""Draw a layout with an ECO's cells and the spare cells marked.
 
-Writes a PNG of the placed cells of a DEF: macros dark grey, the 1.1 cells light grey, the ECO's
-cells red and the spare cells blue, the marked cells drawn a little larger so that they show.
-Fillers and taps are left out.
+Writes a PNG of the placed cells of a DEF: macros dark grey, other cells light grey, the ECO's
+cells (if a list is given) red and the spare cells blue, the marked cells drawn a little larger so
+that they show. Fillers and taps are left out.
 """
 
 import argparse
@@ -19,7 +19,7 @@ SCALE = 4.0
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--cells", required=True, help="eco_cells.txt of the ECO")
+    parser.add_argument("--cells", help="eco_cells.txt of an ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cell sizes")
     parser.add_argument("--out", required=True, help="PNG file")
     args = parser.parse_args()
@@ -28,7 +28,9 @@ def main():
     for lef in args.lef:
         for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M):
             sizes[name] = (float(width), float(height))
-    eco = {line.split()[1].replace("\\", "") for line in open(args.cells) if line.strip()}
+    eco = set()
+    if args.cells:
+        eco = {line.split()[1].replace("\\", "") for line in open(args.cells) if line.strip()}
 
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
