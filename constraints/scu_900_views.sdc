@@ -8,3 +8,10 @@ proc set_driving_cell {args} {}
 source [file join [file dirname [info script]] scu_900_func.sdc]
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
+
+# The 50 ps between the clock pins is taken out again, because a parent that times the block flat
+# has the real skew in its own clock arrivals. The crossings take the capturing clock's own figures.
+set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 30 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 8 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks axi_clk] -to [get_clocks clk]
