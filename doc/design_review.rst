@@ -181,3 +181,73 @@ directed run.
        transfer.
      - ``tailstall`` (the stream stopped over the last sweep steps at several
        points, START and records during the stall, then the next run at once)
+
+Speed grade review
+------------------
+
+The plan of the 900 MHz grade (release 2.0) was reviewed in the same way, with the
+requirements, the grade's limits and the measured figures of release 1.2, by a
+reviewer who had no part in it. It gave five cases, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A change for the grade in ``rtl/`` or ``constraints/`` moves the 1.0 layout,
+       which the base build makes from the head's RTL and constraints, and the
+       1.2 ECO, which matches cones by structure in the head's synthesized
+       netlist. The 1.0 checksum then fails and the 1.2 layout moves.
+     - high
+     - The grade has its own constraint set, settings file, design file and build
+       folder, and the 800 MHz builds read none of them. The grade needed no RTL
+       change, so ``rtl/`` stays release 1.2's and no patch is needed. The 1.2
+       layout's ``final.def`` has a checksum (``eco/eco12.sha256``) beside those
+       of 1.0 and 1.1, and ``make clip-layout`` fails on any other.
+     - ``make signoff`` from a clean checkout rebuilds 1.0, 1.1 and 1.2 to their
+       checksums and signs off 1.2 in the same run that signs off 2.0
+   * - G2
+     - Spare scan flops placed by the flow with a tied clock stop the scan stitch,
+       which needs a clock root; placed after the stitch they break the floorplan
+       check's rule that every flop is on one chain.
+     - medium
+     - The flow places the spares before global placement. Each spare flop's
+       clock joins the clock port's net and its D is tied low, so the stitch
+       puts it on its nearest chain and the tree builder on its nearest leaf.
+     - floorplan check and scan shift simulation of the 2.0 layout, with the
+       spare flops in the chain map
+   * - G3
+     - ``axi_clk`` falls from 2.5 to 2.222 ns, so its paths lose 278 ps, not 139.
+       An AXI path at +200 ps in 1.2 passes a 139 ps screen and ends at about
+       -78 ps.
+     - low
+     - Core and crossing paths are screened at 139 ps, paths launched and
+       captured by ``axi_clk`` (its ports included) at 278 ps.
+     - screen-01 (``make g900-screen``), and the grade's timing by clock at
+       synthesis, placement and sign-off
+   * - G4
+     - With the 50 ps between the clock pins in from the first run, the about
+       100 delay cells that release 1.1 added by ECO now come from the flow.
+       Judged against 1.0's 3,824 hold buffers, that growth reads as
+       setup-driven skew.
+     - low
+     - The baseline is release 1.2's 3,931 hold and delay cells.
+     - hold buffer count of the 2.0 layout against 3,931, by class, in its run
+       record
+   * - G5
+     - At 1.111 ns three paths of release 1.2 miss: the loop (+138.8 ps, so
+       about 0), the ADC_CLIPS counter's carry (+35.7 ps, so about -103 ps) and
+       the smoothing stage (+27.2 ps, so about -112 ps; screen-01 reads -75.3 ps
+       on sign-off's parasitics). A register in the counter would move
+       the edges at which the interface specification lets a count be read
+       (t+4 direct, t+5 through the parity register).
+     - medium
+     - The loop and the counter keep their edges. The grade's synthesis and
+       repair met all three without an RTL change, so no register was added.
+     - loop report of the 2.0 layout at SS and FF; the testbench and its cases
+       unchanged, ``core_reset`` and ``registers`` included

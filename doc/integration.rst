@@ -593,3 +593,93 @@ they passed on the views of releases 1.0 and 1.1 in signoff-14.
    * - netlist with supplies
      - not read by any check
      - LVS at a parent
+
+900 MHz grade
+=============
+
+Release 2.0 is a 900 MHz grade of the block for a 3.6 GS/s ADC. It has the function, register
+map, ports, outline, pins and supply straps of release 1.2, so a chip places either grade on the
+same site, with the same wiring to its pins. What a chip must change to use it is the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Mean arrival at SS (signoff-19)
+     - Mean arrival at FF (signoff-19)
+   * - ``clk``
+     - 1.111 ns
+     - 30 ps, 8 ps
+     - 243.7 ps
+     - 149.5 ps
+   * - ``axi_clk``
+     - 2.222 ns
+     - 60 ps, 8 ps
+     - 245.0 ps
+     - 145.4 ps
+
+``axi_clk`` is still ``clk`` divided by two in the chip clock controller, rising with it, and the
+two pins may still be up to 50 ps apart, either one first, in both modes. With the pins 50 ps apart
+the grade's crossings keep at least +22.8 ps of hold at FF and +254.0 ps of setup at SS (pin-skew
+run on the parasitics of signoff-19), so the grade has more hold margin there than release 1.2.
+The port budgets in ps are those of section Clocks and count from the mean arrivals above. Scan
+shift runs at 100 MHz as before.
+
+The power on the workload at TT is higher, and the drop is judged with the specification's macro
+powers scaled to 900 MHz (3.375 mW a bank, 0.5625 mW for the noise map). The table breaks down
+sign-off's figures of the grade (signoff-19, ``make g900-power``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Part
+     - Cells
+     - Power
+   * - clock tree (tree buffers and clock gates)
+     - 507
+     - 2.18 mW
+   * - registers
+     - 6,860
+     - 3.45 mW
+   * - hold buffers
+     - 3,127
+     - 0.41 mW
+   * - other logic
+     - 21,805
+     - 2.55 mW
+   * - logic in all
+     -
+     - 8.60 mW
+   * - macros, by their typical Liberty views
+     - 9
+     - 24.22 mW
+   * - block power (logic and macro views)
+     -
+     - 32.82 mW
+   * - macro allowance, scaled to 900 MHz
+     -
+     - 27.56 mW
+   * - total that the drop was judged with
+     -
+     - 60.38 mW
+
+The static drop is 1.53% on ``VDD`` and 1.58% on ``VSS`` at TT, within the block's 2%, so the chip's
+grid over the block keeps 0.42% less of its share than with release 1.2. These are estimates for
+the reasons given in section Power and IR drop.
+
+The grade's spare cells differ from those of release 1.2. There are 36 clusters of the same ten
+cells, placed by the flow over the readout strip, the four channels and the two side columns, and
+each cluster's flop is an ``SDFHx1`` scan flop on a chain and on a clock leaf, with D tied low by
+the cluster's tie cell and its QN driving the next flop's scan input. A metal-only change that uses
+the flop rewires only D and QN, and keeps the flop's scan input, scan enable and clock, so the
+chain and the tree stay as they are. Where QN is taken for logic, the chain still reads the flop.
+
+``make g900-views`` builds the grade's hand-off views into ``build/scu900/scu/views/``, with the
+same contents as section Hand-off views. Their functional SDC leaves out the 50 ps allowance, as
+the release 1.2 views do, and their scan shift SDC keeps it. ``make g900-checks`` reads them back,
+times them at a parent against the routed netlist at SS, TT and FF (all seven port groups meet
+setup and hold, the models at most 0.2 ps from the netlist) and matches the LEF's pins to the GDS.

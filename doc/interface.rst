@@ -29,7 +29,7 @@ delay 0) and settle by the budget. Every port is timed with a
      - in
      - 1
      -
-     - 1.25 ns period
+     - 1.25 ns period (1.111 ns in the 900 MHz grade)
      - core clock
    * - ``rst_n``
      - in
@@ -41,7 +41,7 @@ delay 0) and settle by the budget. Every port is timed with a
      - in
      - 1
      -
-     - 2.5 ns period
+     - 2.5 ns period (2.222 ns in the 900 MHz grade)
      - AXI clock, ``clk`` divided by two, rising edges on every second ``clk`` edge
    * - ``axi_rst_n``
      - in

@@ -2,6 +2,93 @@
 Hessite-SCU release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is a 900 MHz grade of the block, for a 3.6 GS/s ADC. It is a new layout of the
+release 1.2 design, signed off at 1.111 ns on the core clock and 2.222 ns on the AXI clock, on the
+outline and pins of release 1.2. The function, the register map with ADC_CLIPS, the ports and
+every pin's shape and position are unchanged, so the chip can place either grade on the same site.
+Release 1.2 stays the 800 MHz product, and both are built and signed off from the same commit.
+
+What changed
+------------
+
+Nothing at the ports and nothing in the RTL. The release 1.2 layout screened at the new periods
+had 395 setup endpoints to speed up (the ADC_CLIPS counter, smoothing, peak detection, the
+divider, the baseline and one loop bit), and synthesis and repair aimed at 1.111 ns made all of
+them fast enough (runs screen-01 and g900-01), so no pipeline register and no new adder were
+needed, and the counter keeps its read edges. The layout differs from release 1.2:
+
+* It is made by the 1.0 flow with the grade's own constraints, which carry the 50 ps between the
+  clock pins from the first run, so the crossings are repaired by the flow and need no ECO.
+* The pins are placed from a table of the 1.2 layout, and sign-off's frozen table shows them
+  unchanged.
+* The flow places 36 clusters of spare cells before the scan stitch, over the readout strip, the
+  channels and the side columns, and each cluster's flop is a scan flop on a chain and a clock
+  leaf.
+* Each macro is clocked 10 to 30 ps ahead of the registers that drive its pins, which took 1,500
+  hold buffers away from the macro inputs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2, 800 MHz
+     - Release 2.0, 900 MHz
+   * - setup at SS, hold at FF
+     - +35.7 ps, +3.2 ps
+     - +32.8 ps, +8.0 ps
+   * - crossings with the pins 50 ps apart (hold at FF, setup at SS)
+     - +3.0 ps, +442.7 ps
+     - +22.8 ps, +254.0 ps
+   * - accumulate loop at SS
+     - +138.8 ps
+     - +62.4 ps
+   * - cells, SLVT share, hold and delay cells
+     - 32,640, 8.1%, 3,931
+     - 32,299, 8.7%, 3,127
+   * - power at TT (logic, macro views, allowance)
+     - 53.76 mW (7.59, 21.68, 24.50)
+     - 60.38 mW (8.60, 24.22, 27.56)
+   * - static drop VDD, VSS
+     - 1.21%, 0.98%
+     - 1.53%, 1.58%
+   * - spare cells
+     - 360, none in the side columns, flop unclocked
+     - 360, 6 clusters in the side columns, flop on a chain and a leaf
+
+The 1.2 figures are from signoff-16 and the 2.0 figures from signoff-19. Power and drop rest on
+typical-only macro views and assumed macro powers, so they are estimates.
+
+How it is built
+---------------
+
+``make signoff`` from a clean checkout rebuilds 1.0, the 1.1 ECO and the 1.2 ECO to their
+checksums and signs off release 1.2 with ``signoff/scu.toml``, then builds the grade into
+``build/scu900`` (``grade900.mk``) and signs it off with ``signoff/scu_900.toml``, with the own
+checks, the crossing report, the pin-skew run and the power breakdown of each. The grade's
+constraints are ``constraints/scu_900_*.sdc`` and its settings ``flow/scu/grade_900.tcl``, and
+the 800 MHz builds read neither (ECOs on the released layouts, section The 900 MHz grade beside
+the releases).
+
+What stays open
+---------------
+
+* The setup margin is +32.8 ps at SS, in the divider, with the loop at +62.4 ps.
+* The static drop rose to 1.58%, more than the plan's 1.4%, at two local points.
+* Hold buffer counts move by a few hundred between near-identical runs. 450 of them serve the
+  crossing endpoints with buffers of 10 to 14 ps, where delay cells, which the flow's don't-use
+  list bars, would take fewer.
+* 5 of the 25 clock leaves that clock spare flops clock nothing else, and every spare flop is on
+  ``clk``, so a change in the AXI logic has no spare flop of its own clock.
+* The known limitations of release 1.2 below hold for this release too, except those of the ECO
+  itself (the hand-named endpoints and chain 9's length).
+
 Release 1.2
 ===========
 

@@ -57,6 +57,7 @@ Clocks and resets
 
 ``clk`` (1.25 ns) runs the ADC port, summing, readout and the peak stream.
 ``axi_clk`` (2.5 ns) runs the register port and the write side of the noise map.
+The 900 MHz grade runs them at 1.111 and 2.222 ns (section `900 MHz grade`_).
 The chip clock controller divides ``axi_clk`` from the core clock, so its rising
 edges coincide with every second rising edge of ``clk`` at our pins. We time
 all paths between the two domains as ordinary paths of one core period and
@@ -1198,3 +1199,170 @@ The limit of 32% is 10,899 of the 34,061 placed cells. The loop estimate above
 leaves about half the cycle in LVT, so we expect SLVT only on the few paths that
 repair picks. The routed layout stays well under the limit (section
 `Layout results`_).
+
+900 MHz grade
+=============
+
+Release 2.0 is a faster grade of the same block. At 900 MHz the four lanes take
+3.6 GS/s. The function, the register map (ADC_CLIPS included), the ports and the
+outline with every pin's shape, layer and position are those of release 1.2, so a
+chip can place either grade on the same site and nothing at the ports tells them
+apart. The grade is a new layout of the same RTL, made by the flow of release 1.0
+with its own constraints (``constraints/scu_900_*.sdc``), settings
+(``flow/scu/grade_900.tcl``), build folder (``build/scu900``) and sign-off
+configuration (``signoff/scu_900.toml``). Release 1.2 stays the 800 MHz product and
+is still built and signed off from the same sources.
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 30 ps
+     - 8 ps
+   * - ``axi_clk``
+     - 2.222 ns (450 MHz)
+     - 60 ps
+     - 8 ps
+   * - both, scan shift
+     - 10 ns
+     - 30 ps, 60 ps
+     - 8 ps
+
+``axi_clk`` is still ``clk`` divided by two and rising with it, and the crossings
+are still timed at one core period. The 50 ps that release 1.1 allows between the
+clock pins (section `Clock pin skew`_) is in the grade's constraints from the first
+run, as inter-clock uncertainty on the crossings (110 ps of setup into
+``axi_clk``, 80 ps into ``clk`` and 58 ps of hold both ways), so the flow repairs
+the crossings for it and no ECO adds it later.
+
+Margins at 1.111 ns
+-------------------
+
+The core period falls by 139 ps and the AXI period by 278 ps. Hold budgets do not
+depend on the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - 800 MHz grade
+     - 900 MHz grade
+   * - core register to register (period less uncertainty)
+     - 1.22 ns
+     - 1.081 ns
+   * - AXI register to register
+     - 2.44 ns
+     - 2.162 ns
+   * - crossing, ``clk`` into ``axi_clk``
+     - 1.14 ns
+     - 1.001 ns
+   * - crossing, ``axi_clk`` into ``clk``
+     - 1.17 ns
+     - 1.031 ns
+   * - ``adc_*``, ``raw_in`` to the first register, last register to ``raw_out``
+     - 0.77 ns
+     - 0.631 ns
+   * - ``pk_*`` to and from their registers
+     - 0.67 ns
+     - 0.531 ns
+   * - ``s_axi_*`` to and from their registers
+     - 1.44 ns
+     - 1.162 ns
+
+The accumulate loop was estimated at about 0.61 ns with the late derate (section
+`Accumulate loop`_), which leaves about 0.47 ns for wire at 1.081 ns. The bank
+pin paths used about 0.25 ns and the read path about 0.3 ns of the cycle, so
+both keep most of it. The raw bus between its stages uses about 0.3 ns of
+1.081 ns. The port budgets in ps are unchanged, so what they leave inside falls
+by the whole period change.
+
+Release 1.2 screened against these cuts (run screen-01) has 395 setup endpoints
+that the shorter periods break: the ADC_CLIPS counter (6 endpoints, worst
+-103.5 ps after the cut), the smoothing stages (40, -75.3 ps), peak detection
+(44, -74.5 ps), the divider (263, -63.6 ps), the baseline (41, -33.4 ps) and one
+bit of the accumulate loop (-0.2 ps). No path launched and captured by
+``axi_clk``, port paths included, has less than 278 ps. Synthesis at 1.111 ns and
+the flow's repair make all of them fast enough without a change to the RTL
+(section `Results of the grade`_), so the grade keeps every register and edge of
+release 1.2, the counter's t+4 and t+5 read edges and the loop's single cycle
+among them.
+
+Power of the grade
+------------------
+
+Logic and macro views draw about 12.5% more at 900 MHz. The static drop is judged
+with the specification's macro powers scaled to the frequency, 3.375 mW a bank and
+0.5625 mW for the noise map, 27.56 mW in all. From the 1.2 figures (7.59 mW of
+logic and 21.68 mW of macro views) we expect about 33 mW, so about 61 mW with the
+allowance, and a drop of about 1.4%, within 2%.
+
+Layout of the grade
+-------------------
+
+The grade's layout starts from the floorplan of release 1.0 (outline, bank row, keep-outs, power
+grid and side columns), with three changes that only the grade's settings turn on.
+
+* Pins. Every signal pin is placed from a table written from the 1.2 layout
+  (``flow/scu/pins_release12.txt``), so shapes, layers and positions equal those of release 1.2.
+* Spare cells. Global placement starts with 36 fixed clusters of the ten cells of section `Spare
+  cells`_, one for every 30 x 30 um of logic area: 18 in the readout strip, 12 in the four
+  channels (three each) and 6 in the side columns (three each), at least 4 um beyond every macro
+  halo. The flop of each cluster is an ``SDFHx1`` with D tied low and its clock on the ``clk``
+  port's net, so the location stitch puts it on its nearest chain and the tree builder on its
+  nearest leaf. A metal-only change then rewires only its D and QN. The other inputs are tied low
+  and the gates are dont_touch.
+* Macro clocks ahead of their registers. Every macro input needs about 50 ps of hold (section
+  `Macro paths`_), which 1.0 gave with about 2,100 buffers. In the grade, each macro's clock buffer
+  climbs its branch, never past a clock gate, until the macro leads the registers that drive its
+  pins by up to 40 ps at FF. The branches give the banks 11.6 to 29.7 ps, because a climb may not
+  delay the registers' own branch by more than 3 ps. The read paths gain that lead and the paths
+  into the macros lose it, and both keep more than 740 ps.
+
+The 16 scan chains then hold 6,860 flops, 447 or 448 on each ``clk`` chain and 145 on the
+``axi_clk`` chain, so the longest chain loads in 4.48 us.
+
+Results of the grade
+--------------------
+
+The grade signs off with these figures (run signoff-19, on the layout of run g900-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - setup slack at SS, functional mode
+     - +32.8 ps (in the divider)
+   * - hold slack at FF, functional and scan shift
+     - +8.0 ps
+   * - crossings with the clock pins 50 ps apart
+     - hold +22.8 ps at FF, setup +254.0 ps at SS
+   * - accumulate loop at SS and FF
+     - +62.4 ps (29 gates, 25 SLVT), +28.7 ps
+   * - cells at synthesis, placed and routed
+     - 25,991, 32,299
+   * - SLVT share
+     - 8.7%
+   * - hold buffers
+     - 3,127 (601 at macro inputs)
+   * - utilization
+     - 52.8%
+   * - power at TT, static drop VDD and VSS
+     - 60.38 mW, 1.53%, 1.58% (estimates)
+
+The 3,127 hold buffers are below release 1.2's 3,931 hold and delay cells. The early macro clocks
+took 1,500 of them away, and the 50 ps between the clock pins added about 450 at the crossing
+endpoints, because the flow repairs them with buffers of 10 to 14 ps where release 1.1 used one
+delay cell of 34 ps (run g900-02). The drop is higher than the plan's 1.4%. Its worst points are a
+macro clock buffer in a channel and a repair buffer in the south-west corner, both local.

@@ -145,3 +145,34 @@ Checks of release 1.2
 new registers and the spare flops under the exceptions, and records ``cells_added``,
 ``cells_removed`` and ``nets_rerouted``. A goal keeps ``cells_moved`` at 0. The crossing report and
 the pin-skew run read the 1.2 layout as the ECO layout.
+
+The 900 MHz grade beside the releases
+-------------------------------------
+
+Release 2.0, the 900 MHz grade, is a new layout and no ECO, but it shares ``rtl/``, the flow
+scripts and ``make signoff`` with the releases above, so its work must leave their layouts where
+they are. The 1.0 flow reads the head's ``rtl/`` and the constraints ``constraints/scu_*.sdc``,
+and the 1.2 ECO reads the head's synthesized netlist (``build/flow/scu/synth.v``) and matches
+cones by structure in it, so a change to either would move the 1.0 layout and the 1.2 ECO with
+it. We keep them apart as follows.
+
+- The grade needed no RTL change (run g900-01), so ``rtl/`` is still release 1.2's RTL and there is
+  no patch from the grade back to 1.2. A later change of the grade's RTL would need one, applied
+  to a copy that the 1.0, 1.1 and 1.2 builds read, as ``base_rtl.patch`` does for 1.1.
+- The grade has its own constraint set (``constraints/scu_900_func.sdc``, ``scu_900_shift.sdc``
+  and ``scu_900_views.sdc``), which the 800 MHz builds never read. ``SDC_SET`` picks the set and
+  takes it into the stages' checksums.
+- The grade's flow settings are in ``flow/scu/grade_900.tcl``, which ``setup.tcl`` sources only
+  when ``GRADE_SETTINGS`` names it. The flow's additions for the grade (spare cells in
+  ``flow/lib/spares.tcl``, the pin table in ``flow/scu/floorplan.tcl``, the macro clock lead in
+  ``flow/lib/cts.tcl``) run only when a setting of that file asks for them, so the 800 MHz flow
+  runs the same commands in the same order as before.
+- The grade builds into ``build/scu900`` through ``grade900.mk``.
+- ``eco12.sha256`` holds the checksum of the 1.2 layout's ``final.def``, beside ``start.sha256``
+  (1.0) and ``base.sha256`` (1.1), and ``make clip-layout`` stops on any other 1.2 layout.
+
+The grade takes the same site in the chip as release 1.2, so its floorplan places every signal pin
+exactly as the 1.2 layout has it. ``make pin-table`` writes ``flow/scu/pins_release12.txt`` from
+the 1.2 ``final.def`` with ``flow/lib/pin_table.tcl``, and the file is committed so that the grade
+builds without the 1.2 layout. Sign-off's frozen table of ``signoff/scu_900.toml`` compares the
+grade's ports, pins, pin order and outline with the 1.2 layout that make rebuilds.

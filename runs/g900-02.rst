@@ -14,7 +14,7 @@ What changed
   18 in the readout strip, 12 in the four channels and 6 in the two side columns, one for every
   30 x 30 um of each area, at least 4 um beyond every macro halo. Each cluster's ``SDFHx1`` has D
   tied low and its clock on the ``clk`` port's net, so the stitch put the 36 flops on chains 0,
-  1, 2, 7 and 15 and the tree builder gave each a leaf. The flow's endpoint check, the floorplan
+  1, 2, 6 and 15 and the tree builder gave each a leaf. The flow's endpoint check, the floorplan
   check (16 chains hold all 6,860 flops) and the scan shift pass. A spare flop taken off its chain
   fails the floorplan check ("1 flops on no chain, such as spare_0_8").
 - Macro clock lead. Each macro's clock buffer climbs its branch, a level at a time and never past
@@ -87,6 +87,7 @@ paths (worst of the eight banks): read +826.7 ps setup at SS (+765.0 without the
 The tree's report now gives ``clk`` a skew of 74.3 ps at SS, because the macros, counted among the
 sinks, are early on purpose. Over registers alone it is 31.5 ps, and the port registers stay
 within 11.2 ps of the tree's mean. Weak points: the lead is bounded by the geometry (the bank
-clock pins sit about 100 um below their pair gates, so an earlier branch pays that wire), and 6
-of the 21 leaves that clock spare flops clock nothing else, 17 flops in the channels and side
-columns where the nearby registers sit behind gates. All spare flops are on ``clk``.
+clock pins sit about 100 um below their pair gates, so an earlier branch pays that wire), and 5
+of the 25 leaves that clock spare flops clock nothing else (11 of the 36 flops, counted on the
+routed database), in the channels and side columns where the nearby registers sit behind gates.
+All spare flops are on ``clk``.

@@ -309,3 +309,43 @@ and fillers.
      - 1
      - 0
      - 32,640 cells (52.7%)
+   * - `screen-01 <screen-01.rst>`_
+     - setup screen of the 1.2 layout at the 900 MHz grade's periods (139 ps core, 278 ps AXI)
+     - +35.7 (1.25 ns); 395 endpoints under the cut
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 32,640 cells
+   * - `g900-01 <g900-01.rst>`_
+     - first 900 MHz layout of the head's RTL, routed and extracted; pins not those of 1.2
+     - +34.8
+     - 0
+     - +7.3 (FF)
+     - 2 at global route
+     - 0
+     - 32,741 um2 (53%), 4,310 hold buffers
+   * - `g900-02 <g900-02.rst>`_
+     - 900 MHz layout on the 1.2 pins, with spares and the macro clock lead, routed and extracted
+     - +32.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 32,693 um2 (53%), 32,299 cells, 3,127 hold buffers
+   * - `loop-paths-04 <loop-paths-04.rst>`_
+     - loop and bank pin report of g900-02 on sign-off's parasitics
+     - +62.4 (loop)
+     - 0
+     - +28.7 (loop, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff-19 <signoff-19.rst>`_
+     - sign-off of the 900 MHz grade (g900-02) with --record, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 32,299 cells (52.8%)

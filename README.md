@@ -2,7 +2,7 @@
 
 Hessite-SCU (top module `scu`) is the spectrum summing and centroiding unit of a
 time-of-flight mass spectrometer acquisition chip. It adds four 10-bit ADC samples per
-800 MHz cycle into a 16,384-bin spectrum held in eight 2048x39 SRAM banks, forwarding
+core cycle into a 16,384-bin spectrum held in eight 2048x39 SRAM banks, forwarding
 sums that are still in flight so that records of eight bins can follow each other back
 to back. After a programmed number of records it streams the spectrum out at four bins
 per cycle, clearing it as it reads, subtracts a per-segment baseline, smooths it with a
@@ -11,39 +11,66 @@ record (centroid, area, height, width) per peak on an AXI4-Stream master. Softwa
 up each run and the noise map over AXI4-Lite. The block is flat on ASAP7 with nine SRAM
 macros.
 
-![Layout of release 1.2](doc/img/eco12.png)
+It comes in two grades with the same function, registers, ports, outline and pins, so a chip
+places either on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.0 at 900 MHz
+(3.6 GS/s), a new layout of the same RTL.
 
-The picture (made by `make clip-picture` from the release 1.2 layout of eco-03) shows the placed
-cells of the block: the eight banks stand in one row on the south edge, two to a pair around the
-channel that holds the pair's lane logic, with the readout pipeline in the strip above and the
-noise map at its west end. The cells of the release 1.2 ECO are red, near the register block and
-the ADC inputs in the north-west, and the 36 clusters of spare cells are blue, in two rows across
-the strip and down each channel. `doc/img/routed.png` is the routed layout of release 1.0.
+![Layout of release 2.0](doc/img/g900.png)
 
-**Status: release 1.2 at commit `728c09a`, signed off on the frozen outline.** Release 1.2
-adds ADC_CLIPS, a count of the clipped ADC samples of each run, as a functional ECO on the routed
-1.1 layout that moves no cell, and seeds 360 spare cells for later metal-only changes
-([eco/](eco/README.rst), eco-03). From a clean checkout of that commit, `make signoff` rebuilds the
-1.0 layout and the 1.1 ECO bit for bit from the 1.1 RTL, checks the 1.1 layout against its
-checksum, applies the 1.2 ECO and gives SIGNOFF PASS on `signoff/scu.toml` against the locked
-limits, with the die area goal, the frozen table of the 1.1 layout, the goal of no moved cell and
-the record check, and every own check passes (signoff-17). `signoff run signoff/scu.toml --release`
-passes the release bars on the same build (signoff-18). Nothing is pending, so there is no
-`signoff/pending`. Release 1.1 stays at commit `e3619a1` (signoff-14, signoff-15) and release 1.0
-at commit `078fb2d` (signoff-11, signoff-12); their sign-off configurations left the head with
-their RTL, and their `make signoff` passed at their own commits. The commits after `728c09a` add
-the run records, this status and a note in both specifications on the edge from which a strobe's
-parity is counted. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+The picture (made by `make g900-picture` from the layout of g900-02) shows the placed cells of the
+900 MHz grade: the eight banks stand in one row on the south edge, two to a pair around the channel
+that holds the pair's lane logic, with the readout pipeline in the strip above and the noise map at
+its west end. The 36 clusters of spare cells are blue, over the strip, down each channel and in the
+side columns. `doc/img/eco12.png` is the layout of release 1.2, with its ECO's cells in red.
 
-The figures below come from the release 1.2 layout of eco-03, signed off in signoff-16 and rebuilt
-identically from a clean checkout of `728c09a` (signoff-17, signoff-18), unless the row names
-an older run. That layout is the 1.1 layout (eco-02 on route-06) with the ECO applied, so figures
-of the untouched logic, such as the accumulate loop, still come from route-06's runs. The RTL was
-frozen at commit `8dfb3a7`, changed at `a19795b` and `2ca68ce` for a case of the second design
-review (R11) and a STOP defect, and at `32ea95d` for ADC_CLIPS. The runs are recorded in
-[runs/](runs/table.rst).
+**Status: release 2.0 (900 MHz) signed off on the outline and pins of release 1.2 (signoff-19);
+its clean-checkout runs are still to be recorded. Release 1.2 (800 MHz) stays signed off at
+commit `728c09a` and is still built and signed off from the head.** Release 2.0 needed no RTL
+change: synthesized and repaired for 1.111 ns, every path of release 1.2 that the shorter period
+breaks meets it (screen-01, g900-01). `make signoff` rebuilds the 1.0 layout and the 1.1 ECO bit
+for bit from the 1.1 RTL, applies the 1.2 ECO and checks all three against their checksums, signs
+1.2 off with `signoff/scu.toml`, then builds the grade into `build/scu900` and signs it off with
+`signoff/scu_900.toml` against its locked limits, with the frozen table of the 1.2 layout's ports,
+pins, pin order and outline, and runs every own check of both. Nothing is pending, so there is no
+`signoff/pending`. Release 1.2 is at commit `728c09a` (signoff-16 to signoff-18), release 1.1 at
+`e3619a1` (signoff-14, signoff-15) and release 1.0 at `078fb2d` (signoff-11, signoff-12). The
+release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-## Targets and results
+The figures of the 900 MHz grade come from the layout of g900-02, signed off in signoff-19, unless
+the row names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and
+`2ca68ce` for a case of the second design review (R11) and a STOP defect, and at `32ea95d` for
+ADC_CLIPS. The runs are recorded in [runs/](runs/table.rst).
+
+## Targets and results, 900 MHz grade (release 2.0)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns) | setup slack +32.8 ps, in the divider | signoff-19 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-19 |
+| Hold at FF, 8 ps uncertainty | met | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-19 |
+| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes | crossings +22.8 ps hold at FF and +254.0 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | signoff-19 |
+| Scan shift | 100 MHz | 16 chains of 447, 448 and 145 flops shift back in simulation, spare flops included; timed in the shift mode by sign-off | g900-02, signoff-19 |
+| Port budgets from the mean clock arrival | as the specification lists, in ps | sdc, constrained and clocks checks pass; port skew 11.2 ps | signoff-19 |
+| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160); frozen table: no change of ports, pins, pin order or outline against the 1.2 layout | signoff-19 |
+| Utilization | about 53% | placed 52.2%, routed 52.8% | g900-02, signoff-19 |
+| Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | g900-02 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no global-route overflow, 0 router violations | signoff-19, g900-02 |
+| Static IR drop per rail | 2% with 3.375 mW a bank, 0.5625 mW noise map | 1.53% VDD, 1.58% VSS at TT with 60.38 mW: 8.60 mW of logic, 24.22 mW of macro views and the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-19 |
+| SLVT share of cells | at most 32% | 8.7% of 32,299 cells | g900-02 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | g900-02 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-19 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass at 1.111 ns, with the probe bench counting forwarding on every bank | signoff-19 |
+| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +62.4 ps (SS, 25 of 29 gates SLVT), hold +28.7 ps (FF); bank pin paths at least +482 ps setup and +14.4 ps hold | loop-paths-04 |
+| Hold and delay cells | read against release 1.2's 3,931 | 3,127: 601 at macro inputs, 2,198 at other data inputs (1,053 behind input ports) | g900-02 |
+| Spare cells | about 1% in clusters over the logic area, flop on a chain and a leaf | 360 in 36 clusters (strip 18, channels 12, side columns 6), 1.1% of the cells | g900-02 |
+| Cells | at most 50,000 | 25,991 at synthesis, 32,299 placed and routed | signoff-19 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-19 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the frozen table, goals and faults | signoff-19 |
+
+## Targets and results, 800 MHz grade (release 1.2)
+
+These are the figures of release 1.2 as released, from the layout of eco-03 signed off in signoff-16
+and rebuilt identically from a clean checkout of `728c09a` (signoff-17, signoff-18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,7 +103,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and cases, bench and mutants, the flow of the head's RTL through placement, equivalence, the early constraint check of the sign-off configuration and the floorplan check |
+| `make ci` | the test command: model tests and cases, bench and mutants, the flow of the head's RTL through placement, equivalence, the early constraint check of the 1.2 configuration and the floorplan check; then the 900 MHz grade's lock and bench at its clocks, its flow through placement, its floorplan check and the early check of its configuration |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`: synthesis of the head's RTL (the netlist that sign-off compares the 1.2 layout with), and a new layout of it, as the next base-layer release would be made |
 | `make base-layout` | the 1.0 layout and the release 1.1 ECO from the 1.1 RTL (the head's with `eco/base_rtl.patch`), into `build/base/`, checked against the 1.1 layout's checksum |
 | `make clip-layout`, `make clip-final`, `make clip-views`, `make clip-checks` | the release 1.2 ECO on the 1.1 layout, into `build/eco12/scu/`, then its GDS and SPEF, its views and its own checks |
@@ -84,7 +111,10 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode) of a layout folder, their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make crossing-report`, `make pin-skew` | the crossing endpoints of the 1.0 and 1.2 layouts by direction and unit, and both timed with the clock pins 50 ps apart (after sign-off, on its parasitics) |
 | `make power-breakdown` | sign-off's power by clock tree, registers, hold buffers, other logic, macro views and macro allowance |
-| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown |
+| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown of release 1.2; then the same for the 900 MHz grade with `signoff/scu_900.toml` |
+| `make g900-synth`, `make g900-place`, ... `make g900-final`, `make g900-views` | the 900 MHz grade stage by stage into `build/scu900/scu/`, with its own constraints (`constraints/scu_900_*.sdc`) and settings (`flow/scu/grade_900.tcl`) |
+| `make g900-checks`, `make g900-crossing`, `make g900-power` | the grade's own checks (floorplan, scan shift, targets, loop report, views, parent timing, LEF pins), its crossing report and pin-skew run on sign-off's parasitics, and its power breakdown |
+| `make g900-screen`, `make pin-table`, `make g900-picture` | the setup screen of the 1.2 layout at the grade's periods, the table of the 1.2 pins that the grade's floorplan places (committed), and the grade's layout picture |
 | `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop and bank pin report, four-state reset run |
 | `make bench`, `make bench-one TEST=name`, `make bench-probes` | the testbench in both simulators, and the probe bench that counts forwarding per bank |
 | `make cases`, `make cases-check`, `make model-test` | the reference model's cases and tests |
@@ -100,6 +130,19 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [Integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst)
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
+
+## Closed in release 2.0
+
+- The 900 MHz grade signs off at 1.111 and 2.222 ns on the outline and pins of release 1.2 with
+  the locked bench unchanged, and needed no RTL change (screen-01, g900-01, signoff-19).
+- The 50 ps between the clock pins is in the grade's constraints from the first run, and its
+  crossings keep +22.8 ps of hold with the pins 50 ps apart (signoff-19).
+- Spare cells come from the flow, in the side columns too, and their flops are on a chain and a
+  clock leaf (g900-02).
+- The macros are clocked ahead of their pin registers, and the grade needs 3,127 hold and delay
+  cells against release 1.2's 3,931 (g900-02).
+- Release 1.2 still rebuilds bit for bit and signs off from the head, and its layout now has a
+  checksum too (`eco/eco12.sha256`).
 
 ## Closed in release 1.2
 
@@ -134,15 +177,32 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 ## Open and weak points
 
+The points of the 900 MHz grade come first. Those after them were found on release 1.2 and hold
+for both grades unless they name the 1.2 ECO.
+
+- The grade's setup margin is +32.8 ps at SS, in the divider, and the loop's +62.4 ps
+  (signoff-19, loop-paths-04).
+- The grade's static drop is 1.58%, above the plan's 1.4%, at a macro clock buffer in a channel and
+  a repair buffer in the south-west corner (signoff-19).
+- The grade's hold buffer count moves by a few hundred between near-identical runs, and about 450
+  buffers of 10 to 14 ps serve the crossing endpoints, where delay cells, which the flow's
+  don't-use list bars, would take fewer (g900-02).
+- The macro clock lead is bounded by the tree's geometry: 11.6 to 29.7 ps of the 40 ps asked for
+  at the banks (g900-02).
+- 5 of the 25 clock leaves that clock the grade's spare flops clock nothing else, every spare flop
+  is on `clk`, and no spare has served a metal-only change yet.
+- The grade's scan shift SDC in its views keeps the 50 ps allowance, while its functional SDC
+  leaves it out as the 1.2 views do.
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
 - Sign-off's DRC ran its deck on a sample of the die's windows that it draws; the rest were not
   checked.
 - The crossings between the clock domains lie inside the block and do not show in its timing
-  models. With the pins 50 ps apart they keep 3.0 ps of hold at FF, so the chip must keep
+  models. With the pins 50 ps apart they keep 3.0 ps of hold at FF in release 1.2 and 22.8 ps in
+  the 900 MHz grade, so the chip must keep
   the two clock pins within 50 ps of each other itself (integration notes). The skew is modelled
   as one figure for both edges of a path.
-- The ECO's setup margin is thinner than the 1.1 layout's: the new counter's carry path from the
+- The 1.2 ECO's setup margin is thinner than the 1.1 layout's: the new counter's carry path from the
   ADC side to the register block is the worst setup path, at +35.7 ps at SS (signoff-16),
   against +64.9 ps in release 1.1.
 - The ECO names the endpoints whose function changed in its settings. Synthesis mapped 2,237
@@ -150,8 +210,8 @@ A stage is redone when the content of its inputs changes, not their dates.
   equivalence check at sign-off shows that the list was complete.
 - Chain 9 took 27 of the 35 new registers and is now the longest, 470 flops against 443, which
   lengthens the scan load by 6%.
-- 2,133 hold buffers serve the macro inputs, against the plan's 1,700, and 922 serve paths from
-  input ports, whose minimum budget is 0 ps (route-06).
+- In release 1.2, 2,133 hold buffers serve the macro inputs, against the plan's 1,700, and 922
+  serve paths from input ports, whose minimum budget is 0 ps (route-06).
 - The hand-off views are read back against the RTL's ports, timed in a pass-through parent
   against the routed netlist (`make parent-timing`, within 0.2 ps at SS, TT and FF), and the
   LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
@@ -163,8 +223,8 @@ A stage is redone when the content of its inputs changes, not their dates.
   counter's top bits and its wrap.
 - The bench bounds ADC_CLIPS's landing edge but does not pin it: a count one edge late on the
   direct path would pass. ADC_CLIPS is never read while a record is open.
-- The spare cells have not yet served a metal-only change, and the side columns and the bank row
-  have none.
+- The spare cells of release 1.2 have not yet served a metal-only change, and the side columns and
+  the bank row have none.
 - The ECO's delay cells of release 1.1 (`HB4xp67`) are among the cells that the flow keeps out of
   repair for their weak drive; each drives one flop pin within 1.35 um (eco-02).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
