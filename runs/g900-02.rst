@@ -9,7 +9,8 @@ What changed
 
 - Pins. The floorplan places every signal pin from ``flow/scu/pins_release12.txt``, written from
   the 1.2 ``final.def`` by ``make pin-table``. The placed DEF's 827 signal pins now equal the
-  1.2 layout's, shape, layer, position and status.
+  1.2 layout's, shape, layer, position and status. A table without its last line stops the
+  floorplan ("pin table has no entry for scan_out[9]"), as does a misspelt port.
 - Spares. Global placement starts with 36 fixed clusters of ten cells (``flow/lib/spares.tcl``):
   18 in the readout strip, 12 in the four channels and 6 in the two side columns, one for every
   30 x 30 um of each area, at least 4 um beyond every macro halo. Each cluster's ``SDFHx1`` has D
