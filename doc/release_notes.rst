@@ -68,13 +68,14 @@ typical-only macro views and assumed macro powers, so they are estimates.
 How it is built
 ---------------
 
-``make signoff`` from a clean checkout rebuilds 1.0, the 1.1 ECO and the 1.2 ECO to their
-checksums and signs off release 1.2 with ``signoff/scu.toml``, then builds the grade into
+The release is the commit that the README names as release 2.0. ``make signoff`` from a clean
+checkout of it rebuilds 1.0, the 1.1 ECO and the 1.2 ECO to their checksums and signs off release 1.2 with ``signoff/scu.toml``, then builds the grade into
 ``build/scu900`` (``grade900.mk``) and signs it off with ``signoff/scu_900.toml``, with the own
 checks, the crossing report, the pin-skew run and the power breakdown of each. The grade's
 constraints are ``constraints/scu_900_*.sdc`` and its settings ``flow/scu/grade_900.tcl``, and
 the 800 MHz builds read neither (ECOs on the released layouts, section The 900 MHz grade beside
-the releases).
+the releases). Both configurations gave SIGNOFF PASS in that run, and the grade passed the release
+bars on its build (signoff-20, signoff-21).
 
 What stays open
 ---------------

@@ -349,3 +349,19 @@ and fillers.
      - 0
      - 0
      - 32,299 cells (52.8%)
+   * - `signoff-20 <signoff-20.rst>`_
+     - make signoff from a clean checkout of ``719db0b``: 1.0, 1.1 and 1.2 to their checksums, SIGNOFF PASS of release 1.2 and of the 900 MHz grade, with the record check
+     - +35.7 (1.2), +32.8 (2.0)
+     - 0
+     - +3.2, +8.0 (FF)
+     - 1 (1.0), 0 (2.0)
+     - 0
+     - 32,640 and 32,299 cells
+   * - `signoff-21 <signoff-21.rst>`_
+     - release run of the 900 MHz grade on signoff-20's build, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 32,299 cells (52.8%)

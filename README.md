@@ -23,21 +23,24 @@ that holds the pair's lane logic, with the readout pipeline in the strip above a
 its west end. The 36 clusters of spare cells are blue, over the strip, down each channel and in the
 side columns. `doc/img/eco12.png` is the layout of release 1.2, with its ECO's cells in red.
 
-**Status: release 2.0 (900 MHz) signed off on the outline and pins of release 1.2 (signoff-19);
-its clean-checkout runs are still to be recorded. Release 1.2 (800 MHz) stays signed off at
-commit `728c09a` and is still built and signed off from the head.** Release 2.0 needed no RTL
-change: synthesized and repaired for 1.111 ns, every path of release 1.2 that the shorter period
-breaks meets it (screen-01, g900-01). `make signoff` rebuilds the 1.0 layout and the 1.1 ECO bit
-for bit from the 1.1 RTL, applies the 1.2 ECO and checks all three against their checksums, signs
-1.2 off with `signoff/scu.toml`, then builds the grade into `build/scu900` and signs it off with
+**Status: release 2.0 (900 MHz) at commit `719db0b`, signed off on the outline and pins of
+release 1.2; release 1.2 (800 MHz) at commit `728c09a` is still built and signed off from the
+head.** Release 2.0 needed no RTL change: synthesized and repaired for 1.111 ns, every path of
+release 1.2 that the shorter period breaks meets it (screen-01, g900-01). From a clean checkout of
+`719db0b`, `make signoff` rebuilds the 1.0 layout and the 1.1 ECO bit for bit from the 1.1 RTL,
+applies the 1.2 ECO and checks all three against their checksums, gives SIGNOFF PASS on
+`signoff/scu.toml`, then builds the grade into `build/scu900` and gives SIGNOFF PASS on
 `signoff/scu_900.toml` against its locked limits, with the frozen table of the 1.2 layout's ports,
-pins, pin order and outline, and runs every own check of both. Nothing is pending, so there is no
-`signoff/pending`. Release 1.2 is at commit `728c09a` (signoff-16 to signoff-18), release 1.1 at
-`e3619a1` (signoff-14, signoff-15) and release 1.0 at `078fb2d` (signoff-11, signoff-12). The
-release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+pins, pin order and outline and the record check, and every own check of both passes
+(signoff-20). `signoff run signoff/scu_900.toml --release` passes the release bars on the same
+build (signoff-21). Nothing is pending, so there is no `signoff/pending`. Release 1.2 is at commit
+`728c09a` (signoff-16 to signoff-18), release 1.1 at `e3619a1` (signoff-14, signoff-15) and
+release 1.0 at `078fb2d` (signoff-11, signoff-12). The commits after `719db0b` add the run
+records and this status. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures of the 900 MHz grade come from the layout of g900-02, signed off in signoff-19, unless
-the row names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and
+The figures of the 900 MHz grade come from the layout of g900-02, signed off in signoff-19 and
+rebuilt identically from a clean checkout of `719db0b` (signoff-20, signoff-21), unless the row
+names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and
 `2ca68ce` for a case of the second design review (R11) and a STOP defect, and at `32ea95d` for
 ADC_CLIPS. The runs are recorded in [runs/](runs/table.rst).
 
@@ -65,7 +68,7 @@ ADC_CLIPS. The runs are recorded in [runs/](runs/table.rst).
 | Spare cells | about 1% in clusters over the logic area, flop on a chain and a leaf | 360 in 36 clusters (strip 18, channels 12, side columns 6), 1.1% of the cells | g900-02 |
 | Cells | at most 50,000 | 25,991 at synthesis, 32,299 placed and routed | signoff-19 |
 | DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-19 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the frozen table, goals and faults | signoff-19 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the frozen table, goals, faults and the record check, and the release bars | signoff-19, signoff-20, signoff-21 |
 
 ## Targets and results, 800 MHz grade (release 1.2)
 
