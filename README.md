@@ -190,7 +190,7 @@ for both grades unless they name the 1.2 ECO.
 - The grade's hold buffer count moves by a few hundred between near-identical runs, and about 450
   buffers of 10 to 14 ps serve the crossing endpoints, where delay cells, which the flow's
   don't-use list bars, would take fewer (g900-02).
-- The macro clock lead is bounded by the tree's geometry: 11.6 to 29.7 ps of the 40 ps asked for
+- The macro clock lead is bounded by the tree's geometry: 11.6 to 29.7 ps of the 40 ps set
   at the banks (g900-02).
 - 5 of the 25 clock leaves that clock the grade's spare flops clock nothing else, every spare flop
   is on `clk`, and no spare has served a metal-only change yet.
