@@ -228,6 +228,7 @@ $(RESULTS)/routed.png: $(RESULTS)/routed_picture.sum
 	    openroad -exit -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 include model/model.mk
+include tests/formal/formal.mk
 include tools/sim.mk
 include ci.mk
 include model/murphi/murphi.mk

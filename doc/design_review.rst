@@ -251,3 +251,83 @@ reviewer who had no part in it. It gave five cases, and the plan carries each fi
        repair met all three without an RTL change, so no register was added.
      - loop report of the 2.0 layout at SS and FF; the testbench and its cases
        unchanged, ``core_reset`` and ``registers`` included
+
+Run-quality flags review
+------------------------
+
+The plan of release 2.1, the run-quality flags put into the peak record by a
+metal-only change of the 900 MHz grade, was reviewed in the same way, with the
+requirements, the plan and the design as built. The review looked for faults at
+limits, errors and mode changes and in what a metal-only change can do. It gave
+four cases, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Every register of 2.0 is an ``SDFHx1`` with only QN, and a flag's only
+       loads (its own hold term and STATUS) can be built from QN, so the
+       netlist may hold no true-valued ``st_short``. Routed straight to the
+       pins, it makes both records of a clean run read SHORT, FRAMING and
+       STOPPED as 1.
+     - medium
+     - Each flag's true value is taken from the netlist as it is, or from a
+       spare inverter beside its register.
+     - bench run ``workload`` (peaks and no flag set, every top byte 0x10) on
+       the RTL, and on the ECO's netlist in sign-off's gate simulation, and
+       sign-off's equivalence of the ECO's netlist with the 2.1 RTL synthesized
+       again (run eco21-01)
+   * - F2
+     - ``pk_tdata[127:120]`` are constant in 2.0, so their pins have no port
+       buffer. In 2.1 four of them switch, and sign-off's electrical checks
+       want a buffer at each. Each cluster has one ``BUFx2``, the nearest 30 to
+       60 um from the pins, so those cannot also be the repeaters of the long
+       runs.
+     - medium
+     - A spare ``BUFx2`` from the nearest clusters is the last stage of each
+       switching pin, and the long runs are repeated with spare inverter
+       pairs. The 2.0 layout turned out to have a ``BUFx2`` port buffer on
+       each of these pins, driven by a tie cell, so the ECO drives those
+       buffers and spends the strip's spare ``BUFx2`` on the long runs.
+     - sign-off's port and electrical checks (slew, capacitance, fanout) on
+       the 2.1 layout, and the ECO's run record eco21-01, which lists every
+       spare cell used
+   * - F3
+     - A sample clipped at core edge ``t`` sets CLIPPED at ``t+4``. When ``t+4``
+       is also the ``s_axi_arready`` edge of a STATUS read, ``rdata`` bit 9 must
+       hold past 58 ps of inter-clock hold uncertainty. The new path (clock to
+       QN, an inverter, about 100 um and one gate) takes about 40 to 60 ps at
+       FF, and joined behind the five or so hold buffers already at that D pin
+       it fails hold.
+     - medium
+     - The new term joins the read multiplexer ahead of the existing hold
+       buffers, and spare buffers or inverter pairs near the register port are
+       kept for it.
+     - crossing report and pin-skew run on the 2.1 layout, both modes, with the
+       clock pins 50 ps apart either way, and bench run ``registers`` (the
+       landing edge of STATUS.CLIPPED in the register-port timing table)
+   * - F4
+     - A core reset in the middle of a readout with CLIPPED set. No record
+       leaves until the next readout, which needs a START, and START clears the
+       flags anyway, so the records cannot show a CLIPPED that ignores the
+       reset.
+     - low
+     - STATUS is read in the first access taken after the reset and again just
+       before the next START.
+     - bench run ``core_reset`` (core reset in the middle of a readout with
+       every flag set)
+
+The review found these parts sound: the four flags are constant through
+READOUT (CLIPPED can change up to two edges into DRAINING, which lasts at least
+ten edges), no record is on offer outside READOUT, the flags clear and
+``pk_tvalid`` drops on the same reset edge, an AXI reset leaves the flags and
+the stream alone, the spare flops hang on the ungated ``clk`` tree and ``clk``
+chains, one cluster can build CLIPPED's next state from inputs that have only
+QN, a wrap of ADC_CLIPS cannot hide the sticky flag, the flag paths to the pins
+have 531 ps, and routing on M2 and M4 reaches the east M4 pins without V5.

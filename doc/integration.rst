@@ -329,7 +329,8 @@ an end code counts as well, since the block cannot tell it from a clipped one.
 The count wraps at 2^32. At four samples a cycle that takes more than 1.3 s of
 input clipped in every lane, and only then could a clipped run read 0. The
 exact timing is in the interface specification, section Timing at the register
-port.
+port. From release 2.1 STATUS.CLIPPED and the CLIPPED bit of every peak record
+answer the same question, and no wrap can hide it (section `Release 2.1`_).
 
 Scan
 ====
@@ -683,3 +684,52 @@ same contents as section Hand-off views. Their functional SDC leaves out the 50 
 the release 1.2 views do, and their scan shift SDC keeps it. ``make g900-checks`` reads them back,
 times them at a parent against the routed netlist at SS, TT and FF (all seven port groups meet
 setup and hold, the models at most 0.2 ps from the netlist) and matches the LEF's pins to the GDS.
+
+Release 2.1
+===========
+
+Release 2.1 is the 900 MHz grade with the run's quality flags in every peak
+record. It is a metal-only change of the release 2.0 layout, so the outline,
+pins, supply straps, clocks, constraints and port budgets are those of release
+2.0, and nothing changes at the pins. A chip that carries release 2.0 takes 2.1
+on the same site with the same wiring. The 800 MHz grade stays at release 1.2.
+
+The records keep bits 119:0 as before. The top byte, which earlier releases
+send as zero, now carries a format field and four flags of the run whose
+spectrum the record belongs to. The interface specification, section Peak
+stream, defines them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - ``pk_tdata`` bits
+     - Release 2.1
+     - Releases 1.0 to 2.0 (800 MHz grade at 1.2)
+   * - 127:124
+     - FORMAT, 1
+     - 0
+   * - 123:120
+     - CLIPPED, STOPPED, FRAMING, SHORT
+     - 0, no flags
+   * - 119:0
+     - centroid, width, area, height
+     - the same
+
+What changes for the chip is the receiver of the peak stream. It reads FORMAT
+and, when it is 1, the four flags, which mean what the STATUS bits of the same
+names mean. With FORMAT 0 the records carry no flags, so the firmware reads
+STATUS and ADC_CLIPS over the register port as in section Clipped ADC samples.
+A receiver that may meet either grade must handle both formats. A spectrum
+without peaks sends no record and so no flags, and the firmware learns of such
+a run from STATUS (NO_PEAKS and the flags) as before.
+
+For example, with both gain channels on release 2.1, a run that drives the
+high-gain ADC to 0x3FF sends records with a top byte of 0x18 on that channel and
+0x10 on the low-gain channel, and the capture path takes the low-gain spectrum
+for that run without a register access.
+
+Bits 123:120 are constant in release 2.0 and switch in 2.1, so the chip times
+them with the 2.1 timing models, against the same 550 ps output budget as the
+rest of the stream. The flags change only while no record is on offer, so the
+receiver takes the top byte at a transfer, like the rest of the record.

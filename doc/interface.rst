@@ -251,11 +251,11 @@ ADC port
 Each ``clk`` cycle carries four consecutive bins, lane 0 first. A cycle with
 ``adc_start`` high carries bins 0 to 3 of a new record, and each following cycle
 the next four bins, until the next strobe. Samples are unsigned codes from 0 to
-1,023, and a summed sample at either end code counts in ADC_CLIPS. The port is
-ignored while no run is summing, and strobes that start no summed record count
-in IGNORED_RECORDS (section `Register map`_). The rules for record length,
-framing and truncation are in the specification, section Framing and parity
-alignment.
+1,023, and a summed sample at either end code counts in ADC_CLIPS and sets
+STATUS.CLIPPED. The port is ignored while no run is summing, and strobes that
+start no summed record count in IGNORED_RECORDS (section `Register map`_). The
+rules for record length, framing and truncation are in the specification,
+section Framing and parity alignment.
 
 Raw record bus
 ==============
@@ -293,12 +293,56 @@ STATUS.NO_PEAKS. PEAKS_SENT counts the transfers of the run.
    * - 119:88
      - height
      - largest smoothed value
-   * - 127:120
-     - zero
-     -
+   * - 120
+     - SHORT
+     - STATUS.SHORT of the run whose spectrum the record belongs to
+   * - 121
+     - FRAMING
+     - STATUS.FRAMING of that run
+   * - 122
+     - STOPPED
+     - STATUS.STOPPED of that run
+   * - 123
+     - CLIPPED
+     - STATUS.CLIPPED of that run
+   * - 127:124
+     - FORMAT
+     - record format, 1
 
 The fields are computed as the specification gives in section Arithmetic. With
 ``pk_tready`` held high, a spectrum streams at four bins per cycle.
+
+Bits 127:120 carry the run's quality flags from release 2.1 on, so that a
+receiver that stores the records without reading the register port can still
+tell whether a spectrum came from a complete, unclipped run. Releases 1.0 to
+2.0, and the 800 MHz grade, which stays at release 1.2, send the whole top byte
+as zero, which is FORMAT 0. Bits 119:0 are the same in both formats. A receiver
+therefore reads FORMAT first. With FORMAT 1 the flags of bits 123:120 apply to
+the record. With FORMAT 0 the record carries no flags, and the receiver must
+read STATUS over the register port to learn SHORT, FRAMING and STOPPED. STATUS
+has no CLIPPED bit before release 2.1 (bit 9 reads 0 there), so the only sign of
+clipping in those releases is a nonzero ADC_CLIPS, from release 1.2 on.
+
+For example, a record of release 2.1 whose top byte is 0x18 belongs to a run
+with at least one clipped sample and no short record, framing error or STOP. A
+clean run gives 0x10 in every record.
+
+The four flags come straight from the STATUS flag registers, and they stay
+constant through READOUT, the only state in which records leave. Take ``D`` as
+the core edge that enters DRAINING. SHORT and FRAMING are set two edges after
+the strobe that causes them is sampled, and SUMMING cannot end sooner than that,
+so they change at ``D`` at the latest. STOPPED is set only in SUMMING. CLIPPED
+is set four or five edges after the ADC port takes its sample (section `Timing
+at the register port`_), and the last summed cycle of a run is taken at ``D-3``
+at the latest, so CLIPPED can still change at ``D+2``. READOUT starts at
+``D+10`` at the earliest, after the drain countdown and the lock handshake.
+Within READOUT only START and a core reset act on the flags. START is ignored
+there, and a core reset clears them on the same edge at which it drops
+``pk_tvalid``. Every record of a spectrum therefore carries the same flags, and
+``pk_tdata`` stays unchanged while ``pk_tvalid`` waits for ``pk_tready``. While
+no record is on offer, bits 123:120 follow the STATUS flags as they change, so a
+receiver takes them only at a transfer. A spectrum without peaks sends no record
+and so no flags.
 
 ``rst_n`` is the stream's ARESETn. A core reset drops ``pk_tvalid`` one edge
 after ``rst_n`` is first sampled low, possibly before the handshake of the
@@ -356,8 +400,8 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
      - RECORD_COUNT, LENGTH, OFFSET, noise-map write issued
      - ``w``
    * - START, write handshake at edge ``w``
-     - SUMMING, run parameters latched, counters and STATUS bits 3 to 7 cleared,
-       strobes sampled from this edge on taken for the run
+     - SUMMING, run parameters latched, counters and STATUS bits 3 to 7 and 9
+       cleared, strobes sampled from this edge on taken for the run
      - ``w+2``, the next AXI edge, where the B handshake can first complete
    * - STOP, write handshake at edge ``w``
      - STOPPED, strobes sampled from this edge on start no record
@@ -372,6 +416,9 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
      - ``t+2``
    * - summed ADC cycle sampled at edge ``t``
      - ADC_CLIPS, by the number of its samples at 0x000 or 0x3FF
+     - ``t+4``, or ``t+5`` for a record on the extra parity register
+   * - the same, with at least one sample at 0x000 or 0x3FF
+     - STATUS.CLIPPED set
      - ``t+4``, or ``t+5`` for a record on the extra parity register
    * - transfer on the peak stream at edge ``t``
      - PEAKS_SENT
@@ -397,6 +444,18 @@ in RECORDS_SUMMED at 20,003 and the sample in ADC_CLIPS at 20,005. Sampled at ed
 and 20,005. The last samples of a run count at most two edges after SUMMING
 ends, so ADC_CLIPS is final before READOUT.
 
+STATUS.CLIPPED is loaded from the same registered clip count as ADC_CLIPS and on
+the same edge. The input register takes the cycle at ``t``, the record stage at
+``t+1``, the lane stream at ``t+2`` (``t+3`` through the extra register) and the
+clip count of its four lanes one edge later, so the flag register loads at
+``t+4`` (``t+5``). A read whose ``s_axi_arready`` edge is that edge still returns
+the old value, and the first read that returns the flag set is the one whose
+``s_axi_arready`` edge is the next AXI edge, ``t+5`` or ``t+6`` (``t+6`` or
+``t+7``). Once a read has returned a nonzero ADC_CLIPS, every later read of
+STATUS in the same run returns CLIPPED as 1. In the example above the flag is
+set at 20,005 for either strobe, and a read at 20,006 or 20,007, whichever is an
+AXI edge, is the first to show it.
+
 ADC_CLIPS cannot change in IDLE, where START acts. A read whose
 ``s_axi_arready`` edge is the START's write handshake (``w``) or its core edge
 (``w+2``) therefore returns the final count of the previous run, and a read at
@@ -404,6 +463,7 @@ ADC_CLIPS cannot change in IDLE, where START acts. A read whose
 earliest. After a core reset, the first access that is taken again (``t+2`` in
 the table) reads 0. An AXI reset leaves ADC_CLIPS and the other counters alone,
 so a read in the first cycle after it returns the count of the run in progress.
+STATUS.CLIPPED follows the same edges at START and at both resets.
 
 Register map
 ============
@@ -571,8 +631,15 @@ STATUS
    * - 8
      - MAP_LOCKED
      - the noise map refuses writes (``map_lock``)
+   * - 9
+     - CLIPPED
+     - at least one sample at code 0x000 or 0x3FF was added into the spectrum
+       in this run, counted over exactly the samples that ADC_CLIPS counts.
+       It is sticky, so a wrap of ADC_CLIPS cannot hide it. From release 2.1,
+       and reads 0 in earlier releases.
 
-Bits 3 to 7 clear at START and at a core reset.
+Bits 3 to 7 and bit 9 clear at START and at a core reset. An AXI reset leaves
+them alone, as it leaves every core-owned register.
 
 Counters
 --------

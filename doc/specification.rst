@@ -409,6 +409,12 @@ DRAINING lasts at least ten edges, so the count is final before READOUT. The
 compare and the 32-bit add sit in separate cycles, and neither lies on the
 accumulate loop.
 
+From release 2.1 ``scu_run_ctrl`` also keeps ``st_clipped``, which reads as
+STATUS.CLIPPED. It is set on every edge at which a nonzero ``acc_clips`` goes
+into the counter and then holds until START or a core reset, so it still shows a
+clipped run after ADC_CLIPS has wrapped. It lands on the counter's edges, ``t+4``
+and ``t+5`` in the table above.
+
 The register side reads ``cnt_adc_clips`` straight from its core flops into the
 read data register, as it reads the other counters. This is a core status
 crossing into the AXI side, an ordinary path of one core period, and it is timed
@@ -416,7 +422,7 @@ with the inter-clock uncertainty of section `Clock pin skew`_ (110 ps of setup
 into ``axi_clk`` and 58 ps of hold). The count can change on every core edge,
 so unlike a command it is not held for two cycles. The AXI side reads it as a
 level, and a read returns the value that all 32 flops hold at its
-``s_axi_arready`` edge.
+``s_axi_arready`` edge. STATUS.CLIPPED crosses in the same way.
 
 Run sequence
 ============
@@ -446,8 +452,8 @@ Run sequence
 
 START starts a run in IDLE and is ignored in the other states. On the edge where
 the core acts on it, the core latches RECORD_COUNT, LENGTH and OFFSET, clears the
-counters and STATUS bits 3 to 7, and enters SUMMING. The spectrum is all zero at
-this point, because the clear sweep or the previous readout cleared it. Each
+counters and STATUS bits 3 to 7 and 9, and enters SUMMING. The spectrum is all
+zero at this point, because the clear sweep or the previous readout cleared it. Each
 accepted record increments RECORDS_SUMMED and adds OFFSET into a 39-bit offset
 sum, so at readout the offset sum is OFFSET x RECORDS_SUMMED. A strobe is
 classified one edge after it is sampled, and the counters, STATUS.FRAMING,
@@ -640,7 +646,8 @@ and ``threshold[e]`` are the two words of noise-map entry ``e``.
 7. Output. The records leave in bin order, ``pk_tlast`` marks the last record of
    the spectrum, and a spectrum without peaks sends nothing and sets NO_PEAKS.
    The record layout is given in the interface specification, section Peak
-   stream.
+   stream. From release 2.1 the top byte carries the record format and the
+   run's flags (section `Run-quality flags (release 2.1)`_).
 
 As an example, take a run of ten records with OFFSET = 512, baseline 0 and
 threshold 50 in segment 0, where bin 10 sums 6,120 and its neighbours 5,120.
@@ -648,7 +655,10 @@ Then ``x[10] = 1,000`` and the other ``x`` are 0. With five taps, bins 8 to 12
 smooth to 62, 250, 375, 250 and 62 (62.5 truncates to 62). All five are above
 50, so they form one peak across steps 2 and 3 with ``w = 5``, ``A = 999``,
 ``H = 375`` and ``M = 9,990``. Then ``s = 0``, ``q = 5,120`` and the centroid is
-2,560, which is bin 10.0. The record reads ``0x0000_0001_7700_0000_0003_e700_0500_0a00``.
+2,560, which is bin 10.0. In release 2.1 the record reads
+``0x1000_0001_7700_0000_0003_e700_0500_0a00``, where the top byte 0x10 is
+FORMAT 1 with no flag set. Earlier releases send the same record with a zero top
+byte.
 A case with rounding is a peak at bins 200 to 203 with ``y`` = 5, 7, 9 and 4.
 There ``A = 25``, ``M = 5,037``, ``256 x M / A = 51,578.88`` and the centroid is
 51,579.
@@ -1366,3 +1376,109 @@ took 1,500 of them away, and the 50 ps between the clock pins added about 450 at
 endpoints, because the flow repairs them with buffers of 10 to 14 ps where release 1.1 used one
 delay cell of 34 ps (run g900-02). The drop is higher than the plan's 1.4%. Its worst points are a
 macro clock buffer in a channel and a repair buffer in the south-west corner, both local.
+
+Run-quality flags (release 2.1)
+===============================
+
+The chip's capture path stores the peak records without reading the register
+port, so a record of release 2.0 cannot tell whether its spectrum came from a
+complete, unclipped run. Release 2.1 puts the run's quality flags into the top
+byte of every record, which release 2.0 sends as zero, and adds the one flag
+that STATUS lacked. It is a change of the 900 MHz grade only. Clocks,
+constraints, ports, pins and outline stay those of release 2.0. The 800 MHz grade
+stays at release 1.2, because its spare flops are unclocked and on no chain
+(section `Spare cells`_), so it cannot take the change in metal.
+
+Function
+--------
+
+``pk_tdata[123:120]`` carry CLIPPED, STOPPED, FRAMING and SHORT of the run whose
+spectrum the record belongs to, and ``pk_tdata[127:124]`` carry the record
+format, 1. Every release before 2.1 sends FORMAT 0 and no flags. Bits 119:0 are
+unchanged. STATUS gains bit 9, CLIPPED, which is set when a sample at code 0x000
+or 0x3FF is added into the spectrum and clears with bits 3 to 7 (section
+`Clipped samples`_). The field table and the edges are in the interface
+specification, sections Peak stream and Timing at the register port.
+
+In the RTL ``scu_peak_out`` drives the four flag registers and the constant
+format straight onto the top byte, and the FIFO entries keep their 117 bits. No
+copy of the flags travels with a record, because they cannot change while the
+records of a spectrum leave. The last of them settles two edges into DRAINING,
+READOUT follows at least ten edges into it, and in READOUT START is ignored. The
+interface specification, section Peak stream, gives the argument edge by edge.
+A core reset clears the flags on the edge at which it drops ``pk_tvalid``, so no
+record leaves with flags that ignore the reset.
+
+A change in metal
+-----------------
+
+Release 2.1 is a metal-only ECO of the 2.0 layout. No cell is added, removed,
+moved or resized. The new logic is built from the spare clusters that the grade
+placed for this purpose (section `Layout of the grade`_), and only the wiring
+changes.
+
+* SHORT, FRAMING and STOPPED are registers of the run controller already. Every
+  register of the 2.0 layout is an ``SDFHx1`` with only QN, and the netlist
+  holds the true value of STOPPED alone (an inverter in its hold term). SHORT
+  and FRAMING take a spare inverter beside their registers, and STOPPED that
+  inverter's output.
+* CLIPPED takes the spare scan flop of the cluster next to the run controller.
+  Its next state (clear with the other STATUS bits, else set by a nonzero clip
+  increment, else hold) is built from four gates of the same cluster on the
+  inverted forms that the layout has, and a spare inverter gives the true value.
+  The flop is on a scan chain and a leaf of ``clk`` already, so only its D input
+  changes.
+* STATUS bit 9 is a cluster beside the read multiplexer. A spare NAND2 rebuilds
+  the STATUS select from the two halves of the word decode, and an OAI21 and an
+  inverter add the new term ahead of the inverter that drives the hold buffers
+  of ``rdata`` bit 9.
+* Bits 127:120 have a ``BUFx2`` port buffer each in 2.0, driven by a tie cell.
+  The buffers of bits 123:120 take the flags instead, each through one spare
+  ``BUFx2`` in the strip as a repeater, since the wires from the flag registers
+  to the east M4 pins are about 230 um long. FORMAT takes a constant 1 on bit
+  124 from a spare inverter on the tie cell that bit 120 no longer needs. Bits
+  127:125 keep their tie.
+
+The change is routed on M2 to M5 and their vias, and every other net keeps its
+wires, so the masks from V5 up stay those of release 2.0. Two nets that gain a
+load run on M6 in 2.0 and keep those wires, the new pins joining them by a short
+branch. Sign-off's frozen table holds the base layers, ports, pins, pin order,
+outline, clock tree and the layers from V5 up against the 2.0 layout. Hold and
+setup can only be repaired with spare buffers and inverter pairs, since no cell
+can be added. How the ECO is scripted is in ECOs on the released layouts,
+section Release 2.1 ECO.
+
+Timing of the change
+--------------------
+
+The flag paths to the pins have the peak stream's 550 ps output budget, taken
+against the mean clock arrival of the registers, which leaves about 430 ps
+after a flag register's clock pin at SS. One ``BUFx2`` in the middle of a 230 um
+run needs about 280 ps.
+
+STATUS bit 9 is a crossing from ``clk`` into ``axi_clk`` of one core period,
+like the other core-owned bits, timed with 110 ps of setup and 58 ps of hold
+uncertainty (section `Clock pin skew`_). The new term joins the read multiplexer
+ahead of the three hold buffers already on ``rdata`` bit 9, so it passes through
+them, and the spare buffers left in the clusters next to the register port are
+kept for it. The CLIPPED flop's next state is a short path from the clip
+increment register.
+
+Rebuilds and checks
+-------------------
+
+``rtl/`` holds the 2.1 design. The 1.2 and 2.0 layouts have the same RTL, so
+their builds read a copy with the change taken out, and both still rebuild bit
+for bit from the head. Equivalence holds the ECO's netlist to the 2.1 RTL
+synthesized again. The reference model gives every bit of the new format, and
+the testbench checks the flags of every record, their clearing at START and at a
+core reset, ``pk_tdata`` held while ``pk_tvalid`` waits, and the landing edge of
+STATUS.CLIPPED.
+
+Results of the change
+---------------------
+
+The figures of the change, namely the spare cells used, setup and hold at the
+four pins and on the STATUS crossing, the frozen table against the 2.0 layout
+and the sign-off result, come from the ECO's run records and its sign-off run.
+They are given here once the 2.1 layout has been signed off.

@@ -47,6 +47,11 @@ NO_PEAKS = 1 << 5
 FRAMING = 1 << 6
 STOPPED = 1 << 7
 MAP_LOCKED = 1 << 8
+CLIPPED = 1 << 9
+
+# Top byte of a peak record: the run's SHORT, FRAMING, STOPPED and CLIPPED in bits 123:120, the format in 127:124
+RECORD_FORMAT = 1
+FLAG_SHIFT = 120
 
 RESET_RECORD_COUNT = 1
 RESET_LENGTH = 2048
@@ -73,6 +78,7 @@ HELD_EXTRA = (2, 0)         # more than AXI_OP when an access waits for a core r
 RESET_ACCESS_MARGIN = 12    # reset cycles beyond the start of an access that must end inside it
 EVENT_SEEN = 3              # ADC cycle to the first sample that sees its counts
 CLIP_SEEN = 6               # summed ADC cycle to the first sample that surely sees its clipped samples
+CLIP_LANDS = (4, 5)         # summed ADC cycle sampled at t counts at t+4 direct, t+5 on the parity register
 STOP_IN_GAP = 1             # STOP write end to DRAINING, with no record open
 POLL_PERIOD = 6
 POLL_END = (5, 10)          # stage start to the end of the poll that sees it
@@ -153,13 +159,23 @@ def pack_record(centroid_value, width, area, height):
     return centroid_value | width << 24 | area << 40 | height << 88
 
 
+def record_top(short, framing, stopped, clipped):
+    """Bits 127:120 of every record of a run, from the run's flags."""
+    flags = short | framing << 1 | stopped << 2 | clipped << 3
+    return (RECORD_FORMAT << 4 | flags) << FLAG_SHIFT
+
+
 def unpack_record(tdata):
     return {
         "centroid": tdata & 0xFFFFFF,
         "width": (tdata >> 24) & 0xFFFF,
         "area": (tdata >> 40) & ((1 << 48) - 1),
         "height": (tdata >> 88) & WORD_MASK,
-        "zero": tdata >> 120,
+        "short": (tdata >> 120) & 1,
+        "framing": (tdata >> 121) & 1,
+        "stopped": (tdata >> 122) & 1,
+        "clipped": (tdata >> 123) & 1,
+        "format": tdata >> 124,
     }
 
 
@@ -191,9 +207,9 @@ def readout_peaks(sums, offset_sum, baselines, thresholds, taps):
     return find_peaks(y, thresholds)
 
 
-def stream_records(peaks):
-    """(tlast, tdata) for each record of one spectrum, in bin order."""
-    return [(int(i == len(peaks) - 1), peak.tdata) for i, peak in enumerate(peaks)]
+def stream_records(peaks, top=0):
+    """(tlast, tdata) for each record of one spectrum, in bin order, with top as bits 127:120."""
+    return [(int(i == len(peaks) - 1), peak.tdata | top) for i, peak in enumerate(peaks)]
 
 
 def merge_alternatives(alternatives):
@@ -339,6 +355,7 @@ class CoreRegisters:
     truncated: int = 0
     peaks_sent: int | None = 0
     clips: int | None = 0
+    clipped: int | None = 0
 
 
 @dataclass
@@ -354,12 +371,33 @@ class Record:
     """Cycles since the last accepted strobe, and whether its record is still summed.
 
     data_cycles and data_clips cover the summed cycles with nonzero ADC data.
-    Every other summed cycle carries zero in all four lanes.
+    Every other summed cycle carries zero in all four lanes. last_data is the
+    place of the last of them, and last_clip the place and clipped lanes of
+    the last one with clipped samples. land is the edge, counted from an ADC
+    cycle, at which its clipped samples count, or None where the path of the
+    record is not known.
     """
     elapsed: Span = field(default_factory=Span)
     open: bool = True
     data_cycles: int = 0
     data_clips: int = 0
+    last_data: int = -1
+    last_clip: tuple | None = None
+    land: int | None = None
+
+
+@dataclass
+class ClipTail:
+    """The last clipped ADC cycle of the ended records, for reads near its landing edge.
+
+    since is the time from that cycle, and clips and clipped give ADC_CLIPS
+    and STATUS.CLIPPED before its samples count. Where the record left the
+    place of that cycle unknown, since is None and reads wait for CLIP_SEEN.
+    """
+    since: Span | None
+    land: int | None
+    clips: int | None
+    clipped: int | None
 
 
 @dataclass
@@ -434,9 +472,27 @@ class ScuModel:
       2*LENGTH. The testbench drives zero samples outside ADC ops, so a record
       left open across any other op collects four clipped samples a cycle.
       The count is added when the record ends, and a read is refused while a
-      record is open or within CLIP_SEEN cycles of its last summed cycle. A
-      record cut at a place that the model does not know leaves the count
-      unknown until the next START or core reset.
+      record is open. A record cut at a place that the model does not know
+      leaves the count unknown until the next START or core reset.
+    * STATUS.CLIPPED is set by the first clipped sample that counts in
+      ADC_CLIPS, on the same edge, and clears with bits 3 to 7. The samples of
+      a cycle sampled at edge t count at t+4 on the direct path and at t+5 on
+      the parity register, so a read sampled at the counting edge still
+      returns the old value. A record takes the parity register when its
+      strobe is sampled an even number of edges after the edge that first
+      samples rst_n high again.
+    * Where the model knows the AXI phase, the path of the record and the
+      distance to its last clipped cycle exactly, a read of ADC_CLIPS or
+      STATUS returns the value of its own sampling edge. Elsewhere ADC_CLIPS
+      is read no sooner than CLIP_SEEN cycles after the last summed cycle,
+      and STATUS.CLIPPED is masked while it may change.
+    * Every AXI op but a race ends just after an AXI edge, so the next op
+      starts one edge before an AXI edge. So do the cases, which start after
+      the testbench's first read. ADC and IDLE ops and core resets keep the
+      phase known, and waits for pk_tvalid lose it.
+    * Every record of a spectrum carries the run's SHORT, FRAMING, STOPPED
+      and CLIPPED in bits 123:120 and format 1 in bits 127:124. They are
+      final when summing ends and hold through the readout.
     * A write cut by an AXI reset may or may not have landed. A register
       target reads its reset value afterwards, and a noise-map target is
       unknown until it is written again.
@@ -478,17 +534,39 @@ class ScuModel:
         self.status_event = Span(INF, INF)
         self.event_status = set()
         self.clip_event = Span(INF, INF)
+        self.clip_tail = None
+        self.clipped_since = Span(INF, INF)
+
+        # Exact edges. axi_parity is 0 when the next edge is an AXI edge and 1 when it is not,
+        # release_parity the same for the edge that last sampled rst_n high again, and since_adc
+        # counts the edges from the last cycle of the last ADC op.
+        self.axi_parity = 1
+        self.release_parity = None
+        self.since_adc = Span(INF, INF)
 
     # bookkeeping
+
+    def _age(self, low, high):
+        """Time passes for the ADC events and the edge count."""
+        self.event = self.event.after(low, high)
+        self.status_event = self.status_event.after(low, high)
+        self.clip_event = self.clip_event.after(low, high)
+        self.clipped_since = self.clipped_since.after(low, high)
+        self.since_adc = self.since_adc.after(low, high)
+        if self.clip_tail is not None and self.clip_tail.since is not None:
+            self.clip_tail.since = self.clip_tail.since.after(low, high)
+        if self.axi_parity is not None:
+            self.axi_parity = (self.axi_parity + int(low)) % 2 if low == high else None
+
+    def _after_axi_op(self):
+        self.axi_parity = 1
 
     def _advance(self, low, high, nominal=None):
         nominal = low if nominal is None else nominal
         if low >= 1:
             self.reset_edge = False
         self.timeline.advance(low, high, nominal)
-        self.event = self.event.after(low, high)
-        self.status_event = self.status_event.after(low, high)
-        self.clip_event = self.clip_event.after(low, high)
+        self._age(low, high)
         self.cycles += nominal
         if self.record is not None:
             self.record.elapsed = self.record.elapsed.after(low, high)
@@ -575,10 +653,51 @@ class ScuModel:
             return None
         return sum(byte << (8 * k) for k, byte in enumerate(values))
 
-    def _core_options(self, extra, delay=0):
+    def _sample_offset(self):
+        """Op start to the edge at which a read samples, exact where the AXI phase is known."""
+        if self.axi_parity is None:
+            return Span(*READ_SAMPLE)
+        return Span(self.axi_parity, self.axi_parity)
+
+    def _open_clipped(self):
+        """Whether the open record has summed a clipped sample before now."""
+        record = self.record
+        if record is None or not record.open:
+            return 0
+        summed = min(record.elapsed.low, 2 * self.run.length)
+        if record.data_clips or summed > record.data_cycles:
+            return 1
+        return 0 if record.elapsed.exact else None
+
+    def _clip_view(self, offset):
+        """ADC_CLIPS and STATUS.CLIPPED at a read that samples offset edges from now.
+
+        Either is None where the sampling edge may fall before or after the
+        edge at which a clipped sample counts.
+        """
+        regs = self.regs
+        tail = self.clip_tail
+        clips, clipped = regs.clips, regs.clipped
+        if tail is not None and self.clip_event.low + offset.low <= max(CLIP_LANDS):
+            distance = None if tail.since is None else tail.since.after(offset.low, offset.high)
+            land = max(CLIP_LANDS) if tail.land is None else tail.land
+            if distance is not None and tail.land is not None and distance.exact and distance.low == land:
+                clips, clipped = tail.clips, tail.clipped
+            elif distance is None or distance.low <= land:
+                clips = None
+                if clipped == 1 and self.clipped_since.low + offset.low <= max(CLIP_LANDS):
+                    clipped = None
+
+        # The open record's clipped samples may count before the read samples.
+        if self._open_clipped() != 0 and clipped != 1:
+            clipped = None
+        return clips, clipped
+
+    def _core_options(self, extra, delay=0, offset=None):
         options = []
         regs = replace(self.regs)
         possible = set(self.timeline.possible(extra, delay))
+        clips, clipped = self._clip_view(offset if offset is not None else Span(*READ_SAMPLE))
         for index, stage in enumerate(self.timeline.stages):
             if index > 0:
                 self._apply(stage.effect, regs, commit=False)
@@ -591,7 +710,7 @@ class ScuModel:
             truncated = None if self._straddling() else regs.truncated
             flags = [(stage.state, 0x7), (regs.done, DONE), (regs.no_peaks, NO_PEAKS),
                      (regs.framing, FRAMING), (regs.short, SHORT), (regs.stopped, STOPPED),
-                     (stage.lock, MAP_LOCKED)]
+                     (stage.lock, MAP_LOCKED), (clipped, CLIPPED)]
             status_value, status_mask = status_word(flags)
             values = {
                 STATUS: (status_value, status_mask),
@@ -600,7 +719,7 @@ class ScuModel:
                 IGNORED_RECORDS: (regs.ignored & WORD_MASK, WORD_MASK),
                 TRUNCATED_RECORDS: (0, 0) if truncated is None else (truncated & WORD_MASK, WORD_MASK),
                 PEAKS_SENT: (0, 0) if peaks_sent is None else (peaks_sent & WORD_MASK, WORD_MASK),
-                ADC_CLIPS: (0, 0) if regs.clips is None else (regs.clips, WORD_MASK),
+                ADC_CLIPS: (0, 0) if clips is None else (clips, WORD_MASK),
             }
             options.append((index, values))
         return options
@@ -610,9 +729,10 @@ class ScuModel:
         for stage in self.timeline.stages[1:target + 1]:
             self._apply(stage.effect, regs, commit=False)
         stage = self.timeline.stages[target]
+        _, clipped = self._clip_view(Span(*READ_SAMPLE))
         return status_word([(stage.state, 0x7), (regs.done, DONE), (regs.no_peaks, NO_PEAKS),
                             (regs.framing, FRAMING), (regs.short, SHORT), (regs.stopped, STOPPED),
-                            (stage.lock, MAP_LOCKED)])
+                            (stage.lock, MAP_LOCKED), (clipped, CLIPPED)])
 
     def _locks(self, delay, extra):
         return {self.timeline.stages[i].lock for i in self.timeline.possible(extra, delay)}
@@ -638,9 +758,14 @@ class ScuModel:
         self.status_event = Span(INF, INF)
         self.event_status = set()
         self.clip_event = Span(INF, INF)
+        self.clip_tail = None
+        self.clipped_since = Span(INF, INF)
         self.core_known = True
         self.reset_edge = True
         self.cycles += cycles
+        # rst_n is sampled high again on the edge at which the op ends.
+        self._age(cycles, cycles)
+        self.release_parity = self.axi_parity
         self.timeline = Timeline([Stage(CLEARING, CLEAR_SWEEP, CLEAR_SWEEP, nominal=CLEAR_SWEEP),
                                   Stage(IDLE, INF, INF, nominal=INF)])
 
@@ -648,6 +773,7 @@ class ScuModel:
         """AXI reset: registers to reset values, the core and the noise map carry on."""
         self._axi_reset_effects(axi_cycles)
         self._advance(2 * axi_cycles - 1, 2 * axi_cycles)
+        self._after_axi_op()
 
     def _axi_reset_effects(self, axi_cycles):
         if self.race_busy:
@@ -668,9 +794,10 @@ class ScuModel:
             raise ValueError("repeat must be at least 1")
         if not start and data == 0:
             self._advance(repeat, repeat)
-            return
-        for _ in range(repeat):
-            self._adc_cycle(data, start)
+        else:
+            for _ in range(repeat):
+                self._adc_cycle(data, start)
+        self.since_adc = Span(1, 1)
 
     def _adc_cycle(self, data, start):
         self._settle()
@@ -754,11 +881,15 @@ class ScuModel:
             record = self.record
 
         if record is not None and record.open and data:
-            base = 4 * int(record.elapsed.low)
+            place = int(record.elapsed.low)
             for lane in range(4):
-                self.spectrum[base + lane] += (data >> (10 * lane)) & 0x3FF
+                self.spectrum[4 * place + lane] += (data >> (10 * lane)) & 0x3FF
+            lanes = clipped_lanes(data)
             record.data_cycles += 1
-            record.data_clips += clipped_lanes(data)
+            record.data_clips += lanes
+            record.last_data = place
+            if lanes:
+                record.last_clip = (place, lanes)
         self._advance(1, 1)
 
     def _open_record(self):
@@ -766,6 +897,8 @@ class ScuModel:
         self.regs.records_summed += 1
         self.offset_sum = (self.offset_sum + run.offset) & OFFSET_SUM_MASK
         self.record = Record()
+        if self.axi_parity is not None and self.release_parity is not None:
+            self.record.land = CLIP_LANDS[int(self.axi_parity == self.release_parity)]
         if self.regs.records_summed == run.record_count:
             run.accepting = False
             summing = 2 * run.length + EVENT_SEEN
@@ -779,8 +912,37 @@ class ScuModel:
         unless keep is set, when a framing error leaves it to time the window.
         """
         record = self.record
-        clips = record.data_clips + 4 * (int(summed.low) - record.data_cycles)
-        self.regs.clips = add_clips(self.regs.clips, clips if summed.exact else None)
+        regs = self.regs
+        before = regs.clipped
+        last = None
+        if summed.exact:
+            cycles = int(summed.low)
+            clips = record.data_clips + 4 * (cycles - record.data_cycles)
+            if cycles - 1 > record.last_data:
+                last = (cycles - 1, 4)
+            elif cycles == record.data_cycles:
+                last = record.last_clip
+            flagged = int(clips > 0)
+        else:
+            cycles = None
+            clips = None
+            flagged = 1 if record.data_clips or summed.low > record.data_cycles else None
+        regs.clips = add_clips(regs.clips, clips)
+        regs.clipped = 1 if 1 in (before, flagged) else (0 if (before, flagged) == (0, 0) else None)
+        if regs.clipped != before:
+            self.clipped_since = since
+
+        # The last clipped cycle, for reads near the edge at which it counts
+        if flagged != 0:
+            if last is None:
+                self.clip_tail = ClipTail(None, record.land, None, before)
+            else:
+                place, lanes = last
+                earlier = None if clips is None else clips - lanes
+                clipped = 1 if before == 1 or earlier else (0 if before == 0 and earlier == 0 else None)
+                back = cycles - 1 - place
+                self.clip_tail = ClipTail(since.after(back, back), record.land, add_clips(regs.clips, -lanes),
+                                          clipped)
         self.clip_event = since
         if keep:
             record.open = False
@@ -821,10 +983,14 @@ class ScuModel:
             baselines.append(baseline)
             thresholds.append(threshold)
         y = smooth(subtract_baseline(self.spectrum, self.offset_sum, baselines), self.taps)
+        regs = self.regs
+        top = None if regs.clipped is None else record_top(regs.short, regs.framing, regs.stopped, regs.clipped)
 
         if race is None:
             peaks = find_peaks(y, thresholds)
-            records = [(ALWAYS, 0, tlast, tdata) for tlast, tdata in stream_records(peaks)]
+            if peaks and top is None:
+                raise ModelError("records of a run whose CLIPPED flag is not known")
+            records = [(ALWAYS, 0, tlast, tdata) for tlast, tdata in stream_records(peaks, top)]
             counts = {len(records)}
         else:
             alternatives = []
@@ -833,8 +999,10 @@ class ScuModel:
                 for index in range(okay):
                     trial[race.first_entry + index] = race.values[index % 2]
                 peaks = find_peaks(y, trial)
+                if peaks and top is None:
+                    raise ModelError("records of a run whose CLIPPED flag is not known")
                 alternatives.append([(peak.first, tlast, tdata)
-                                     for peak, (tlast, tdata) in zip(peaks, stream_records(peaks))])
+                                     for peak, (tlast, tdata) in zip(peaks, stream_records(peaks, top))])
             records = [(kind, index + race.first_write if kind != ALWAYS else 0, tlast, tdata)
                        for kind, index, tlast, tdata in merge_alternatives(alternatives)]
             counts = {len(records) for records in alternatives}
@@ -868,6 +1036,9 @@ class ScuModel:
         regs.records_summed = regs.framing_errors = regs.ignored = regs.truncated = 0
         regs.peaks_sent = 0
         regs.clips = 0
+        regs.clipped = 0
+        self.clip_tail = None
+        self.clipped_since = Span(INF, INF)
         self.run = Run(self.record_count, self.length, self.offset)
         self.record = None
         self.offset_sum = 0
@@ -903,6 +1074,7 @@ class ScuModel:
             raise ModelError("AXI write while map-race writes may be in flight")
         response, command = self._write_effect(addr, data, strb)
         self._advance(*AXI_OP, NOMINAL_AXI_OP)
+        self._after_axi_op()
         if command == "start":
             self._start()
         elif command == "stop":
@@ -958,7 +1130,21 @@ class ScuModel:
         self._settle()
         result = self._read_value(addr)
         self._advance(*AXI_OP, NOMINAL_AXI_OP)
+        self._after_axi_op()
         return result
+
+    def read_at(self, addr):
+        """A read whose sampling edge the model knows exactly.
+
+        Returns (data, compare mask, rresp, edge), with edge counted from the
+        last cycle of the last ADC op, so that the testbench can hold the read
+        to it.
+        """
+        offset = self._sample_offset()
+        edge = self.since_adc.after(offset.low, offset.high)
+        if not offset.exact or not edge.exact or edge.low > 0xFF:
+            raise ModelError("a pinned read needs the AXI phase and the last ADC cycle exactly")
+        return self.read(addr) + (int(edge.low),)
 
     def _read_value(self, addr):
         word = addr & 0xFFC
@@ -975,13 +1161,18 @@ class ScuModel:
             result = (self.taps, WORD_MASK, OKAY)
         elif word in CORE_REGISTERS:
             self._require_core()
-            if self.event.low < EVENT_SEEN:
+            # STATUS follows the ADC events that change a flag or the state, and ADC_CLIPS none of them.
+            if word == STATUS and self.status_event.low < EVENT_SEEN:
+                raise ModelError("read of STATUS before the last ADC event has surely reached it")
+            if word not in (STATUS, ADC_CLIPS) and self.event.low < EVENT_SEEN:
                 raise ModelError("read of a core register before the last ADC event has surely reached it")
-            if word == ADC_CLIPS and self.record is not None and self.record.open:
-                raise ModelError("read of ADC_CLIPS while a record is summed")
-            if word == ADC_CLIPS and self.clip_event.low < CLIP_SEEN:
-                raise ModelError("read of ADC_CLIPS before the last summed cycle has surely reached it")
-            options = self._core_options(READ_SAMPLE[1])
+            offset = self._sample_offset()
+            if word == ADC_CLIPS:
+                if self.record is not None and self.record.open:
+                    raise ModelError("read of ADC_CLIPS while a record is summed")
+                if self.regs.clips is not None and self._clip_view(offset)[0] is None:
+                    raise ModelError("read of ADC_CLIPS near the edge at which a clipped sample counts")
+            options = self._core_options(READ_SAMPLE[1], offset=offset)
             value, mask = options[0][1][word]
             for _, values in options[1:]:
                 other, other_mask = values[word]
@@ -1013,6 +1204,7 @@ class ScuModel:
             else:
                 result = (data, WORD_MASK, self.write(addr, data, strb))
             self._advance(*HELD_EXTRA, HELD_EXTRA[0])
+            self._after_axi_op()
             return (True,) + result
         if is_read:
             result = self._read_value(addr)
@@ -1040,6 +1232,7 @@ class ScuModel:
         self._axi_reset_effects(hold)
         cycles = 2 * (hold + watch)
         self._advance(5 + cycles, 8 + cycles, 6 + cycles)
+        self._after_axi_op()
         return response
 
     def read_reset_response(self, addr, hold, watch):
@@ -1057,6 +1250,7 @@ class ScuModel:
         self._axi_reset_effects(hold)
         cycles = 2 * (hold + watch)
         self._advance(5 + cycles, 8 + cycles, 6 + cycles)
+        self._after_axi_op()
         return result
 
     def _cut_effects(self, addr, data, window):
@@ -1079,6 +1273,7 @@ class ScuModel:
         self._cut_effects(addr, data, cycles + COMMAND_SEEN[1])
         self._axi_reset_effects(hold)
         self._advance(cycles - 1, cycles, cycles)
+        self._after_axi_op()
 
     def read_cut(self, addr, after, hold):
         self._require_axi()
@@ -1086,6 +1281,7 @@ class ScuModel:
         self._axi_reset_effects(hold)
         cycles = 2 * (after + hold)
         self._advance(cycles - 1, cycles, cycles)
+        self._after_axi_op()
 
     def tready(self, pattern, length):
         self.flow = bool(pattern & ((1 << length) - 1))
@@ -1148,9 +1344,8 @@ class ScuModel:
         else:
             elapsed = Span(*POLL_END)
         self.cycles += nominal_wait
-        self.event = self.event.after(AXI_OP[0], INF)
-        self.status_event = self.status_event.after(AXI_OP[0], INF)
-        self.clip_event = self.clip_event.after(AXI_OP[0], INF)
+        self._age(AXI_OP[0], INF)
+        self._after_axi_op()
         self._enter(target, elapsed)
         self.timeline.nominal = NOMINAL_AXI_OP
         return nominal_wait
@@ -1193,9 +1388,7 @@ class ScuModel:
             raise ModelError("WAIT_TVALID outside a readout")
         nominal_wait = max(NOMINAL_AXI_OP, self.timeline.nominal_start(index) - self.timeline.nominal + 16)
         self.cycles += nominal_wait
-        self.event = self.event.after(1, INF)
-        self.status_event = self.status_event.after(1, INF)
-        self.clip_event = self.clip_event.after(1, INF)
+        self._age(1, INF)
         self._enter(index, Span(0, INF))
         return nominal_wait
 

@@ -1,6 +1,5 @@
 """Known-answer tests of the model, and checks of the generated cases."""
 
-import random
 import sys
 from pathlib import Path
 
@@ -12,7 +11,7 @@ import scu_model as scu  # noqa: E402
 from scu_model import (BINS, CONTROL, STATUS, RECORD_COUNT, LENGTH, OFFSET, RECORDS_SUMMED,  # noqa: E402
                        FRAMING_ERRORS, IGNORED_RECORDS, TRUNCATED_RECORDS, PEAKS_SENT,
                        SMOOTH_TAPS, ADC_CLIPS, MAP_BASE, OKAY, SLVERR, IDLE, CLEARING, SUMMING, DRAINING,
-                       READOUT, WORD_MASK, DONE, FRAMING, SHORT, STOPPED, MAP_LOCKED, ModelError)
+                       READOUT, WORD_MASK, DONE, FRAMING, SHORT, STOPPED, MAP_LOCKED, CLIPPED, ModelError)
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ("workload", "forward2000", "mixed", "stalls", "tworuns", "core_reset",
@@ -113,7 +112,14 @@ def test_centroid_shift_for_wide_area():
 def test_record_layout():
     tdata = scu.pack_record(26002, 4, 72, 30)
     assert tdata == 26002 | 4 << 24 | 72 << 40 | 30 << 88
-    assert scu.unpack_record(tdata) == {"centroid": 26002, "width": 4, "area": 72, "height": 30, "zero": 0}
+    assert scu.unpack_record(tdata) == {"centroid": 26002, "width": 4, "area": 72, "height": 30, "short": 0,
+                                        "framing": 0, "stopped": 0, "clipped": 0, "format": 0}
+    top = scu.record_top(1, 0, 1, 1)
+    assert top == 0x1D << 120
+    assert scu.unpack_record(tdata | top) == {"centroid": 26002, "width": 4, "area": 72, "height": 30, "short": 1,
+                                              "framing": 0, "stopped": 1, "clipped": 1, "format": 1}
+    for bit, flags in enumerate(((1, 0, 0, 0), (0, 1, 0, 0), (0, 0, 1, 0), (0, 0, 0, 1))):
+        assert scu.record_top(*flags) == (0x10 | 1 << bit) << 120
 
 
 def test_small_readout_three_taps():
@@ -243,7 +249,8 @@ def test_framing_example_of_the_specification():
     assert values[STATUS] == IDLE | DONE | FRAMING | SHORT
     # 12 bins from 0, 20 from 6 and 24 from 17
     peaks = scu.readout_peaks(summed([(0, 3), (6, 5), (17, 6)]), 0, [0] * 128, [0] * 128, 5)
-    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks)]
+    top = scu.record_top(1, 1, 0, 0)
+    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks, top)]
 
 
 def test_even_strobe_inside_the_window_is_a_framing_error():
@@ -261,7 +268,8 @@ def test_even_strobe_inside_the_window_is_a_framing_error():
     assert values[STATUS] == IDLE | DONE | FRAMING | SHORT
     records = [(6 * k, 2) for k in range(10)] + [(6 * k + 2, 4) for k in range(10)]
     peaks = scu.readout_peaks(summed(records), 0, [0] * 128, [0] * 128, 5)
-    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks)]
+    top = scu.record_top(1, 1, 0, 0)
+    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks, top)]
 
 
 def test_records_of_full_length_are_not_short():
@@ -308,7 +316,8 @@ def test_strobe_after_stop_cuts_the_record_short():
     assert values[IGNORED_RECORDS] == 1
     assert values[TRUNCATED_RECORDS] == 0
     assert values[FRAMING_ERRORS] == 0
-    assert values[STATUS] == IDLE | DONE | SHORT | STOPPED
+    # The record open across the STOP write sums zero samples, which are clipped.
+    assert values[STATUS] == IDLE | DONE | SHORT | STOPPED | CLIPPED
 
 
 def run_records(model, records, length):
@@ -342,7 +351,8 @@ def test_map_words_are_written_alone():
     sums = [3 * sample for sample in samples] + [0] * (BINS - 1024)
     peaks = scu.readout_peaks(sums, 0, baselines, thresholds, 5)
     assert len(peaks) == 2
-    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks)]
+    top = scu.record_top(0, 0, 0, 1)
+    assert model.expected == [(0, 0, tlast, tdata) for tlast, tdata in scu.stream_records(peaks, top)]
     for entry, word in ((5, 0), (6, 1)):
         lost = [list(baselines), list(thresholds)]
         lost[word][entry] = 0
@@ -371,7 +381,7 @@ def test_stream_held_at_the_end_of_a_sweep_keeps_readout():
     model.wait_status(READOUT, 7)
     model.idle(5000)
     model.write(CONTROL, 1)
-    assert model.read(STATUS)[0] == READOUT | MAP_LOCKED
+    assert model.read(STATUS)[0] == READOUT | MAP_LOCKED | CLIPPED
     model.adc(5, True)
     model.idle(2)
     assert model.read(IGNORED_RECORDS)[0] == 1
@@ -381,8 +391,8 @@ def test_stream_held_at_the_end_of_a_sweep_keeps_readout():
     model.wait_status(DONE, DONE)
     peaks = scu.readout_peaks(samples, 0, [0] * 128, [0] * 128, 5)
     assert len(peaks) == 1
-    assert model.expected == [(0, 0, 1, peaks[0].tdata)]
-    assert model.read(STATUS)[0] == IDLE | DONE
+    assert model.expected == [(0, 0, 1, peaks[0].tdata | scu.record_top(0, 0, 0, 1))]
+    assert model.read(STATUS)[0] == IDLE | DONE | CLIPPED
 
 
 def test_last_record_ending_by_length_is_truncated():
@@ -415,7 +425,7 @@ def test_offset_sum_counts_summed_records():
     model.wait_status(scu.DONE, scu.DONE)
     # x = 3 * 1023 - 3 * 100 = 2769 in bins 0..7
     peak = scu.find_peaks(scu.smooth([2769] * 8 + [0] * (BINS - 8), 5), [10] + [0] * 127)[0]
-    assert model.expected == [(0, 0, 1, peak.tdata)]
+    assert model.expected == [(0, 0, 1, peak.tdata | scu.record_top(0, 0, 0, 1))]
 
 
 def test_start_acts_by_the_end_of_its_write():
@@ -436,6 +446,13 @@ def test_counts_are_seen_from_the_third_edge():
         model.read(IGNORED_RECORDS)
     model = ready_model()
     model.adc(1, True)
+    model.idle(1)
+    with pytest.raises(ModelError):
+        model.read(IGNORED_RECORDS)
+    model = ready_model()
+    start(model, 2, 4)
+    send(model, 3)
+    send(model, 1)
     model.idle(1)
     with pytest.raises(ModelError):
         model.read(STATUS)
@@ -659,7 +676,7 @@ def test_clips_of_a_record_cut_short_by_a_strobe():
     model.adc(lanes(0x100, 0x3FF, 0x3FF, 0x000), False)
     model.adc(PLAIN, True)                 # ignored, ends the last record after two cycles
     model.wait_status(DONE, DONE)
-    assert model.read(STATUS)[0] == IDLE | DONE | FRAMING | SHORT
+    assert model.read(STATUS)[0] == IDLE | DONE | FRAMING | SHORT | CLIPPED
     assert model.read(ADC_CLIPS)[0] == 5
 
 
@@ -688,7 +705,7 @@ def test_record_open_at_stop_counts_to_its_end():
     model.write(CONTROL, 2)
     model.idle(20)
     model.wait_status(DONE, DONE)
-    assert model.read(STATUS)[0] == IDLE | DONE | STOPPED
+    assert model.read(STATUS)[0] == IDLE | DONE | STOPPED | CLIPPED
     assert model.read(ADC_CLIPS)[0] == 4 * 15
 
 
@@ -741,17 +758,125 @@ def test_clip_count_is_read_after_its_last_summed_cycle_has_landed():
         model.read(ADC_CLIPS)
     model = ended_record(4)
     assert model.read(TRUNCATED_RECORDS)[0] == 1
-    model = ended_record(4)
-    with pytest.raises(ModelError):
-        model.read(ADC_CLIPS)
-    model = ended_record(5)
-    assert model.read(ADC_CLIPS) == (2, WORD_MASK, OKAY)
     model = ready_model()
     start(model, 1, 4)
     model.adc(PLAIN, True)
     model.idle(2)
     with pytest.raises(ModelError):
         model.read(ADC_CLIPS)
+
+
+@pytest.mark.parametrize("gap", (0, 1))
+@pytest.mark.parametrize("place", (0, 1))
+def test_clip_count_and_flag_land_on_their_exact_edge(gap, place):
+    # The cases start one edge before an AXI edge, and so does every op after an AXI op. Take the
+    # edge at which the strobe is driven after start() as gap. The AXI edges are then the odd ones,
+    # and so is the edge that ends the preamble's core reset, so a strobe on an even edge takes the
+    # parity register.
+    land = 5 if gap % 2 == 0 else 4
+    clipped_at = gap + place
+    for idle in range(6):
+        model = ready_model()
+        start(model, 2, 1)
+        model.idle(gap)
+        cycles = [PLAIN, PLAIN]
+        cycles[place] = lanes(0x100, 0x3FF, 0x100, 0x000)
+        model.adc(cycles[0], True)
+        model.adc(cycles[1], False)
+        model.idle(idle)
+        begins = gap + 2 + idle
+        sampled = begins if begins % 2 else begins + 1
+        distance = sampled - clipped_at
+        if distance < land:
+            with pytest.raises(ModelError):
+                model.read(ADC_CLIPS)
+            continue
+        seen = int(distance > land)
+        probe = ready_model()
+        start(probe, 2, 1)
+        probe.idle(gap)
+        probe.adc(cycles[0], True)
+        probe.adc(cycles[1], False)
+        probe.idle(idle)
+        assert probe.read_at(STATUS) == (SUMMING | CLIPPED * seen, WORD_MASK, OKAY, sampled - gap - 1)
+        assert model.read_at(ADC_CLIPS) == (2 * seen, WORD_MASK, OKAY, sampled - gap - 1)
+
+
+def test_clip_flag_is_masked_while_it_may_land():
+    model = ready_model()
+    start(model, 3, 1)
+    model.adc(PLAIN, True)
+    model.adc(lanes(0x3FF, 0x100, 0x100, 0x100), False)
+    model.idle(1)
+    # A read whose AXI phase is unknown may sample on either side of the edge.
+    model.axi_parity = None
+    value, mask, _ = model.read(STATUS)
+    assert value == SUMMING and mask == WORD_MASK & ~CLIPPED
+    model.idle(8)
+    assert model.read(STATUS) == (SUMMING | CLIPPED, WORD_MASK, OKAY)
+    model.adc(PLAIN, True)
+    model.idle(1)
+    assert model.read(STATUS) == (SUMMING | CLIPPED, WORD_MASK, OKAY)
+
+
+def test_clip_flag_is_sticky_and_clears_at_start_and_core_reset():
+    model = ready_model()
+    start(model, 2, 1)
+    model.adc(lanes(0x3FF, 0x100, 0x100, 0x100), True)
+    model.adc(PLAIN, False)
+    model.adc(PLAIN, True)
+    model.adc(PLAIN, False)
+    model.idle(4)
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE | CLIPPED
+    model.axi_reset(3)
+    assert model.read(STATUS)[0] == IDLE | DONE | CLIPPED
+    model.write(RECORD_COUNT, 2)
+    model.write(LENGTH, 1)
+    model.write(CONTROL, 1)
+    assert model.read(STATUS)[0] == SUMMING
+    model.adc(lanes(0x000, 0x100, 0x100, 0x100), True)
+    model.adc(PLAIN, False)
+    model.idle(8)
+    assert model.read(STATUS)[0] == SUMMING | CLIPPED
+    model.core_reset(4)
+    assert model.read(STATUS) == (CLEARING, WORD_MASK, OKAY)
+    model.wait_status(IDLE, 7)
+    assert model.read(STATUS) == (IDLE, WORD_MASK, OKAY)
+    model.regs.clips = WORD_MASK
+    start(model, 1, 1)
+    model.regs.clips = WORD_MASK
+    model.adc(lanes(0x3FF, 0x100, 0x100, 0x100), True)
+    model.adc(PLAIN, False)
+    model.idle(8)
+    # The count wraps to zero and the flag stays.
+    assert model.read(ADC_CLIPS) == (0, WORD_MASK, OKAY)
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE | CLIPPED
+    assert model.expected[-1][3] >> 120 == 0x18
+
+
+def test_records_carry_the_flags_of_their_run():
+    model = ready_model()
+    model.write(MAP_BASE + 4, 10)
+    quiet = 0x200 << 30 | 0x200 << 20 | 0x200 << 10 | 0x200
+    start(model, 3, 1)
+    for _ in range(3):
+        send(model, 2, value=quiet)
+    send(model, 1)
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE
+    assert [scu.unpack_record(tdata)["format"] for _, _, _, tdata in model.expected] == [1]
+    assert model.expected[0][3] >> 120 == 0x10
+
+    model.write(CONTROL, 1)
+    model.wait_status(SUMMING, 7)
+    send(model, 2, value=quiet)
+    send(model, 2, value=quiet ^ 0x200 ^ 0x3FF)
+    model.write(CONTROL, 2)
+    model.wait_status(DONE, DONE)
+    assert model.read(STATUS)[0] == IDLE | DONE | STOPPED | CLIPPED
+    assert model.expected[1][3] >> 120 == 0x1C
 
 
 def test_clip_count_wraps_at_two_to_the_32():
@@ -789,7 +914,7 @@ def load_case(taps, name):
 
 
 VALID_OPS = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F, 0x10,
-             0x11, 0xFF}
+             0x11, 0x12, 0xFF}
 
 
 @pytest.mark.parametrize("taps", TAPS)
@@ -823,7 +948,7 @@ def test_case_framing(taps, name):
     assert peaks, "every case expects records"
     for word in peaks:
         assert (word >> 129) & 0x7 == 0
-        assert (word >> 120) & 0xFF == 0
+        assert (word >> 124) & 0xF == 1
         kind = word >> 144
         assert kind in (0, 1, 2)
         assert kind == 0 or name == "maprace"
@@ -841,16 +966,18 @@ class Replay:
     """Runs a case file edge by edge with the latencies of the RTL and the testbench.
 
     Tick t handles rising edge t, and an access that samples at edge t reads
-    the state after tick t-1. Which edges are AXI edges depends on the seed.
+    the state after tick t-1. The case starts after the testbench's first
+    read, one edge before an AXI edge, so the AXI edges are the odd ones.
     """
 
-    def __init__(self, taps, ops, peaks, seed):
+    def __init__(self, taps, ops, peaks):
         self.taps = taps
         self.ops = ops
         self.peaks = peaks
-        self.rng = random.Random(seed)
-        self.axi_phase = self.rng.randint(0, 1)
+        self.axi_phase = 1
         self.t = 0
+        self.release = None
+        self.last_adc = None
         self.events = []
         self.tready_pattern = (1, 1)
         self.tready_origin = 0
@@ -873,7 +1000,7 @@ class Replay:
     def reset_core(self):
         self.state = CLEARING
         self.clear_end = self.t + 4105
-        self.done = self.no_peaks = self.framing = self.short = self.stopped = 0
+        self.done = self.no_peaks = self.framing = self.short = self.stopped = self.clipped = 0
         self.summed = self.framing_errors = self.ignored = self.truncated = self.peaks_sent = 0
         self.clips = 0
         self.lock = 0
@@ -901,7 +1028,7 @@ class Replay:
 
     def status(self):
         return (self.state | self.short << 3 | self.done << 4 | self.no_peaks << 5 | self.framing << 6
-                | self.stopped << 7 | self.lock << 8)
+                | self.stopped << 7 | self.lock << 8 | self.clipped << 9)
 
     def core_value(self, addr):
         return {STATUS: self.status(), RECORDS_SUMMED: self.summed, FRAMING_ERRORS: self.framing_errors,
@@ -920,6 +1047,7 @@ class Replay:
 
         def action():
             self.clips = (self.clips + clips) & WORD_MASK
+            self.clipped = 1
         if clips:
             self.at(self.t + self.clip_delay, action)
 
@@ -937,7 +1065,7 @@ class Replay:
             self.record_open = False
             self.offset_sum = 0
             self.record_start = None
-            self.done = self.no_peaks = self.framing = self.short = self.stopped = 0
+            self.done = self.no_peaks = self.framing = self.short = self.stopped = self.clipped = 0
             self.summed = self.framing_errors = self.ignored = self.truncated = self.peaks_sent = 0
             self.clips = 0
         elif stop and self.state == SUMMING:
@@ -982,8 +1110,8 @@ class Replay:
                     return
             self.record_open = True
             self.record_start = self.t
-            # Either path to the banks, direct or through the alignment register
-            self.clip_delay = 4 + self.rng.randint(0, 1)
+            # A strobe an even number of edges after the reset's release takes the parity register.
+            self.clip_delay = 4 + int((self.t - self.release) % 2 == 0)
             self.count("summed")
             self.accepted += 1
             self.offset_sum += offset
@@ -999,7 +1127,9 @@ class Replay:
         baselines = [entry[0] for entry in self.map]
         thresholds = [entry[1] for entry in self.map]
         found = scu.readout_peaks(self.spectrum, self.offset_sum, baselines, thresholds, self.taps)
-        self.pending = [(peak.last, tlast, tdata) for peak, (tlast, tdata) in zip(found, scu.stream_records(found))]
+        top = scu.record_top(self.short, self.framing, self.stopped, self.clipped)
+        self.pending = [(peak.last, tlast, tdata)
+                        for peak, (tlast, tdata) in zip(found, scu.stream_records(found, top))]
         self.sent_in_readout = len(self.pending)
         self.spectrum = [0] * BINS
         self.step = 0
@@ -1121,7 +1251,8 @@ class Replay:
         return response
 
     def timed_read(self, addr):
-        self.ticks_to(self.capture_edge(addr))
+        self.captured = self.capture_edge(addr)
+        self.ticks_to(self.captured)
         value = self.axi_read(addr)
         self.ticks(5)
         return value
@@ -1154,6 +1285,7 @@ class Replay:
         began = self.t
         self.reset_from = began + 1
         self.reset_until = began + cycles
+        self.release = began + cycles
         self.core_free_at = began + cycles + 2
         self.ticks((word >> 40) & 0xFF)
         if word >> 34 & 1:
@@ -1202,14 +1334,17 @@ class Replay:
             if opcode == 0x01:
                 for _ in range((word >> 48) & 0xFFFF):
                     self.tick(word & ((1 << 40) - 1), bool(word >> 40 & 1))
+                self.last_adc = self.t - 1
             elif opcode == 0x02:
                 response = self.timed_write(addr, low, (word >> 76) & 0xF)
                 assert response == (word >> 32) & 3, f"write {addr:#x} at {self.t}"
-            elif opcode == 0x03:
+            elif opcode in (0x03, 0x12):
                 value, response = self.timed_read(addr)
                 mask = (word >> 80) & WORD_MASK
                 assert response == (word >> 32) & 3, f"read {addr:#x} response at {self.t}"
                 assert value & mask == low & mask, f"read {addr:#x} gives {value:#x} at {self.t}"
+                if opcode == 0x12:
+                    assert self.captured == self.last_adc + (word >> 112 & 0xFF), f"pinned read at {self.t}"
             elif opcode == 0x04:
                 self.ticks(low)
             elif opcode in (0x05, 0x0E):
@@ -1227,6 +1362,7 @@ class Replay:
             elif opcode == 0x07:
                 self.reset_from = self.t + 1
                 self.reset_until = self.t + low
+                self.release = self.t + low
                 self.core_free_at = self.t + low + 2
                 self.ticks(low)
             elif opcode == 0x08:
@@ -1267,5 +1403,4 @@ class Replay:
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_replays_with_concrete_timing(taps, name):
     ops, peaks = load_case(taps, name)
-    for seed in (1, 2):
-        Replay(taps, ops, peaks, seed * 1000 + taps).run()
+    Replay(taps, ops, peaks).run()

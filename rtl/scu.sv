@@ -71,6 +71,7 @@ module scu #(
   logic         st_framing;
   logic         st_short;
   logic         st_stopped;
+  logic         st_clipped;
   logic         map_lock;
   logic [29:0]  cnt_records_summed;
   logic [31:0]  cnt_framing;
@@ -247,6 +248,7 @@ module scu #(
     .st_framing         (st_framing),
     .st_short           (st_short),
     .st_stopped         (st_stopped),
+    .st_clipped         (st_clipped),
     .cnt_records_summed (cnt_records_summed),
     .cnt_framing        (cnt_framing),
     .cnt_ignored        (cnt_ignored),
@@ -374,6 +376,7 @@ module scu #(
     .cd_area     (cd_area),
     .cd_height   (cd_height),
     .cd_centroid (cd_centroid),
+    .run_flags   ({st_clipped, st_stopped, st_framing, st_short}),
     .pk_tdata    (pk_tdata),
     .pk_tvalid   (pk_tvalid),
     .pk_tlast    (pk_tlast),
@@ -414,6 +417,7 @@ module scu #(
     .st_framing         (st_framing),
     .st_short           (st_short),
     .st_stopped         (st_stopped),
+    .st_clipped         (st_clipped),
     .map_lock           (map_lock),
     .cnt_records_summed (cnt_records_summed),
     .cnt_framing        (cnt_framing),

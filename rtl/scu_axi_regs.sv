@@ -36,6 +36,7 @@ module scu_axi_regs #(
   input  logic        st_framing,
   input  logic        st_short,
   input  logic        st_stopped,
+  input  logic        st_clipped,
   input  logic        map_lock,
   input  logic [29:0] cnt_records_summed,
   input  logic [31:0] cnt_framing,
@@ -332,8 +333,8 @@ module scu_axi_regs #(
     read_error = 1'b0;
     case (s_axi_araddr[11:2])
       WORD_CONTROL: ;
-      WORD_STATUS: read_value[8:0] = {map_lock, st_stopped, st_framing, st_no_peaks, st_done, st_short,
-                                      core_state};
+      WORD_STATUS: read_value[9:0] = {st_clipped, map_lock, st_stopped, st_framing, st_no_peaks, st_done,
+                                      st_short, core_state};
       WORD_RECORD_COUNT: read_value[29:0] = cfg_record_count;
       WORD_LENGTH: read_value[11:0] = cfg_length;
       WORD_OFFSET: read_value[9:0] = cfg_offset;

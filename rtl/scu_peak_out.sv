@@ -16,6 +16,7 @@ module scu_peak_out (
   input  logic [45:0]  cd_area,
   input  logic [31:0]  cd_height,
   input  logic [22:0]  cd_centroid,
+  input  logic [3:0]   run_flags,
   output logic [127:0] pk_tdata,
   output logic         pk_tvalid,
   output logic         pk_tlast,
@@ -27,6 +28,7 @@ module scu_peak_out (
 
   localparam int DEPTH      = 4;
   localparam int STOP_LEVEL = 2;
+  localparam logic [3:0] RECORD_FORMAT = 4'd1;
 
   logic stage_clk;
 
@@ -134,10 +136,11 @@ module scu_peak_out (
   end
 
   // Stream
+  // The run's flags are constant through READOUT, so they go out straight from their registers.
   logic [116:0] head;
 
   assign head     = entries[read_pointer_q];
   assign pk_tlast = head[116];
-  assign pk_tdata = {8'd0, head[115:84], 2'b00, head[83:38], 1'b0, head[37:23], 1'b0, head[22:0]};
+  assign pk_tdata = {RECORD_FORMAT, run_flags, head[115:84], 2'b00, head[83:38], 1'b0, head[37:23], 1'b0, head[22:0]};
 
 endmodule

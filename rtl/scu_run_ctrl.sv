@@ -56,6 +56,7 @@ module scu_run_ctrl (
   output logic        st_framing,
   output logic        st_short,
   output logic        st_stopped,
+  output logic        st_clipped,
   output logic [29:0] cnt_records_summed,
   output logic [31:0] cnt_framing,
   output logic [31:0] cnt_ignored,
@@ -244,6 +245,7 @@ module scu_run_ctrl (
       st_framing <= 1'b0;
       st_short <= 1'b0;
       st_stopped <= 1'b0;
+      st_clipped <= 1'b0;
     end else begin
       if (strobe_summed)
         cnt_records_summed <= cnt_records_summed + 30'd1;
@@ -262,6 +264,8 @@ module scu_run_ctrl (
         st_short <= 1'b1;
       if ((core_state == SUMMING) & stop_cmd)
         st_stopped <= 1'b1;
+      if (acc_clips != 3'd0)
+        st_clipped <= 1'b1;
       if (readout_end) begin
         st_done <= 1'b1;
         st_no_peaks <= (cnt_peaks == 32'd0) & ~peak_sent;

@@ -27,7 +27,17 @@ module scu_tb;
   localparam logic [7:0] OP_RESET_ACCESS = 8'h0F;
   localparam logic [7:0] OP_WRITE_RESET_B = 8'h10;
   localparam logic [7:0] OP_READ_RESET_R = 8'h11;
+  localparam logic [7:0] OP_READ_AT = 8'h12;
   localparam logic [7:0] OP_END = 8'hFF;
+
+  // Record format of the design under test. Releases up to 2.0 send format 0, whose top byte and
+  // STATUS bit 9 are zero, and the cases hold format 1, so the testbench clears both for format 0.
+`ifdef RECORD_FORMAT
+  localparam int RECORD_FORMAT = `RECORD_FORMAT;
+`else
+  localparam int RECORD_FORMAT = 1;
+`endif
+  localparam logic [31:0] STATUS_CLIPPED = 32'h200;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_SMOOTH_TAPS = 12'h028;
@@ -135,6 +145,7 @@ module scu_tb;
 
   // Shared state
   longint cycle;
+  longint last_adc_edge;
   bit checks_armed;
   bit case_finished;
   bit write_channel_busy;
@@ -162,6 +173,7 @@ module scu_tb;
       OP_RESET_ACCESS: return "RESET_ACCESS";
       OP_WRITE_RESET_B: return "WRITE_RESET_B";
       OP_READ_RESET_R: return "READ_RESET_R";
+      OP_READ_AT: return "READ_AT";
       OP_END: return "END";
       default: return "unknown";
     endcase
@@ -179,9 +191,33 @@ module scu_tb;
   endfunction
 
   function automatic string record_text(input logic [128:0] record);
-    return $sformatf("tlast %0d centroid %h width %0d area %h height %h top %h (tdata %h)",
-                     record[128], record[23:0], record[39:24], record[87:40], record[119:88],
-                     record[127:120], record[127:0]);
+    return $sformatf({"tlast %0d centroid %h width %0d area %h height %h format %0d short %b framing %b ",
+                      "stopped %b clipped %b (tdata %h)"},
+                     record[128], record[23:0], record[39:24], record[87:40], record[119:88], record[127:124],
+                     record[120], record[121], record[122], record[123], record[127:0]);
+  endfunction
+
+  // Expectations in the format of the design
+  function automatic logic [128:0] in_format(input logic [128:0] record);
+    if (RECORD_FORMAT == 0)
+      record[127:120] = 8'h00;
+    return record;
+  endfunction
+
+  function automatic bit is_status(input logic [11:0] address);
+    return address[11:2] == ADDR_STATUS[11:2];
+  endfunction
+
+  function automatic logic [31:0] status_in_format(input logic [11:0] address, input logic [31:0] data);
+    if (RECORD_FORMAT == 0 && is_status(address))
+      data = data & ~STATUS_CLIPPED;
+    return data;
+  endfunction
+
+  function automatic logic [31:0] mask_in_format(input logic [11:0] address, input logic [31:0] mask);
+    if (RECORD_FORMAT == 0 && is_status(address))
+      mask = mask | STATUS_CLIPPED;
+    return mask;
   endfunction
 
   // Clocks
@@ -290,10 +326,10 @@ module scu_tb;
                        records_received - received.size() + 1, received_cycle[0], record_text(received[0])));
       if (condition(peaks[next_peak]) == CONDITION_UNKNOWN)
         return;
-      if (received[0] !== peaks[next_peak][128:0])
+      if (received[0] !== in_format(peaks[next_peak][128:0]))
         fail($sformatf("record %0d (peaks entry %0d) at cycle %0d\n  expected %s\n  actual   %s",
                        records_received - received.size() + 1, next_peak, received_cycle[0],
-                       record_text(peaks[next_peak][128:0]), record_text(received[0])));
+                       record_text(in_format(peaks[next_peak][128:0])), record_text(received[0])));
       next_peak++;
       void'(received.pop_front());
       void'(received_cycle.pop_front());
@@ -321,9 +357,12 @@ module scu_tb;
   // the one that sees it high again. The edges before are not judged, because the registered reset
   // acts only on the edge after rst_n is seen low, and a record offered while rst_n is low is
   // ignored because the receiver shares rst_n.
+  // A record offered without pk_tready must be offered unchanged on the next edge, all 128 bits with
+  // the run's flags among them, in every run and whatever the case holds.
   logic [1:0] rst_history;
   bit stream_stalled;
   logic [128:0] stalled_record;
+  longint stalled_edges;
 
   always @(posedge clk) begin
     cycle++;
@@ -340,6 +379,7 @@ module scu_tb;
       if (pk_tvalid && !rst_history[1])
         fail("pk_tvalid is high while the core is in reset or in the cycle after");
       if (stream_stalled && rst_n) begin
+        stalled_edges++;
         if (!pk_tvalid)
           fail($sformatf("pk_tvalid dropped before its handshake, record held: %s", record_text(stalled_record)));
         if ({pk_tlast, pk_tdata} !== stalled_record)
@@ -552,6 +592,7 @@ module scu_tb;
   // released + 2 on, so its handshake lands at released + 4 or + 5. Any other access ends inside the reset.
   task automatic reset_access(input logic [127:0] op);
     logic [31:0] data;
+    logic [31:0] expected;
     logic [1:0] response;
     longint handshake;
     longint answered;
@@ -576,9 +617,10 @@ module scu_tb;
       end
     join
 
-    if (response !== op[33:32] || data !== op[31:0])
+    expected = op[34] ? status_in_format(op[75:64], op[31:0]) : op[31:0];
+    if (response !== op[33:32] || data !== expected)
       fail($sformatf("%s of %h in a core reset: expected %h with response %b, got %h with %b",
-                     op[34] ? "read" : "write", op[75:64], op[31:0], op[33:32], data, response));
+                     op[34] ? "read" : "write", op[75:64], expected, op[33:32], data, response));
     if (op[35] && (handshake < released + 4 || handshake > released + 5))
       fail($sformatf("access to %h in a core reset taken at cycle %0d, rst_n sampled high again at %0d",
                      op[75:64], handshake, released));
@@ -649,9 +691,9 @@ module scu_tb;
       if (waited > AXI_TIMEOUT)
         fail($sformatf("no read response for %h after %0d AXI cycles", op[75:64], AXI_TIMEOUT));
     end while (s_axi_rvalid !== 1'b1);
-    if (s_axi_rresp !== op[33:32] || s_axi_rdata !== op[31:0])
+    if (s_axi_rresp !== op[33:32] || s_axi_rdata !== status_in_format(op[75:64], op[31:0]))
       fail($sformatf("read of %h waiting for rready: expected %h with response %b, got %h with %b",
-                     op[75:64], op[31:0], op[33:32], s_axi_rdata, s_axi_rresp));
+                     op[75:64], status_in_format(op[75:64], op[31:0]), op[33:32], s_axi_rdata, s_axi_rresp));
 
     @(negedge clk);
     axi_rst_n = 0;
@@ -712,6 +754,7 @@ module scu_tb;
     longint start;
 
     start = cycle;
+    value = status_in_format(ADDR_STATUS, value);
     forever begin
       axi_read(ADDR_STATUS, data, response, handshake);
       if (response !== RESP_OKAY)
@@ -726,6 +769,8 @@ module scu_tb;
 
   task automatic run_op(input logic [127:0] op);
     logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
     logic [1:0] response;
     longint handshake;
     longint start;
@@ -737,6 +782,7 @@ module scu_tb;
         adc_data = op[39:0];
         adc_start = op[40];
         repeat (op[63:48]) @(negedge clk);
+        last_adc_edge = cycle;
       end
 
       OP_TREADY: begin
@@ -765,11 +811,17 @@ module scu_tb;
                              op[31:0], op[75:64], op[79:76], op[33:32], response));
           end
 
-          OP_READ: begin
+          OP_READ, OP_READ_AT: begin
+            expected = status_in_format(op[75:64], op[31:0]);
+            mask = mask_in_format(op[75:64], op[111:80]);
             axi_read(op[75:64], data, response, handshake);
-            if (response !== op[33:32] || (data & op[111:80]) !== (op[31:0] & op[111:80]))
+            if (response !== op[33:32] || (data & mask) !== (expected & mask))
               fail($sformatf("read of %h: expected data %h under mask %h with response %b, got %h with %b",
-                             op[75:64], op[31:0], op[111:80], op[33:32], data, response));
+                             op[75:64], expected, mask, op[33:32], data, response));
+            // The slave samples on the edge that raises arready, one AXI cycle before the handshake.
+            if (op[127:120] == OP_READ_AT && handshake - 2 != last_adc_edge + longint'(op[119:112]))
+              fail($sformatf("pinned read of %h sampled at clk edge %0d, %0d after the last ADC cycle, not %0d",
+                             op[75:64], handshake - 2, handshake - 2 - last_adc_edge, op[119:112]));
           end
 
           OP_IDLE: repeat (op[31:0]) @(negedge clk);
@@ -846,8 +898,8 @@ module scu_tb;
     refused = 0;
     for (int i = 0; i < race_writes; i++)
       refused += int'(race_response[i] == RESP_SLVERR);
-    $display("records %0d, map-race writes %0d (%0d refused), clk cycles %0d", records_received, race_writes,
-             refused, cycle);
+    $display("records %0d, map-race writes %0d (%0d refused), stalled edges %0d, clk cycles %0d, format %0d",
+             records_received, race_writes, refused, stalled_edges, cycle, RECORD_FORMAT);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -877,7 +929,8 @@ module scu_tb;
       fail($sformatf("%s: bad record count %h", peaks_file, peaks[0]));
     op_count = int'(ops[0][31:0]);
     peak_count = int'(peaks[0][31:0]);
-    $display("test %s: SMOOTH_TAPS %0d, %0d ops, %0d expected records", test_name, smooth_taps, op_count, peak_count);
+    $display("test %s: SMOOTH_TAPS %0d, record format %0d, %0d ops, %0d expected records", test_name, smooth_taps,
+             RECORD_FORMAT, op_count, peak_count);
   endtask
 
   // Sequencer
@@ -920,6 +973,8 @@ module scu_tb;
     rst_n_edges = '0;
     stream_stalled = 0;
     stalled_record = '0;
+    stalled_edges = 0;
+    last_adc_edge = -1;
     axi_rst_n_before = 0;
     write_address_seen = 0;
     write_data_seen = 0;
@@ -927,6 +982,8 @@ module scu_tb;
     test_name = "";
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=<case> given");
+    if (RECORD_FORMAT != 0 && RECORD_FORMAT != 1)
+      fail($sformatf("record format %0d, the testbench knows 0 and 1", RECORD_FORMAT));
 
     // Initial reset of both domains
     // Checks start once the registered resets have acted, because gate-level runs start from random state.
