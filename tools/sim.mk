@@ -64,8 +64,10 @@ bench-one:
 	@test -n "$(TEST)" || { echo "bench-one needs TEST=<case>"; exit 1; }
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix bench-,$(BENCH_SIMS)) TEST="$(TEST)"
 
-# Four-state run from an unknown start, in Poppy only
-XCHECK_SOURCES = -f rtl/files.f $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v) tb/scu_xcheck_tb.sv
+# Four-state run from an unknown start, in Poppy only. The release 1.2 configuration points it at
+# the copy of that release's RTL.
+XCHECK_RTL_LIST ?= rtl/files.f
+XCHECK_SOURCES = -f $(XCHECK_RTL_LIST) $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v) tb/scu_xcheck_tb.sv
 XCHECK_LOG = $(SIM_DIR)/xcheck/xcheck.log
 
 .PHONY: xcheck
