@@ -1,33 +1,55 @@
 {
   "top": "scu",
   "files": [
-    "rtl/scu_clock_gate.sv",
-    "rtl/scu_spectrum_ram.sv",
-    "rtl/scu_noise_map_ram.sv",
-    "rtl/scu_raw_pipe.sv",
-    "rtl/scu_adc_in.sv",
-    "rtl/scu_bank_pair.sv",
-    "rtl/scu_run_ctrl.sv",
-    "rtl/scu_baseline.sv",
-    "rtl/scu_smooth.sv",
-    "rtl/scu_peak_detect.sv",
-    "rtl/scu_centroid_div.sv",
-    "rtl/scu_peak_out.sv",
-    "rtl/scu_axi_regs.sv",
-    "rtl/scu.sv"
+    "build/rtl20/scu_clock_gate.sv",
+    "build/rtl20/scu_spectrum_ram.sv",
+    "build/rtl20/scu_noise_map_ram.sv",
+    "build/rtl20/scu_raw_pipe.sv",
+    "build/rtl20/scu_adc_in.sv",
+    "build/rtl20/scu_bank_pair.sv",
+    "build/rtl20/scu_run_ctrl.sv",
+    "build/rtl20/scu_baseline.sv",
+    "build/rtl20/scu_smooth.sv",
+    "build/rtl20/scu_peak_detect.sv",
+    "build/rtl20/scu_centroid_div.sv",
+    "build/rtl20/scu_peak_out.sv",
+    "build/rtl20/scu_axi_regs.sv",
+    "build/rtl20/scu.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "scu_tb",
-    "files": ["tb/scu_tb.sv"],
+    "files": [
+      "tb/scu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -43,13 +65,30 @@
       "+test=registers",
       "+test=shortrec",
       "+test=tailstall"
-    ]
+    ],
+    "defines": {
+      "RECORD_FORMAT": "0"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/scu_model.py",
-  "macros": ["fakeram7_2048x39", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/scu_func.sdc"]},
-  "goal": {"figure": "bench_readout_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/scu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_readout_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

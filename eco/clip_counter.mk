@@ -2,8 +2,9 @@
 # 1.1 layout, its GDS, views and own checks
 
 # Base
-# The 1.0 layout and the release 1.1 ECO are built from the RTL of release 1.1, which is the head's
-# RTL with eco/base_rtl.patch applied, in a folder of their own.
+# The 1.0 layout and the release 1.1 ECO are built from the RTL of release 1.1, which is the RTL of
+# release 1.2 with eco/base_rtl.patch applied, in a folder of their own. The RTL of 1.2 is the
+# head's with eco/rtl20.patch applied.
 BASE_BUILD = build/base
 BASE_RTL = $(BASE_BUILD)/rtl
 BASE_RESULTS = $(BASE_BUILD)/$(BLOCK)
@@ -32,6 +33,7 @@ base-rtl:
 	@rm -rf $(BASE_BUILD)/rtl.new
 	@mkdir -p $(BASE_BUILD)
 	@cp -r rtl $(BASE_BUILD)/rtl.new
+	@patch --quiet -d $(BASE_BUILD)/rtl.new -p2 < eco/rtl20.patch
 	@patch --quiet -d $(BASE_BUILD)/rtl.new -p2 < eco/base_rtl.patch
 	@sed -i 's|^rtl/|$(BASE_RTL)/|' $(BASE_BUILD)/rtl.new/files.f
 	@if diff -rq $(BASE_BUILD)/rtl.new $(BASE_RTL) > /dev/null 2>&1; then rm -rf $(BASE_BUILD)/rtl.new; \
