@@ -22,7 +22,11 @@ export BLOCK SMOOTH_TAPS THREADS PLATFORM_DIR MACROS SDC_SET GRADE_SETTINGS
 
 include tools/tools.mk
 
-RTL_LIST = rtl/files.f
+# RTL
+# The head's RTL is that of release 2.1. Releases 1.0 to 2.0 and the 800 MHz flow read a copy that
+# eco/rtl20.patch gives back to the RTL of releases 1.2 and 2.0, which are the same.
+RTL20 = build/rtl20
+RTL_LIST = $(RTL20)/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^\s*+' | xargs)
 # The views' constraints are read by the views stage alone, so they stay out of the layout's checksums.
 CONSTRAINTS = constraints/$(SDC_SET)_func.sdc constraints/scu_io.sdc constraints/$(SDC_SET)_shift.sdc
@@ -70,7 +74,7 @@ STAMP_gds = $(RESULTS)/final.def $(LAYOUT_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLay
 STAMP_picture = $(RESULTS)/detail_place.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_routed_picture = $(RESULTS)/final.def flow/lib/picture.tcl $(FLOW_SETUP)
 STAMP_views = $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef $(FLOW_SETUP) flow/lib/views.tcl \
-    constraints/$(SDC_SET)_views.sdc
+    constraints/$(SDC_SET)_views.sdc $(wildcard constraints/$(SDC_SET)_views_shift.sdc)
 SETTINGS_layout = $(ROUTER_VERSION) $(PLATFORM_DIR)
 
 $(RESULTS)/%.sum: FORCE
@@ -78,6 +82,7 @@ $(RESULTS)/%.sum: FORCE
 	@{ sha256sum $(STAMP_$(notdir $*)); echo "$(or $(SETTINGS_$(notdir $*)),$(SETTINGS_layout))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(RESULTS)/synth.sum: $(if $(filter $(RTL20)/%,$(RTL_LIST)),rtl20)
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v
 $(RESULTS)/grid.sum: $(RESULTS)/floorplan.odb
 $(RESULTS)/global_place.sum: $(RESULTS)/grid.odb
@@ -90,6 +95,18 @@ $(RESULTS)/final.sum: $(RESULTS)/eco.odb
 $(RESULTS)/extract.sum $(RESULTS)/gds.sum $(RESULTS)/routed_picture.sum: $(RESULTS)/final.odb
 $(RESULTS)/picture.sum: $(RESULTS)/detail_place.odb
 $(VIEWS)/views.sum: $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef
+
+# The copy is rewritten only where its content changes, so the builds that read it keep their
+# checksums.
+.PHONY: rtl20
+rtl20:
+	@rm -rf $(RTL20).new
+	@mkdir -p $(dir $(RTL20))
+	@cp -r rtl $(RTL20).new
+	@patch --quiet -d $(RTL20).new -p2 < eco/rtl20.patch
+	@sed -i 's|^rtl/|$(RTL20)/|' $(RTL20).new/files.f
+	@if diff -rq $(RTL20).new $(RTL20) > /dev/null 2>&1; then rm -rf $(RTL20).new; \
+	    else rm -rf $(RTL20) && mv $(RTL20).new $(RTL20); fi
 
 # Synthesis
 $(RESULTS)/synth.v: $(RESULTS)/synth.sum
@@ -236,6 +253,7 @@ include tools/checks.mk
 include eco/eco.mk
 include eco/clip_counter.mk
 include grade900.mk
+include eco/flags.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture

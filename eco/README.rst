@@ -1,17 +1,20 @@
 ECOs on the released layouts
 ============================
 
-Two releases were made as ECOs on a routed layout. Release 1.1 added delay cells for 50 ps
-between the clock pins, and release 1.2 adds the clipped-sample counter and spare cells. Each
-starts from the layout of the release before it, rebuilt by make and checked against its
-checksum.
+Three releases were made as ECOs on a routed layout. Release 1.1 added delay cells for 50 ps
+between the clock pins, release 1.2 added the clipped-sample counter and spare cells, and release
+2.1 puts the run-quality flags into the 900 MHz grade's layout in metal alone. Each starts from
+the layout of the release before it, rebuilt by make and checked against its checksum.
 
 The base
 --------
 
-At the head, ``rtl/`` holds the release 1.2 RTL. The 1.0 layout, on which both ECOs stand, is
-built from the RTL of release 1.1, which ``base_rtl.patch`` gives back: ``make base-rtl`` copies
-``rtl/`` to ``build/base/rtl`` and applies the patch, which takes the 1.2 change out again. ``make
+At the head, ``rtl/`` holds the release 2.1 RTL. ``rtl20.patch`` gives back the RTL of releases
+1.2 and 2.0, which are the same: ``make rtl20`` copies ``rtl/`` to ``build/rtl20`` and applies it,
+and the 800 MHz flow, the 1.2 ECO and the 900 MHz grade's 2.0 flow read that copy. The 1.0 layout,
+on which the first two ECOs stand, is built from the RTL of release 1.1, which ``base_rtl.patch``
+then gives back: ``make base-rtl`` copies ``rtl/`` to ``build/base/rtl`` and applies both patches,
+which take the 2.1 and the 1.2 changes out again. ``make
 base-layout`` then runs the unchanged 1.0 flow on that copy into ``build/base/scu``, the release 1.1
 ECO on it into ``build/base/eco/scu``, and checks the 1.1 layout's ``final.def`` against
 ``base.sha256`` (the checksum of the signed-off 1.1 layout). We keep the old RTL as a patch rather
@@ -156,9 +159,9 @@ and the 1.2 ECO reads the head's synthesized netlist (``build/flow/scu/synth.v``
 cones by structure in it, so a change to either would move the 1.0 layout and the 1.2 ECO with
 it. We keep them apart as follows.
 
-- The grade needed no RTL change (run g900-01), so ``rtl/`` is still release 1.2's RTL and there is
-  no patch from the grade back to 1.2. A later change of the grade's RTL would need one, applied
-  to a copy that the 1.0, 1.1 and 1.2 builds read, as ``base_rtl.patch`` does for 1.1.
+- The grade needed no RTL change (run g900-01), so release 2.0 has the RTL of release 1.2. Release
+  2.1 changes it, and ``rtl20.patch`` gives it back to the copy that the 1.0, 1.1, 1.2 and 2.0
+  builds read.
 - The grade has its own constraint set (``constraints/scu_900_func.sdc``, ``scu_900_shift.sdc``
   and ``scu_900_views.sdc``), which the 800 MHz builds never read. ``SDC_SET`` picks the set and
   takes it into the stages' checksums.
@@ -176,3 +179,85 @@ exactly as the 1.2 layout has it. ``make pin-table`` writes ``flow/scu/pins_rele
 the 1.2 ``final.def`` with ``flow/lib/pin_table.tcl``, and the file is committed so that the grade
 builds without the 1.2 layout. Sign-off's frozen table of ``signoff/scu_900.toml`` compares the
 grade's ports, pins, pin order and outline with the 1.2 layout that make rebuilds.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 sends the run's STATUS flags in the top byte of every peak record and adds
+STATUS.CLIPPED (specification, section Run-quality flags). It is a metal-only ECO of the 2.0
+layout: no cell is added, removed, moved or resized, the new logic is built from the spare
+clusters that the 2.0 flow placed, and the masks from V5 up are those of 2.0. The 800 MHz grade
+stays at release 1.2, whose spare flops have no clock and sit on no chain.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make eco21-synth`` synthesizes the head's RTL with the grade's constraints into
+``build/scu21/scu/synth.v``, the netlist that sign-off's equivalence holds the ECO to. ``make
+g900-layout`` rebuilds the 2.0 layout and checks its ``final.def`` against ``eco20.sha256``. ``make
+eco21-layout`` then runs four steps into ``build/eco21/scu`` and checks the result against
+``eco21.sha256``:
+
+``flags_edit.tcl``
+  rewires the cells that ``flags_settings.tcl`` lists, one line a pin, on the 2.0 database. It
+  stops if a named spare is not the cell that its cluster holds at that index, if its output is
+  taken already, or if any cell is added, removed, moved, turned or resized. The nets whose pins
+  changed lose their wires, and the spares used and those left are written to
+  ``reports/spares.rpt``.
+
+``flags_route.tcl``
+  routes the changed nets in a scratch session read from the edited DEF. The router moves the
+  wires of neighbouring nets of any type except special nets, so each of the other 34,974 nets
+  becomes special there, with its wires and vias copied as special shapes. The changed nets are
+  routed on M2 to M5 only.
+
+``flags_splice.py``
+  takes the changed nets' wires from the scratch DEF into the edited DEF, whose every other line
+  stays as it is.
+
+``flags_final.tcl``
+  reads the spliced DEF back, checks that every net with two or more pins has wires, and writes the
+  2.1 database and ``final.def``.
+
+Two nets that gain a load, bits 0 and 1 of the clip increment, run on M6 in 2.0. The router
+redraws a net whole once it gains a pin, which would have changed V5 and M6. These two keep their
+wires instead: in the scratch session each new pin and an old load pin next to it form a net of
+their own (a branch), and the splice adds the branch's wires to the net's old ones. The router
+sees the branch and the held net meet on the old pin as a short and, there, a minimum area of the
+held wire alone. The route step accepts only those, at the named pin and of those two nets, and
+stops on any other violation. Sign-off's routing and drc checks then judge the joined layout.
+
+The mapping
+~~~~~~~~~~~
+
+CLIPPED is cluster ``spare_2``, beside the run controller. Its scan flop is twelfth on chain 6 and on a leaf
+of ``clk`` already, so only its D input changes. The flop has QN alone, so the next state is built
+from the inverted forms that the layout has: NAND2 gives ``acc0 | acc1`` from the clip
+increment's QN nets, NOR2 adds ``acc2``, AOI21 (B on the tie) sets from the increment or holds,
+and AO22 (B1 and B2 on the tie) clears with the inverted clear of the STATUS bits. An inverter
+gives the true value. STATUS bit 9 is cluster ``spare_3`` by the read multiplexer: a NAND2
+rebuilds the STATUS select from the two halves of the word decode (the decoded net itself climbs
+to M6), and an OAI21 and an inverter put the new term ahead of the inverter that drives the hold
+buffers of ``rdata`` bit 9, so the term passes through those buffers. SHORT's and FRAMING's true
+values come from spare inverters beside their registers, and STOPPED's from the inverter that the
+layout has. Each flag reaches its east pin through one spare ``BUFx2`` in the strip.
+
+The plan expected no port buffers on ``pk_tdata[127:120]``, which are constant in 2.0. The 2.0
+layout has one ``BUFx2`` on each, driven by tie cells, so those buffers are the last stage of the
+four flag pins and no spare buffer is spent there. FORMAT is a spare inverter on the tie cell that
+held ``pk_tdata[120]`` low, which would otherwise drive nothing and count as removed.
+
+Checks of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/scu_900.toml`` is the release 2.1 configuration. Its frozen table holds the 2.1 layout
+to the 2.0 layout's base layers (cells and fill), ports, pins, pin order, outline and clock tree,
+and to its wires and vias on V5 and every layer above. Goals keep ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and record ``nets_rerouted``. ``make
+eco21-checks`` runs the grade's own checks on the 2.1 layout, and ``make eco21-crossing`` the
+crossing report and pin-skew run, with the 2.1 layout as the ECO layout. ``make eco21-picture``
+draws the layout with the used spares in red and the changed nets' wires in orange.
+
+The 1.2 configuration, ``signoff/scu.toml``, reads the RTL copy in ``build/rtl20``, so its faults
+are the head's patches with their paths moved there (``make release12-faults`` writes
+``tests/faults/release12/``), and its testbench runs with ``RECORD_FORMAT`` 0.

@@ -31,11 +31,16 @@ read_spef $results/$top.spef
 
 # Constraints
 # The shift mode's constraints are written as they read on this layout, and set_mode then starts
-# the functional mode empty for the timing model.
+# the functional mode empty for the timing model. A constraint set may give the views a shift mode
+# of their own, as it gives them a functional one.
 source flow/lib/flow_checks.tcl
 set ::clock_tree_built 1
+set views_shift constraints/${sdc_set}_views_shift.sdc
+if {![file exists $views_shift]} {
+    set views_shift $sdc_shift
+}
 if {$corner eq "SS"} {
-    read_constraints_strictly $sdc_shift
+    read_constraints_strictly $views_shift
     write_sdc $views/${top}_shift.sdc
     set_mode func
 }
