@@ -681,9 +681,10 @@ chain and the tree stay as they are. Where QN is taken for logic, the chain stil
 
 ``make g900-views`` builds the grade's hand-off views into ``build/scu900/scu/views/``, with the
 same contents as section Hand-off views. Their functional SDC leaves out the 50 ps allowance, as
-the release 1.2 views do, and their scan shift SDC keeps it. ``make g900-checks`` reads them back,
-times them at a parent against the routed netlist at SS, TT and FF (all seven port groups meet
-setup and hold, the models at most 0.2 ps from the netlist) and matches the LEF's pins to the GDS.
+the release 1.2 views do, and the 2.0 views' scan shift SDC keeps it. ``make g900-checks`` reads
+them back, times them at a parent against the routed netlist at SS, TT and FF (all seven port
+groups meet setup and hold, the models at most 0.2 ps from the netlist) and matches the LEF's pins
+to the GDS.
 
 Release 2.1
 ===========
@@ -731,5 +732,11 @@ for that run without a register access.
 
 Bits 123:120 are constant in release 2.0 and switch in 2.1, so the chip times
 them with the 2.1 timing models, against the same 550 ps output budget as the
-rest of the stream. The flags change only while no record is on offer, so the
+rest of the stream. ``make eco21-views`` builds the 2.1 views into
+``build/eco21/scu/views/`` with the contents of section Hand-off views. Both of
+their SDC files, functional and scan shift, leave out the 50 ps between the
+clock pins, because a parent that times the block flat has the real skew in its
+own clock arrivals; the 2.0 shift SDC kept it. ``make eco21-checks`` reads the
+views back, times them at a parent against the routed netlist (the models
+within 0.2 ps at SS, TT and FF) and matches the LEF's pins to the GDS. The flags change only while no record is on offer, so the
 receiver takes the top byte at a transfer, like the rest of the record.

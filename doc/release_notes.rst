@@ -2,6 +2,91 @@
 Hessite-SCU release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 is the 900 MHz grade with the run's quality flags in every peak record. The top byte of
+``pk_tdata``, which earlier releases send as zero, carries FORMAT 1 in bits 127:124 and STATUS's
+SHORT, FRAMING, STOPPED and CLIPPED of the run in bits 120 to 123, and STATUS gains bit 9,
+CLIPPED. Bits 119:0, the registers otherwise, the ports, pins, outline, clocks and constraints are
+those of release 2.0, so a chip takes 2.1 on the same site, and its stream receiver reads the new
+byte. The 800 MHz grade stays at release 1.2 and sends FORMAT 0.
+
+What changed
+------------
+
+* RTL: the CLIPPED register in the run controller, STATUS bit 9 and the record's top byte, straight
+  from the flag registers, which cannot change while a spectrum's records leave.
+* Layout: a metal-only ECO of the 2.0 layout. 17 spare cells in seven of the 36 clusters take the
+  new logic (CLIPPED's flop and next state, the STATUS term, the flags' true values and one
+  repeater a flag), and the port buffers that 2.0 drove from tie cells take the flags and FORMAT.
+  36 nets are routed again on M2 to M5, every other wire stays, and the masks from V5 up are those
+  of 2.0.
+* Verification: the model and bench check every record's flags and the landing edge of CLIPPED
+  and ADC_CLIPS, and a proof covers the counter's top bits and wrap and the flag's stickiness.
+* Views: the shift-mode SDC of the views leaves out the 50 ps between the clock pins, as the
+  functional one does.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup at SS, hold at FF
+     - +32.8 ps, +8.0 ps
+     - +32.7 ps, +8.0 ps
+   * - flag pins, setup at SS
+     - constant
+     - at least +146.5 ps
+   * - crossings with the pins 50 ps apart (hold at FF, setup at SS)
+     - +22.8 ps, +254.0 ps
+     - +22.7 ps, +253.9 ps (STATUS bit 9: +43.6 ps of hold)
+   * - cells added, removed, moved, resized; nets routed again
+     - new layout
+     - 0, 0, 0, 0; 36
+   * - changes on V5 and above against 2.0
+     - new layout
+     - none
+   * - power at TT, static drop VDD and VSS
+     - 60.38 mW, 1.53%, 1.58%
+     - 60.38 mW, 1.53%, 1.58%
+   * - spare cells left
+     - 324 gates and flops, 36 ties
+     - 307 of the 324 gates and flops (the 36 ties aside)
+
+The 2.0 figures are from signoff-19 and the 2.1 figures from signoff-22 (eco21-01 for the flag
+pins). Power and drop rest on typical-only macro views and are estimates.
+
+How it is built
+---------------
+
+The release is the commit that the README names as release 2.1. ``make signoff`` from a clean
+checkout of it rebuilds 1.0, 1.1, 1.2 and 2.0 to their checksums, signs off release 1.2 with
+``signoff/scu.toml``, then runs the ECO on the 2.0 layout into ``build/eco21`` and signs off 2.1
+with ``signoff/scu_900.toml``, with the own checks, the crossing report, the pin-skew run and the
+power breakdown of each (ECOs on the released layouts, section Release 2.1 ECO). Both
+configurations gave SIGNOFF PASS in that run, and release 2.1 passed the release bars
+(signoff-23, signoff-24).
+
+What stays open
+---------------
+
+* Sign-off's DRC runs its deck on a sample of the windows. Three draws together covered 246 of
+  the 672 windows and 88% of the changed nets' wire, with every spare cell used and both branch
+  taps (drc-21), not all of it.
+* The map_lock mutant survives: its stuck enable shows at no port, which the proof of the
+  run controller shows.
+* The project's own equivalence tool gave no answer on the ECO's netlist; sign-off's equivalence
+  and RTL checks prove it.
+* FRAMING never shows alone in a record, because the strobe that makes a framing error always
+  cuts the open record short and sets SHORT too.
+* The open points of release 2.0 hold for 2.1, except the views' shift SDC.
+
 Release 2.0
 ===========
 

@@ -1478,7 +1478,36 @@ STATUS.CLIPPED.
 Results of the change
 ---------------------
 
-The figures of the change, namely the spare cells used, setup and hold at the
-four pins and on the STATUS crossing, the frozen table against the 2.0 layout
-and the sign-off result, come from the ECO's run records and its sign-off run.
-They are given here once the 2.1 layout has been signed off.
+The ECO uses 17 of the 360 spare cells, in seven clusters, and routes 36 nets again
+on M2 to M5 (runs eco21-01 and signoff-22). Sign-off's frozen table shows no
+change of cells, fill, pins, outline or clock tree, and none on V5 or any layer
+above it, against the 2.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup at SS, hold at FF (ps)
+     - +32.8, +8.0
+     - +32.7, +8.0
+   * - ``pk_tdata[123:120]`` setup at SS (ps)
+     - constant
+     - +146.5 to +203.7
+   * - STATUS bit 9 hold at FF, pins 50 ps apart (ps)
+     - constant
+     - +43.6
+   * - crossings with the pins 50 ps apart, hold at FF and setup at SS (ps)
+     - +22.8, +254.0
+     - +22.7, +253.9
+   * - worst slew of the new nets at SS (ps, limit 320)
+     - none
+     - 236
+   * - power at TT, static drop VDD and VSS
+     - 60.38 mW, 1.53%, 1.58%
+     - 60.38 mW, 1.53%, 1.58%
+
+The 2.0 figures are from signoff-19. Power and drop rest on typical-only macro
+views and are estimates.

@@ -230,17 +230,19 @@ stops on any other violation. Sign-off's routing and drc checks then judge the j
 The mapping
 ~~~~~~~~~~~
 
-CLIPPED is cluster ``spare_2``, beside the run controller. Its scan flop is twelfth on chain 6 and on a leaf
-of ``clk`` already, so only its D input changes. The flop has QN alone, so the next state is built
-from the inverted forms that the layout has: NAND2 gives ``acc0 | acc1`` from the clip
-increment's QN nets, NOR2 adds ``acc2``, AOI21 (B on the tie) sets from the increment or holds,
-and AO22 (B1 and B2 on the tie) clears with the inverted clear of the STATUS bits. An inverter
-gives the true value. STATUS bit 9 is cluster ``spare_3`` by the read multiplexer: a NAND2
-rebuilds the STATUS select from the two halves of the word decode (the decoded net itself climbs
-to M6), and an OAI21 and an inverter put the new term ahead of the inverter that drives the hold
-buffers of ``rdata`` bit 9, so the term passes through those buffers. SHORT's and FRAMING's true
-values come from spare inverters beside their registers, and STOPPED's from the inverter that the
-layout has. Each flag reaches its east pin through one spare ``BUFx2`` in the strip.
+CLIPPED is cluster ``spare_2``, beside the run controller. Its scan flop is twelfth on chain 6 and
+on a leaf of ``clk`` already, so only its D input changes. The flop has QN alone, so the next state
+is built from the inverted forms that the layout has: NAND2 gives ``acc0 | acc1`` from the clip
+increment's QN nets, NOR2 adds ``acc2``, AOI21 (B on the tie) sets from the increment or holds, and
+AO22 (B1 and B2 on the tie) clears with the inverted clear of the STATUS bits. An inverter gives
+the true value. STATUS bit 9 is cluster ``spare_3`` by the read multiplexer: a NAND2 rebuilds the
+STATUS select from the two halves of the word decode (the decoded net itself climbs to M6), and an
+OAI21 and an inverter put the new term ahead of the inverter that drives the hold buffers of
+``rdata`` bit 9, so the term passes through those buffers. SHORT's and FRAMING's true values come
+from spare inverters beside their registers, and STOPPED's from the inverter that the layout has.
+Each flag reaches its east pin through one spare ``BUFx2`` in the strip, and CLIPPED's own
+cluster's ``BUFx2`` drives its 150 um run to that repeater, which an inverter alone drove past the
+slew limit (run eco21-01).
 
 The plan expected no port buffers on ``pk_tdata[127:120]``, which are constant in 2.0. The 2.0
 layout has one ``BUFx2`` on each, driven by tie cells, so those buffers are the last stage of the

@@ -138,6 +138,13 @@ but for CLIPPED's added buffer: ``pk_tdata[123:120]`` +128.3 to +175.0 ps, ``spa
 +54.5 ps, ``rdata_q[9]/D`` +43.6 ps with the 58 ps of inter-clock hold uncertainty. Sign-off's
 figures of the third mapping are in signoff-22.
 
+Own checks of the third mapping (``make eco21-checks``): the floorplan check of the grade's
+placement (all nine pass), scan shift of the 16 chains with the CLIPPED flop at position 12 of
+chain 6 (all shift back), SLVT share 8.7% and the raw bus, the loop report (loop +62.4 ps at SS
+and +28.7 ps at FF, as in 2.0), the views' read-back, parent timing (within 0.2 ps of the
+netlist at SS, TT and FF) and the LEF pins: all pass. The views' shift SDC now carries 8 ps of
+inter-clock hold uncertainty, as the functional one does.
+
 Not done here
 -------------
 

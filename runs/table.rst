@@ -365,3 +365,43 @@ and fillers.
      - 0
      - 0
      - 32,299 cells (52.8%)
+   * - `eco21-01 <eco21-01.rst>`_
+     - release 2.1 metal-only ECO of the 2.0 layout, three mappings: the last with 17 spares, 36 nets on M2 to M5, V5 and up held
+     - +32.3
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 32,299 cells (2.0's), 0 added
+   * - `signoff-22 <signoff-22.rst>`_
+     - sign-off of release 2.1 with --record, SIGNOFF PASS, frozen table against 2.0
+     - +32.7
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 32,299 cells (52.8%)
+   * - `drc-21 <drc-21.rst>`_
+     - two more draws of sign-off's DRC windows on the 2.1 layout; with signoff-22's, 246 of 672 windows and 88% of the changed wire
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `signoff-23 <signoff-23.rst>`_
+     - make signoff from a clean checkout of ``c63572e``: 1.0, 1.1, 1.2, 2.0 and 2.1 to their checksums, SIGNOFF PASS of release 1.2 and of release 2.1, with the record check
+     - +35.7 (1.2), +32.7 (2.1)
+     - 0
+     - +3.2, +8.0 (FF)
+     - n/a
+     - 0
+     - 32,640 and 32,299 cells
+   * - `signoff-24 <signoff-24.rst>`_
+     - release run of 2.1 on the build of signoff-22 from a checkout of ``c63572e``, SIGNOFF PASS
+     - +32.7
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 32,299 cells (52.8%)

@@ -11,64 +11,73 @@ record (centroid, area, height, width) per peak on an AXI4-Stream master. Softwa
 up each run and the noise map over AXI4-Lite. The block is flat on ASAP7 with nine SRAM
 macros.
 
-It comes in two grades with the same function, registers, ports, outline and pins, so a chip
-places either on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.0 at 900 MHz
-(3.6 GS/s), a new layout of the same RTL.
+It comes in two grades with the same registers, ports, outline and pins, so a chip places either
+on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.1 at 900 MHz (3.6 GS/s). Release
+2.1 is the 900 MHz layout of release 2.0 with the run's quality flags added to every peak record
+(FORMAT 1 in the top byte, with SHORT, FRAMING, STOPPED and CLIPPED) and STATUS.CLIPPED, made as a
+metal-only ECO from the spare cells that 2.0 placed. Release 1.2 sends FORMAT 0, with the top byte
+zero.
 
-![Layout of release 2.0](doc/img/g900.png)
+![Layout of release 2.1](doc/img/eco21.png)
 
-The picture (made by `make g900-picture` from the layout of g900-02) shows the placed cells of the
+The picture (made by `make eco21-picture` from the layout of eco21-01) shows the placed cells of the
 900 MHz grade: the eight banks stand in one row on the south edge, two to a pair around the channel
 that holds the pair's lane logic, with the readout pipeline in the strip above and the noise map at
-its west end. The 36 clusters of spare cells are blue, over the strip, down each channel and in the
-side columns. `doc/img/eco12.png` is the layout of release 1.2, with its ECO's cells in red.
+its west end. The 36 clusters of spare cells are blue. The 17 spare cells that release 2.1 uses
+are red, next to the run controller, by the register port and along the strip, and the wires that
+it routed are orange, from the flag registers in the west to the stream pins on the east edge.
+`doc/img/g900.png` is the 2.0 layout and `doc/img/eco12.png` the layout of release 1.2.
 
-**Status: release 2.0 (900 MHz) at commit `719db0b`, signed off on the outline and pins of
-release 1.2; release 1.2 (800 MHz) at commit `728c09a` is still built and signed off from the
-head.** Release 2.0 needed no RTL change: synthesized and repaired for 1.111 ns, every path of
-release 1.2 that the shorter period breaks meets it (screen-01, g900-01). From a clean checkout of
-`719db0b`, `make signoff` rebuilds the 1.0 layout and the 1.1 ECO bit for bit from the 1.1 RTL,
-applies the 1.2 ECO and checks all three against their checksums, gives SIGNOFF PASS on
-`signoff/scu.toml`, then builds the grade into `build/scu900` and gives SIGNOFF PASS on
-`signoff/scu_900.toml` against its locked limits, with the frozen table of the 1.2 layout's ports,
-pins, pin order and outline and the record check, and every own check of both passes
-(signoff-20). `signoff run signoff/scu_900.toml --release` passes the release bars on the same
-build (signoff-21). Nothing is pending, so there is no `signoff/pending`. Release 1.2 is at commit
-`728c09a` (signoff-16 to signoff-18), release 1.1 at `e3619a1` (signoff-14, signoff-15) and
-release 1.0 at `078fb2d` (signoff-11, signoff-12). The commits after `719db0b` add the run
-records and this status. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 2.1 (900 MHz) at commit `c63572e`, signed off as a metal-only ECO of release
+2.0; release 1.2 (800 MHz) at commit `728c09a` is still built and signed off from the head.**
+`signoff run signoff/scu_900.toml` gives SIGNOFF PASS on the 2.1 layout with its frozen table:
+no cell added, removed, moved or resized, and no change of the base layers, pins, outline, clock
+tree or any layer from V5 up against the 2.0 layout (signoff-22). From a clean checkout of
+`c63572e`, `make signoff` rebuilds the 1.0, 1.1, 1.2 and 2.0 layouts bit for bit, gives SIGNOFF
+PASS on `signoff/scu.toml` (release 1.2), builds the 2.1 ECO to its checksum and gives SIGNOFF PASS
+on `signoff/scu_900.toml`, and every own check of both passes (signoff-23);
+`signoff run signoff/scu_900.toml --release` from a checkout of `c63572e` passes the release bars
+on the build of signoff-22, whose layouts have the same checksums (signoff-24). Nothing is pending, so there is no `signoff/pending`. Release 2.0 is at commit
+`719db0b` (signoff-19 to signoff-21), release 1.2 at `728c09a` (signoff-16 to signoff-18),
+release 1.1 at `e3619a1` (signoff-14, signoff-15) and release 1.0 at `078fb2d` (signoff-11,
+signoff-12). The commits after `c63572e` add the run records and this status. The release notes
+are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures of the 900 MHz grade come from the layout of g900-02, signed off in signoff-19 and
-rebuilt identically from a clean checkout of `719db0b` (signoff-20, signoff-21), unless the row
-names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and
-`2ca68ce` for a case of the second design review (R11) and a STOP defect, and at `32ea95d` for
-ADC_CLIPS. The runs are recorded in [runs/](runs/table.rst).
+The figures of the 900 MHz grade come from the layout of eco21-01, signed off in signoff-22 and
+rebuilt identically from a clean checkout of `c63572e` (signoff-23), unless the row
+names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and `2ca68ce` for
+a case of the second design review (R11) and a STOP defect, at `32ea95d` for ADC_CLIPS and at
+`bcd4b14` for the run-quality flags. `eco/rtl20.patch` gives back the RTL of releases 1.2 and 2.0,
+which the builds of those releases read. The runs are recorded in [runs/](runs/table.rst).
 
-## Targets and results, 900 MHz grade (release 2.0)
+## Targets and results, 900 MHz grade (release 2.1)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns) | setup slack +32.8 ps, in the divider | signoff-19 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-19 |
-| Hold at FF, 8 ps uncertainty | met | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-19 |
-| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes | crossings +22.8 ps hold at FF and +254.0 ps setup at SS with the pins 50 ps apart; the 1.0 layout fails by 29.3 ps | signoff-19 |
-| Scan shift | 100 MHz | 16 chains of 447, 448 and 145 flops shift back in simulation, spare flops included; timed in the shift mode by sign-off | g900-02, signoff-19 |
-| Port budgets from the mean clock arrival | as the specification lists, in ps | sdc, constrained and clocks checks pass; port skew 11.2 ps | signoff-19 |
-| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160); frozen table: no change of ports, pins, pin order or outline against the 1.2 layout | signoff-19 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns) | setup slack +32.7 ps, in the divider (2.0: +32.8 ps) | signoff-22 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-22 |
+| Hold at FF, 8 ps uncertainty | met | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-22 |
+| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes | crossings +22.7 ps hold at FF and +253.9 ps setup at SS with the pins 50 ps apart, STATUS bit 9 +43.6 ps of hold; the 1.0 layout fails by 29.3 ps | signoff-22 |
+| Peak record format (release 2.1) | FORMAT 1 and the run's STATUS flags in bits 127:120 | the model gives every bit; the bench checks the flags of every record (each alone, all four, none), CLIPPED's clipped samples in and out of summed records, the record held while stalled, a core reset mid-readout, and the landing edges of CLIPPED and ADC_CLIPS; gate simulation of the ECO's netlist passes every run | signoff-22 |
+| Metal-only change (release 2.1) | no cell added, removed, moved or resized; masks from V5 up unchanged | frozen table against 2.0: 0 changes of base layers, ports, pins, pin order, outline, clock tree and V5 to M9; 0 cells added, removed, moved, resized; 36 nets routed again on M2 to M5, 17 spare cells used | eco21-01, signoff-22 |
+| Flag pins | peak stream's 550 ps output budget | setup at least +146.5 ps at SS; worst slew of the new nets 236 ps (limit 320) | eco21-01 |
+| Scan shift | 100 MHz | 16 chains of 447, 448 and 145 flops shift back in simulation, the CLIPPED flop included; timed in the shift mode by sign-off | signoff-22, eco21-01 |
+| Port budgets from the mean clock arrival | as the specification lists, in ps | sdc, constrained and clocks checks pass; port skew 11.6 ps | signoff-22 |
+| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um (64,149 um2, inside the locked 64,140 to 64,160); no change of ports, pins, pin order or outline | signoff-22 |
 | Utilization | about 53% | placed 52.2%, routed 52.8% | g900-02, signoff-19 |
 | Pin edges, macro row, keep-outs, chains | as the floorplan specifies | all nine floorplan checks pass | g900-02 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; no global-route overflow, 0 router violations | signoff-19, g900-02 |
-| Static IR drop per rail | 2% with 3.375 mW a bank, 0.5625 mW noise map | 1.53% VDD, 1.58% VSS at TT with 60.38 mW: 8.60 mW of logic, 24.22 mW of macro views and the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-19 |
-| SLVT share of cells | at most 32% | 8.7% of 32,299 cells | g900-02 |
-| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | g900-02 |
-| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-19 |
-| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass at 1.111 ns, with the probe bench counting forwarding on every bank | signoff-19 |
-| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +62.4 ps (SS, 25 of 29 gates SLVT), hold +28.7 ps (FF); bank pin paths at least +482 ps setup and +14.4 ps hold | loop-paths-04 |
-| Hold and delay cells | read against release 1.2's 3,931 | 3,127: 601 at macro inputs, 2,198 at other data inputs (1,053 behind input ports) | g900-02 |
-| Spare cells | about 1% in clusters over the logic area, flop on a chain and a leaf | 360 in 36 clusters (strip 18, channels 12, side columns 6), 1.1% of the cells | g900-02 |
-| Cells | at most 50,000 | 25,991 at synthesis, 32,299 placed and routed | signoff-19 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; DRC ran on 135 of the 672 windows | signoff-19 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the frozen table, goals, faults and the record check, and the release bars | signoff-19, signoff-20, signoff-21 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passes with top layer M7; 0 router violations | signoff-22 |
+| Static IR drop per rail | 2% with 3.375 mW a bank, 0.5625 mW noise map | 1.53% VDD, 1.58% VSS at TT with 60.38 mW: 8.60 mW of logic, 24.22 mW of macro views and the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-22 |
+| SLVT share of cells | at most 32% | 8.7% of 32,299 cells | signoff-22 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | signoff-22 |
+| Readout throughput (bench_readout_cycles) | 4,000 to 4,096 cycles | 4,085 | signoff-22 |
+| 2,000 back-to-back 8-bin records, bit-exact, forwarding on every bank | pass | pass at 1.111 ns, with the probe bench counting forwarding on every bank | signoff-22 |
+| Accumulate loop at SS and FF, with the bank pin paths | one cycle, not pipelined | loop setup +62.4 ps (SS, 25 of 29 gates SLVT), hold +28.7 ps (FF); bank pin paths at least +482 ps setup and +14.4 ps hold | eco21-01 (loop report of the 2.1 layout) |
+| Hold and delay cells | read against release 1.2's 3,931 | 3,127, as in 2.0 | g900-02 |
+| Spare cells | about 1% in clusters over the logic area, flop on a chain and a leaf | 360 in 36 clusters; 17 used by release 2.1, 307 gates and flops left | eco21-01 |
+| Cells | at most 50,000 | 26,093 at synthesis of the 2.1 RTL, 32,299 placed and routed (2.0's cells) | signoff-22 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and three draws passed, together 246 windows holding 88% of the ECO's changed wire, every spare it uses and both branch taps | signoff-22, drc-21 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the frozen table, goals, faults and the record, and the release bars | signoff-22, signoff-23, signoff-24 |
 
 ## Targets and results, 800 MHz grade (release 1.2)
 
@@ -106,17 +115,21 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and cases, bench and mutants, the flow of the head's RTL through placement, equivalence, the early constraint check of the 1.2 configuration and the floorplan check; then the 900 MHz grade's lock and bench at its clocks, its flow through placement, its floorplan check and the early check of its configuration |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, into `build/flow/scu/`: synthesis of the head's RTL (the netlist that sign-off compares the 1.2 layout with), and a new layout of it, as the next base-layer release would be made |
-| `make base-layout` | the 1.0 layout and the release 1.1 ECO from the 1.1 RTL (the head's with `eco/base_rtl.patch`), into `build/base/`, checked against the 1.1 layout's checksum |
+| `make ci` | the test command: model tests and cases and the run-controller proof; lock, design, bench, coverage and mutants of the head's RTL (release 2.1) at the 900 MHz clocks; the release 1.2 bench on that release's RTL; the 800 MHz flow through placement, equivalence, the early constraint check of the 1.2 configuration and the floorplan check; the 900 MHz grade's flow through placement, its floorplan check and the early check of its configuration |
+| `make rtl20` | the RTL of releases 1.2 and 2.0, which `eco/rtl20.patch` gives back from the head's, into `build/rtl20` (every build of those releases reads it) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the 800 MHz flow stage by stage, into `build/flow/scu/`: synthesis of the 1.2 RTL (the netlist that sign-off compares the 1.2 layout with), and a new layout of it, as the next base-layer release would be made |
+| `make base-layout` | the 1.0 layout and the release 1.1 ECO from the 1.1 RTL (the head's with `eco/rtl20.patch` and `eco/base_rtl.patch`), into `build/base/`, checked against the 1.1 layout's checksum |
 | `make clip-layout`, `make clip-final`, `make clip-views`, `make clip-checks` | the release 1.2 ECO on the 1.1 layout, into `build/eco12/scu/`, then its GDS and SPEF, its views and its own checks |
 | `make frozen-except`, `make clip-picture` | the frozen table's exceptions and the layout picture, from the ECO's lists (both committed) |
 | `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode) of a layout folder, their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make crossing-report`, `make pin-skew` | the crossing endpoints of the 1.0 and 1.2 layouts by direction and unit, and both timed with the clock pins 50 ps apart (after sign-off, on its parasitics) |
 | `make power-breakdown` | sign-off's power by clock tree, registers, hold buffers, other logic, macro views and macro allowance |
-| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown of release 1.2; then the same for the 900 MHz grade with `signoff/scu_900.toml` |
-| `make g900-synth`, `make g900-place`, ... `make g900-final`, `make g900-views` | the 900 MHz grade stage by stage into `build/scu900/scu/`, with its own constraints (`constraints/scu_900_*.sdc`) and settings (`flow/scu/grade_900.tcl`) |
-| `make g900-checks`, `make g900-crossing`, `make g900-power` | the grade's own checks (floorplan, scan shift, targets, loop report, views, parent timing, LEF pins), its crossing report and pin-skew run on sign-off's parasitics, and its power breakdown |
+| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown of release 1.2; then the 2.0 layout checked against its checksum, and the release 2.1 ECO with its views, own checks, `signoff run signoff/scu_900.toml`, crossing report, pin-skew run and power breakdown |
+| `make g900-layout`, `make eco21-synth`, `make eco21-layout`, `make eco21-final`, `make eco21-views` | the 2.0 layout checked against `eco/eco20.sha256`; the head's RTL synthesized for the grade into `build/scu21/` (the netlist that sign-off compares 2.1 with); the release 2.1 ECO on the 2.0 layout into `build/eco21/scu/`, checked against `eco/eco21.sha256`; its GDS and SPEF; its views |
+| `make eco21-checks`, `make eco21-crossing`, `make eco21-power`, `make eco21-picture` | the own checks of the 2.1 layout, its crossing report and pin-skew run on sign-off's parasitics, its power breakdown, and its layout picture (committed) |
+| `make release12-faults`, `make run-ctrl-proof` | the 1.2 configuration's fault patches on its RTL copy (committed), and the proof of the run controller's counter, sticky flag and lock |
+| `make g900-synth`, `make g900-place`, ... `make g900-final`, `make g900-views` | the 900 MHz grade's 2.0 layout stage by stage into `build/scu900/scu/`, with its own constraints (`constraints/scu_900_*.sdc`) and settings (`flow/scu/grade_900.tcl`) |
+| `make g900-checks`, `make g900-crossing`, `make g900-power` | the same own checks, crossing report and power breakdown on the 2.0 layout |
 | `make g900-screen`, `make pin-table`, `make g900-picture` | the setup screen of the 1.2 layout at the grade's periods, the table of the 1.2 pins that the grade's floorplan places (committed), and the grade's layout picture |
 | `make scan-sim`, `make check-targets`, `make loop-report`, `make xcheck` | the own checks: scan shift, SLVT share and raw bus, accumulate-loop and bank pin report, four-state reset run |
 | `make bench`, `make bench-one TEST=name`, `make bench-probes` | the testbench in both simulators, and the probe bench that counts forwarding per bank |
@@ -133,6 +146,19 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [Integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst)
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
+
+## Closed in release 2.1
+
+- The peak record carries FORMAT 1 and the run's SHORT, FRAMING, STOPPED and CLIPPED, and STATUS
+  has CLIPPED, in the 900 MHz grade as a metal-only ECO of 2.0: 17 spare cells, 36 nets on M2 to
+  M5, no cell added, removed, moved or resized and no mask from V5 up changed (eco21-01,
+  signoff-22).
+- The bench pins the landing edge of ADC_CLIPS and CLIPPED on both paths, and a proof reaches the
+  counter's top bits and its wrap (previously only the model's tests did).
+- The grade's shift-mode SDC view leaves out the 50 ps between the clock pins, as the functional
+  one does.
+- Releases 1.2 and 2.0 still rebuild bit for bit from the head, from a copy of their RTL that
+  `eco/rtl20.patch` gives back.
 
 ## Closed in release 2.0
 
@@ -183,23 +209,34 @@ A stage is redone when the content of its inputs changes, not their dates.
 The points of the 900 MHz grade come first. Those after them were found on release 1.2 and hold
 for both grades unless they name the 1.2 ECO.
 
-- The grade's setup margin is +32.8 ps at SS, in the divider, and the loop's +62.4 ps
-  (signoff-19, loop-paths-04).
+- Sign-off's DRC runs its deck on a sample of windows. Its default draw and two more covered 246
+  of the 672 windows and 88% of the 2.1 ECO's changed wire, with every spare cell that it uses
+  and both branch taps (drc-21). The rest of the die, and 161 um of the long flag runs, were
+  checked by the router and sign-off's routing check, not by the deck.
+- The `map_lock` mutant (stuck at 1 in the lock grant) survives every draw. The proof of the run
+  controller shows that the acknowledge never meets DRAINING without the lock, so no port can
+  show it, but sign-off cannot decide that and counts it. The `bank_clock_on` mutant (a pair
+  clock that runs in IDLE) shows at no port either; the probe bench catches it, and at a release,
+  where only the design's own bench counts, it survives.
+- The project's own equivalence tool gave no answer on the 2.1 ECO's netlist in four attempts;
+  sign-off's equivalence and RTL checks prove it (eco21-01, `tools/README.rst`).
+- FRAMING never shows alone in a record, since the strobe that makes a framing error always cuts
+  the open record short and sets SHORT too, so the bench has FRAMING only with SHORT.
+- The grade's setup margin is +32.7 ps at SS, in the divider, and the loop's +62.4 ps
+  (signoff-22, loop-paths-04).
 - The grade's static drop is 1.58%, above the plan's 1.4%, at a macro clock buffer in a channel and
-  a repair buffer in the south-west corner (signoff-19).
+  a repair buffer in the south-west corner (signoff-19, the same in signoff-22).
 - The grade's hold buffer count moves by a few hundred between near-identical runs, and about 450
   buffers of 10 to 14 ps serve the crossing endpoints, where delay cells, which the flow's
   don't-use list bars, would take fewer (g900-02).
 - The macro clock lead is bounded by the tree's geometry: 11.6 to 29.7 ps of the 40 ps set
   at the banks (g900-02).
-- 5 of the 25 clock leaves that clock the grade's spare flops clock nothing else, every spare flop
-  is on `clk`, and no spare has served a metal-only change yet.
-- The grade's scan shift SDC in its views keeps the 50 ps allowance, while its functional SDC
-  leaves it out as the 1.2 views do.
+- 5 of the 25 clock leaves that clock the grade's spare flops clock nothing else, and every spare
+  flop is on `clk`, so a change in the AXI logic has no spare flop of its own clock. Cluster
+  `spare_2` has only an OAI21 and its tie left, and `spare_3` a NOR2, AOI21, AO22, BUFx2 and its
+  flop.
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
-- Sign-off's DRC ran its deck on a sample of the die's windows that it draws; the rest were not
-  checked.
 - The crossings between the clock domains lie inside the block and do not show in its timing
   models. With the pins 50 ps apart they keep 3.0 ps of hold at FF in release 1.2 and 22.8 ps in
   the 900 MHz grade, so the chip must keep
@@ -219,15 +256,11 @@ for both grades unless they name the 1.2 ECO.
   against the routed netlist (`make parent-timing`, within 0.2 ps at SS, TT and FF), and the
   LEF's 852 pin shapes match the GDS (`make check-lef-pins`), but no real parent has used them.
 - The RTL check proves 20,703 of 21,473 compare points and leaves 770 to random cycles.
-- Mutants survive on each draw; `tests/README.rst` gives the reason for each. At a release,
-  sign-off counts only the design's own bench, so the pair clock gate held open, which the probe
-  bench catches, survives there. With another draw of the mutants, bit 25 of ADC_CLIPS held at 0
-  survived, because reaching it takes 2^25 clipped samples; only the model's tests cover the
-  counter's top bits and its wrap.
-- The bench bounds ADC_CLIPS's landing edge but does not pin it: a count one edge late on the
-  direct path would pass. ADC_CLIPS is never read while a record is open.
-- The spare cells of release 1.2 have not yet served a metal-only change, and the side columns and
-  the bank row have none.
+- Mutants survive on each draw; `tests/README.rst` gives the reason for each. With another draw,
+  bit 25 of ADC_CLIPS held at 0 survives the bench, because reaching it takes 2^25 clipped
+  samples; the proof of the run controller covers it.
+- The spare cells of release 1.2 are unclocked and on no chain, so the 800 MHz grade cannot take
+  the run-quality flags in metal and stays at FORMAT 0.
 - The ECO's delay cells of release 1.1 (`HB4xp67`) are among the cells that the flow keeps out of
   repair for their weak drive; each drives one flop pin within 1.35 um (eco-02).
 - Samples that arrive after a STOP write are checked only through STATUS and the counters, because
