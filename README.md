@@ -11,7 +11,7 @@ record (centroid, area, height, width) per peak on an AXI4-Stream master. Softwa
 up each run and the noise map over AXI4-Lite. The block is flat on ASAP7 with nine SRAM
 macros.
 
-It comes in two grades with the same registers, ports, outline and pins, so a chip places either
+It comes in two grades with the same ports, outline and pins, so a chip places either
 on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.1 at 900 MHz (3.6 GS/s). Release
 2.1 is the 900 MHz layout of release 2.0 with the run's quality flags added to every peak record
 (FORMAT 1 in the top byte, with SHORT, FRAMING, STOPPED and CLIPPED) and STATUS.CLIPPED, made as a
