@@ -254,6 +254,7 @@ include eco/eco.mk
 include eco/clip_counter.mk
 include grade900.mk
 include eco/flags.mk
+include checks/power.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture
