@@ -23,8 +23,10 @@ export BLOCK SMOOTH_TAPS THREADS PLATFORM_DIR MACROS SDC_SET GRADE_SETTINGS
 include tools/tools.mk
 
 # RTL
-# The head's RTL is that of release 2.1. Releases 1.0 to 2.0 and the 800 MHz flow read a copy that
-# eco/rtl20.patch gives back to the RTL of releases 1.2 and 2.0, which are the same.
+# The head's RTL is that of release 2.2. Release 2.1 reads a copy that eco/rtl21.patch gives back,
+# and releases 1.0 to 2.0 and the 800 MHz flow one that eco/rtl20.patch then gives back to the RTL
+# of releases 1.2 and 2.0, which are the same.
+RTL21 = build/rtl21
 RTL20 = build/rtl20
 RTL_LIST = $(RTL20)/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^\s*+' | xargs)
@@ -82,7 +84,7 @@ $(RESULTS)/%.sum: FORCE
 	@{ sha256sum $(STAMP_$(notdir $*)); echo "$(or $(SETTINGS_$(notdir $*)),$(SETTINGS_layout))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RESULTS)/synth.sum: $(if $(filter $(RTL20)/%,$(RTL_LIST)),rtl20)
+$(RESULTS)/synth.sum: $(if $(filter $(RTL20)/%,$(RTL_LIST)),rtl20) $(if $(filter $(RTL21)/%,$(RTL_LIST)),rtl21)
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v
 $(RESULTS)/grid.sum: $(RESULTS)/floorplan.odb
 $(RESULTS)/global_place.sum: $(RESULTS)/grid.odb
@@ -96,17 +98,24 @@ $(RESULTS)/extract.sum $(RESULTS)/gds.sum $(RESULTS)/routed_picture.sum: $(RESUL
 $(RESULTS)/picture.sum: $(RESULTS)/detail_place.odb
 $(VIEWS)/views.sum: $(RESULTS)/final.odb $(RESULTS)/$(BLOCK).spef
 
-# The copy is rewritten only where its content changes, so the builds that read it keep their
-# checksums.
-.PHONY: rtl20
+# A copy is rewritten only where its content changes, so the builds that read it keep their
+# checksums. $(1): folder, $(2): patches in the order applied
+define release_rtl
+	@rm -rf $(1).new
+	@mkdir -p $(dir $(1))
+	@cp -r rtl $(1).new
+	@for patch in $(2); do patch --quiet -d $(1).new -p2 < $$patch; done
+	@sed -i 's|^rtl/|$(1)/|' $(1).new/files.f
+	@if diff -rq $(1).new $(1) > /dev/null 2>&1; then rm -rf $(1).new; \
+	    else rm -rf $(1) && mv $(1).new $(1); fi
+endef
+
+.PHONY: rtl20 rtl21
+rtl21:
+	$(call release_rtl,$(RTL21),eco/rtl21.patch)
+
 rtl20:
-	@rm -rf $(RTL20).new
-	@mkdir -p $(dir $(RTL20))
-	@cp -r rtl $(RTL20).new
-	@patch --quiet -d $(RTL20).new -p2 < eco/rtl20.patch
-	@sed -i 's|^rtl/|$(RTL20)/|' $(RTL20).new/files.f
-	@if diff -rq $(RTL20).new $(RTL20) > /dev/null 2>&1; then rm -rf $(RTL20).new; \
-	    else rm -rf $(RTL20) && mv $(RTL20).new $(RTL20); fi
+	$(call release_rtl,$(RTL20),eco/rtl21.patch eco/rtl20.patch)
 
 # Synthesis
 $(RESULTS)/synth.v: $(RESULTS)/synth.sum
@@ -254,6 +263,7 @@ include eco/eco.mk
 include eco/clip_counter.mk
 include grade900.mk
 include eco/flags.mk
+include tools/hold.mk
 include checks/power.mk
 
 # Picture for the README, scaled down from the routed layout's

@@ -1,4 +1,4 @@
-# Checks run on every landing: model, testbench and mutants of the head's RTL (release 2.1) at the
+# Checks run on every landing: model, testbench and mutants of the head's RTL (release 2.2) at the
 # 900 MHz grade's clocks, the release 1.2 testbench on that release's RTL, the 800 MHz flow through
 # placement with equivalence of the placed netlist, the early constraint check and the floorplan
 # targets, and the 900 MHz grade's flow through placement.
@@ -38,7 +38,7 @@ ci-early: place
 ci-g900:
 	$(MAKE) --no-print-directory g900-place
 	$(G900_MAKE) check-floorplan
-	signoff run signoff/scu_900.toml --early $(G900_RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
+	signoff run signoff/scu_900_21.toml --early $(G900_RESULTS)/detail_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-g900-early
 
 # Sign-off: the 1.0 layout and the release 1.1 ECO rebuilt from the 1.1 sources, the release 1.2 ECO
@@ -47,7 +47,7 @@ ci-g900:
 # the release 2.1 ECO on it with its views and own checks, the sign-off command, the
 # crossing checks and the power breakdown. Every step runs even when one before it fails.
 .PHONY: signoff
-signoff: clip-views synth
+signoff: clip-views synth rtl21
 	@status=0; \
 	$(MAKE) -k --no-print-directory clip-checks || status=1; \
 	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scu || status=1; \
@@ -57,7 +57,7 @@ signoff: clip-views synth
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory g900-layout || status=1; \
 	$(MAKE) -k --no-print-directory eco21-checks || status=1; \
-	signoff run signoff/scu_900.toml -j $(SIGNOFF_JOBS) --out $(G900_SIGNOFF) || status=1; \
+	signoff run signoff/scu_900_21.toml -j $(SIGNOFF_JOBS) --out $(G900_SIGNOFF) || status=1; \
 	$(MAKE) -k --no-print-directory eco21-crossing || status=1; \
 	$(MAKE) --no-print-directory eco21-power || status=1; \
 	exit $$status

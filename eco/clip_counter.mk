@@ -33,6 +33,7 @@ base-rtl:
 	@rm -rf $(BASE_BUILD)/rtl.new
 	@mkdir -p $(BASE_BUILD)
 	@cp -r rtl $(BASE_BUILD)/rtl.new
+	@patch --quiet -d $(BASE_BUILD)/rtl.new -p2 < eco/rtl21.patch
 	@patch --quiet -d $(BASE_BUILD)/rtl.new -p2 < eco/rtl20.patch
 	@patch --quiet -d $(BASE_BUILD)/rtl.new -p2 < eco/base_rtl.patch
 	@sed -i 's|^rtl/|$(BASE_RTL)/|' $(BASE_BUILD)/rtl.new/files.f

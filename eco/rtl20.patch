@@ -1,5 +1,6 @@
-Gives back the RTL of releases 1.2 and 2.0 from the head's (release 2.1): make rtl20 applies it to
-a copy of rtl/ in build/rtl20, which the 800 MHz flow, the 1.2 ECO and the 2.0 flow read.
+Gives back the RTL of releases 1.2 and 2.0 from that of release 2.1: make rtl20 applies it, after
+eco/rtl21.patch, to a copy of rtl/ in build/rtl20, which the 800 MHz flow, the 1.2 ECO and the 2.0
+flow read.
 
 diff --git b/rtl/scu.sv a/rtl/scu.sv
 index ea96c9f..5f626bf 100644

@@ -438,6 +438,7 @@ module scu #(
   );
 
   scu_noise_map_ram u_noise_map (
+    .test_enable (scan_en),
     .wclk  (axi_clk),
     .wen   (map_wen),
     .waddr (map_waddr),

@@ -1,12 +1,17 @@
-# Sign-off configuration of the scu block at release 2.1: the run-quality flags, a metal-only ECO of
-# the release 2.0 layout of the 900 MHz grade. The limits are the specification's.
+# Sign-off configuration of the scu block at release 2.2: a new layout of the 900 MHz grade that
+# recovers power and area, with the function, outline and pins of release 2.1. The limits are the
+# specification's. The layout's folder is a variable, so that a trial run can be measured with
+# -D layout=FOLDER and an --out of its own.
 include = ["signoff/scu_900.limits.toml", "signoff/scu.common.toml"]
 design = "designs/scu_900.json"
 
+[vars]
+layout = "build/scu22"
+
 [files]
-synth = "build/scu21/scu/synth.v"
-def = "build/eco21/scu/final.def"
-gds = "build/eco21/scu/scu.gds"
+synth = "$layout/scu/synth.v"
+def = "$layout/scu/final.def"
+gds = "$layout/scu/scu.gds"
 
 # The grade's constraints, with the 50 ps between the clock pins from the first run
 [[mode]]
@@ -17,34 +22,59 @@ sdc = ["constraints/scu_900_func.sdc"]
 name = "shift"
 sdc = ["constraints/scu_900_shift.sdc"]
 
-# A metal-only change: the cells, fill and clock tree of release 2.0 stay where they are, and so do
-# the masks from V5 up. The ports, their pins and the outline are those of release 1.2, which 2.0
-# kept.
+# A chip takes the 2.2 GDS on the site of release 2.1, whose ports, pins and outline are those of
+# release 1.2. make signoff builds the 1.2 layout anyway.
 [frozen]
-start = "build/scu900/scu/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 2.1 changes only the wires and vias from M1 to M5 of the 2.0 layout"
+start = "build/eco12/scu/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.2 is a new layout on the ports, pins and outline of releases 1.2 to 2.1"
+
+# Goals of the release, against release 2.1's figures (signoff-22)
+# Block power on the workload at TT without the macro allowance of the limits (27.5625 mW) at most
+# 29.8 mW (2.1: 32.82 mW)
+[[goal]]
+figure = "power_mw"
+max = 57.3625
+
+# Margins: setup at SS and hold at FF, with the 50 ps between the clock pins in the constraints
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
 
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "hold_slack_ns"
+min = 0.005
+
+# Clock balance at the ports: the chip balances its registers to the block's mean arrival, so each
+# stays within 10 ps of release 2.1's (clk 243.8 and 149.6 ps, axi_clk 245.0 and 145.4 ps).
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.2338
+max = 0.2538
 
 [[goal]]
-figure = "cells_removed"
-max = 0
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.1396
+max = 0.1596
 
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "clock_arrival_axi_clk_func_SS_ns"
+min = 0.2350
+max = 0.2550
 
 [[goal]]
-figure = "cells_resized"
-max = 0
+figure = "clock_arrival_axi_clk_func_FF_ns"
+min = 0.1354
+max = 0.1554
 
-# The ECO's size, recorded so that a later run that changes it shows in the record check
 [[goal]]
-figure = "nets_rerouted"
+figure = "port_skew_ns"
+max = 0.015
+
+# Static drop no worse than release 2.1's worst rail (VSS, 1.578%)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.58
 
 # Forwarding broken in one bank must fail the back-to-back run.
 [[fault]]
@@ -70,6 +100,15 @@ fails = "bench:run/test=tworuns"
 [[fault]]
 patch = "tests/faults/clipped_no_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+# The noise map's clock gates must pass every read and every write.
+[[fault]]
+patch = "tests/faults/map_read_gate_even.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/map_write_gate_even.patch"
+fails = "bench:run/test=tworuns"
 
 # pk_tvalid without its reset must fail the four-state reset check.
 [[fault]]
