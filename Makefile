@@ -64,8 +64,8 @@ STAMP_grid = $(RESULTS)/floorplan.odb $(FLOW_SETUP) flow/lib/grid.tcl
 STAMP_global_place = $(RESULTS)/grid.odb $(FLOW_SETUP) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
 STAMP_detail_place = $(RESULTS)/global_place.odb $(FLOW_SETUP) flow/lib/detail_place.tcl
 TIMING_REPORTS = flow/lib/clock_report.tcl flow/lib/timing_report.tcl
-STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/lib/scan_reorder.tcl \
-    flow/$(BLOCK)/clock.tcl $(TIMING_REPORTS)
+STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/lib/macro_lead.tcl \
+    flow/lib/spare_leaves.tcl flow/lib/scan_reorder.tcl flow/$(BLOCK)/clock.tcl $(TIMING_REPORTS)
 STAMP_grt = $(RESULTS)/cts.odb $(FLOW_SETUP) flow/lib/grt.tcl $(TIMING_REPORTS)
 STAMP_route = $(RESULTS)/grt.odb $(FLOW_SETUP) flow/lib/route.tcl
 STAMP_eco = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/rcx.tcl
@@ -263,6 +263,7 @@ include eco/eco.mk
 include eco/clip_counter.mk
 include grade900.mk
 include eco/flags.mk
+include grade22.mk
 include tools/hold.mk
 include checks/power.mk
 

@@ -7,6 +7,15 @@ proc plain_name {inst} {
     return [string map {\\ {}} [regsub {\$[^$]*$} [$inst getName] {}]]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Wires for the tree builder, which weighs the data paths
 estimate_parasitics -placement
 
@@ -26,6 +35,19 @@ foreach entry $macro_clock_peers {
     set macro_pin [$macro findITerm $pin_name]
     set net [$macro_pin getNet]
     set pin_box [$macro_pin getBBox]
+
+    # A macro behind a clock gate of its own takes the gate along: the peer is found on the gate's
+    # clock net, and the gate leaves the tree with the pin. A gate that clocks registers as well,
+    # such as a bank pair's, stays in the tree.
+    set gate [net_driver $net]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        set net [[$gate findITerm CLK] getNet]
+        if {[info exists macro_gate_cell]} {
+            $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+        }
+    } else {
+        set gate ""
+    }
     set nearest ""
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -44,12 +66,40 @@ foreach entry $macro_clock_peers {
     lassign $nearest peer distance
     puts [format "clock tree: %s/%s follows %s (%.1f um)" $macro_name $pin_name [plain_name $peer] \
         [expr {$distance / double([$layout getDbUnitsPerMicron])}]]
-    lappend parked [list $macro_pin $peer]
-    $macro_pin disconnect
+    if {$gate eq ""} {
+        lappend parked [list $macro_pin $peer $macro_pin]
+        $macro_pin disconnect
+    } else {
+        lappend parked [list [$gate findITerm CLK] $peer $macro_pin]
+        [$gate findITerm CLK] disconnect
+    }
+}
+
+# Spare flops off their nets
+# A grade may keep its spare flops out of the build and hang each on the nearest ungated leaf of its
+# clock that clocks working registers, so that no leaf clocks spares alone.
+set parked_spares {}
+if {[info exists spare_leaf_join]} {
+    foreach inst [$layout getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL"} {
+            continue
+        }
+        set ports [[$clock_pin getNet] getBTerms]
+        if {[llength $ports] != 1} {
+            error "clock tree: spare flop [$inst getName] is not on a clock port's net"
+        }
+        lappend parked_spares [list $clock_pin [[lindex $ports 0] getName]]
+        $clock_pin disconnect
+    }
 }
 
 # Trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+if {[llength $parked_spares] > 0} {
+    source flow/lib/spare_leaves.tcl
+}
 
 # Macro clock pins beside their registers' leaves
 # A macro clock pin loads as much as 50 register pins, so it gets a buffer of its own, of the
@@ -77,120 +127,10 @@ foreach entry $parked {
 estimate_parasitics -placement
 
 # Macro clock lead
-# A grade may clock each macro ahead of the registers that drive its pins, so that the lead and not
-# buffers covers the macro's 50 ps of input hold. The read paths pay for it from their setup slack.
-# The macro's buffer climbs its branch a level at a time until it leads the mean of those registers
-# at the fast corner by the set amount, and delay buffers then take back any excess. It never
-# climbs past a clock gate, so the banks stay behind their pair's gate, nor onto a clock port's net.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-if {[info exists macro_clock_lead]} {
-    foreach entry $parked {
-        lassign $entry macro_pin peer
-        set macro [$macro_pin getInst]
-        set pin_name "[$macro getName]/[[$macro_pin getMTerm] getName]"
-        set macro_buffer [net_driver [$macro_pin getNet]]
-        set buffer_input [$macro_buffer findITerm A]
-
-        # Registers that launch into the pins of this clock
-        # The timer counts the macro among the registers, so it is left out by name.
-        set peer_clock_pin [get_full_name [get_pins "[$peer getName]/CLK"]]
-        set macro_name [get_full_name [get_cells [$macro getName]]]
-        set launching [path_registers [all_paths 1 -path_delay min \
-            -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]]]
-        set registers {}
-        dict for {clock pins} $launching {
-            if {$peer_clock_pin in [lmap pin $pins {get_full_name $pin}]} {
-                foreach pin $pins {
-                    if {[get_full_name [get_property $pin instance]] ne $macro_name} {
-                        lappend registers $pin
-                    }
-                }
-            }
-        }
-        set register_start [mean_arrival $registers fast]
-        set lead [expr {$register_start - [clock_arrival [get_pins $pin_name] fast]}]
-        set start $lead
-
-        # Up the branch
-        # At each level the buffer becomes a sibling of the driver that it climbs past: it takes
-        # that driver's input net and place, and the root's size for the wire down to the pin.
-        # A climb that gains the macro nothing, or leaves the registers' own branch more than 3 ps
-        # later than it was before the first climb, is taken back, because the rest of the block
-        # would then see that branch late.
-        set levels 0
-        while {$lead < $macro_clock_lead} {
-            set driver [net_driver [$buffer_input getNet]]
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                break
-            }
-            set lower_net [$buffer_input getNet]
-            set upper_net [[$driver findITerm A] getNet]
-            if {[net_driver $upper_net] eq ""} {
-                break
-            }
-            set lower_place [$macro_buffer getLocation]
-            set lower_master [$macro_buffer getMaster]
-            $buffer_input disconnect
-            $buffer_input connect $upper_net
-            $macro_buffer setLocation {*}[$driver getLocation]
-            $macro_buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-            estimate_parasitics -placement
-            set register_mean [mean_arrival $registers fast]
-            set climbed [expr {$register_mean - [clock_arrival [get_pins $pin_name] fast]}]
-            if {$register_mean - $register_start > 3.0 || $climbed <= $lead} {
-                $buffer_input disconnect
-                $buffer_input connect $lower_net
-                $macro_buffer setLocation {*}$lower_place
-                $macro_buffer swapMaster $lower_master
-                estimate_parasitics -placement
-                break
-            }
-            set lead $climbed
-            incr levels
-        }
-
-        # Delay buffers
-        # Each goes between the branch and the last one placed. One that undershoots the lead by
-        # more than the excess it took away is taken out again.
-        set delays 0
-        set last $buffer_input
-        set dbu [$layout getDbUnitsPerMicron]
-        lassign [$macro_buffer getLocation] x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        while {$lead > $macro_clock_lead && $delays < 10} {
-            set excess [expr {$lead - $macro_clock_lead}]
-            set upper_net [$last getNet]
-            set last_pin "[[$last getInst] getName]/[[$last getMTerm] getName]"
-            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $last_pin] -location $location \
-                -buffer_name macro_lead -net_name macro_lead
-            estimate_parasitics -placement
-            set lead [expr {[mean_arrival $registers fast] - [clock_arrival [get_pins $pin_name] fast]}]
-            if {$macro_clock_lead - $lead > $excess} {
-                set delay [net_driver [$last getNet]]
-                set inner_net [$last getNet]
-                $last disconnect
-                [$delay findITerm A] disconnect
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $inner_net
-                $last connect $upper_net
-                estimate_parasitics -placement
-                set lead [expr {[mean_arrival $registers fast] - [clock_arrival [get_pins $pin_name] fast]}]
-                break
-            }
-            set last [[net_driver [$last getNet]] findITerm A]
-            incr delays
-        }
-        puts [format "clock tree: %s leads its %d registers by %.1f ps at the fast corner (%.1f before),\
-            %d levels up, %d delay buffers" $pin_name [llength $registers] $lead $start $levels $delays]
-    }
+# A grade that balances the AXI tree with a delay chain may take the lead after the chain is in,
+# so that a macro on that clock can climb into the chain.
+if {[info exists macro_clock_lead] && ![info exists macro_lead_after_balance]} {
+    source flow/lib/macro_lead.tcl
 }
 
 # Tree balance
@@ -222,6 +162,10 @@ while 1 {
                                - [mean_arrival [dict get $crossing $balanced_clock] slow])}]
 }
 
+if {[info exists macro_clock_lead] && [info exists macro_lead_after_balance]} {
+    source flow/lib/macro_lead.tcl
+}
+
 # Constraints behind the tree
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -235,7 +179,14 @@ source flow/lib/scan_reorder.tcl
 # Setup is bound by the slow corner and hold by the fast one. Every macro input needs about 50 ps
 # of hold, which only buffers in front of the pins give.
 repair_timing -setup
+# A grade may allow delay cells, which the don't-use list bars, for hold repair alone.
+if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+}
 detailed_placement
 check_placement -verbose
 global_connect

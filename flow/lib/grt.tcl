@@ -9,7 +9,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# A grade may allow delay cells, which the don't-use list bars, for hold repair alone.
+if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+# A grade may set a margin of its own on the routed wires, and then pads no end that meets it.
+if {[info exists grt_hold_margin]} {
+    repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
+if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

@@ -122,8 +122,28 @@ set scan_en [[$layout findBTerm scan_en] getNet]
 set list_lines {}
 set counts [dict create strip 0 channel 0 column 0]
 set clusters 0
+# Flops on the AXI clock
+# A grade may give the clusters nearest a point beside the register port one more flop each, on
+# the AXI clock.
+set axi_points {}
+if {[info exists spare_axi_flops]} {
+    lassign $spare_axi_point axi_x axi_y
+    set axi_x [$layout micronsToDbu $axi_x]
+    set axi_y [$layout micronsToDbu $axi_y]
+    set order [lsort -integer -index 1 [lmap point $points {
+        list $point [expr {abs([lindex $point 1] - $axi_x) + abs([lindex $point 2] - $axi_y)}]}]]
+    set axi_points [lmap entry [lrange $order 0 [expr {$spare_axi_flops - 1}]] {lindex $entry 0}]
+    set axi_master [$db findMaster $spare_axi_master]
+    set axi_net [[$layout findBTerm $spare_axi_clock] getNet]
+}
+
 foreach point $points {
     lassign $point kind x y
+    set cluster_masters $masters
+    if {$point in $axi_points} {
+        lappend cluster_masters $axi_master
+    }
+    set cluster_width [tcl::mathop::+ {*}[lmap master $cluster_masters {$master getWidth}]]
     set target [expr {$x - $cluster_width / 2}]
     set best {}
     foreach bottom $row_bottoms {
@@ -178,7 +198,7 @@ foreach point $points {
     set cluster spare_$clusters
     set low [odb::dbNet_create $layout ${cluster}_low]
     set index 0
-    foreach master $masters {
+    foreach master $cluster_masters {
         set name [expr {$master eq $tie_master ? "${cluster}_tie" : "${cluster}_$index"}]
         set inst [odb::dbInst_create $layout $master $name]
         set flop 0
@@ -188,6 +208,9 @@ foreach point $points {
                 $iterm connect $low
             } elseif {$pin eq "QN"} {
                 $iterm connect [odb::dbNet_create $layout ${name}_qn]
+            } elseif {$pin eq "CLK" && $index == [llength $masters] - 1} {
+                $iterm connect $axi_net
+                set flop 1
             } elseif {$pin eq "CLK"} {
                 $iterm connect $clock_net
                 set flop 1

@@ -6,6 +6,9 @@
 # each (route-05), so hold gets 1 ps.
 set eco_setup_margin 0
 set eco_hold_margin 1
+if {[info exists grade_eco_hold_margin]} {
+    set eco_hold_margin $grade_eco_hold_margin
+}
 
 # Cells
 # Hold is mended by a buffer in front of the failing pin, placed under it, one per round. At FF

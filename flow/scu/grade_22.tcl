@@ -1,0 +1,42 @@
+# Hessite-SCU settings of release 2.2 of the 900 MHz grade, over those of the grade
+
+source flow/scu/grade_900.tcl
+
+# Spares
+# The four clusters nearest the register port get one more flop each, on the AXI clock. The point
+# is where the placement of release 2.0 put the register port's flops (their mean, at 42.4 and
+# 210.1 um). Each spare flop then joins the nearest leaf that clocks working registers, three at
+# most on one leaf, in place of leaves of their own. An ungated leaf within reach comes first.
+set spare_axi_flops 4
+set spare_axi_point {42.4 210.1}
+set spare_axi_master SDFHx1_ASAP7_75t_L
+set spare_axi_clock axi_clk
+set spare_leaf_join 3
+set spare_leaf_reach 30.0
+
+# Clock tree
+# The noise map's clock gates drive only the macro's clock pins, about 25 fF with the wire, which
+# an ICGx1 passes with 140 ps of slew and 60 ps more delay than a buffer. The tree takes each gate
+# with its macro and swaps it for a stronger gate. The buffer ahead of the gate drives only the
+# gate: at the root's size it loaded the AXI tree's branch so much that the registers' own branch
+# came 3.5 ps later and the climb was taken back.
+set macro_gate_cell ICGx5_ASAP7_75t_L
+set macro_gate_buffer BUFx4_ASAP7_75t_L
+
+# The noise map's write clock hangs on the AXI tree, which has two levels before the chain that
+# balances it against the core tree. Its lead is taken once the chain is in, so that its branch can
+# leave the tree inside the chain.
+set macro_lead_after_balance 1
+
+# Hold
+# Delay cells are allowed for hold repair alone. The don't-use list bars every fractional drive
+# (*xp*), for pin access, and the delay cells HB1xp67 to HB4xp67 fell under it with them. A
+# crossing endpoint needs 50 to 70 ps, which took five to nine 10 ps buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# On the routed wires the repair pads no end that meets its margin. The margin covers the 5 ps of
+# hold that sign-off must find at FF and the 1.2 ps by which the extracted parasitics read the
+# port endpoints worse than the router's estimate, at the median (g22-01). The ECO on the routed
+# database mends every end below the same margin.
+set grt_hold_margin 6
+set grade_eco_hold_margin 6
