@@ -47,3 +47,13 @@ hold-goals:
 	@$(if $(GOALS),GOALS=$(GOALS),HOLD_GOAL_CROSSING=$(HOLD_GOAL_CROSSING) HOLD_GOAL_PORT=$(HOLD_GOAL_PORT)) \
 	    python3 checks/hold_goals.py \
 	    $(HOLD_OUT)/hold_classes.json --reference $(HOLD_REFERENCE)
+
+# Delay cells of a routed layout by area, and their worst slew at SS against the limit
+DELAY_DB ?= $(RESULTS)/final.odb
+DELAY_SPEF ?= $(RESULTS)/$(BLOCK).spef
+DELAY_SLEW_LIMIT ?= 320
+.PHONY: delay-cells
+delay-cells:
+	@DESIGN_DB=$(DELAY_DB) SPEF=$(DELAY_SPEF) SLEW_LIMIT_PS=$(DELAY_SLEW_LIMIT) SDC_SET=$(HOLD_SDC_SET) GRADE_SETTINGS= \
+	    THREADS=$(HOLD_THREADS) laypnr -exit -no_splash -threads $(HOLD_THREADS) checks/delay_cells.tcl \
+	    2>&1 | grep -E '^(delay cells|PASS|FAIL|Error)'
