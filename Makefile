@@ -225,13 +225,14 @@ check-lef-pins: views
 	    -rd lyt=$(RESULTS)/klayout.lyt
 
 # Port timing of the views at a parent against the routed netlist, each corner and each side in a
-# session of its own
+# session of its own, at 800 MHz unless PARENT_CLOCK_SDC names a grade's constraints
 .PHONY: parent-timing
 parent-timing: views
 	@for corner in $(VIEW_CORNERS); do \
 	    for mode in netlist model; do \
 	        log=$(VIEWS)/logs/parent_$${mode}_$$corner.log; \
-	        CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) $(ROUTER) checks/parent_timing.tcl > $$log 2>&1 \
+	        $(if $(PARENT_CLOCK_SDC),CLOCK_SDC=$(PARENT_CLOCK_SDC)) CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) \
+	            $(ROUTER) checks/parent_timing.tcl > $$log 2>&1 \
 	            || { grep -E '^FAIL|^parent timing|rror' $$log; exit 1; }; \
 	    done; \
 	    grep '^parent timing' $(VIEWS)/logs/parent_model_$$corner.log; \
@@ -266,6 +267,8 @@ include eco/flags.mk
 include grade22.mk
 include tools/hold.mk
 include checks/power.mk
+include tools/power.mk
+include checks/parent.mk
 
 # Picture for the README, scaled down from the routed layout's
 .PHONY: doc-picture

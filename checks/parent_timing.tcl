@@ -5,6 +5,9 @@ set views $::env(VIEWS)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set work $views/logs
+if {[info exists ::env(PARENT_OUT)]} {
+    set work $::env(PARENT_OUT)
+}
 set tolerance 5.0
 file mkdir $work
 source flow/$top/setup.tcl
@@ -50,8 +53,23 @@ if {$mode eq "netlist"} {
 # Parent constraints
 # The budgets are the specification's, counted from the clock edge at the block's pins, because
 # a parent balances its own registers to the clock pins of the block.
-create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
-create_clock -name axi_clk -period 2500 -waveform {0 1250} [get_ports axi_clk]
+# CLOCK_SDC takes the periods of a grade from its functional constraints instead of 800 MHz.
+if {[info exists ::env(CLOCK_SDC)]} {
+    set stream [open $::env(CLOCK_SDC)]
+    set sdc [read $stream]
+    close $stream
+    foreach clock {clk axi_clk} {
+        if {![regexp -line "^\\s*create_clock\\s+-name\\s+$clock\\s+-period\\s+(\\S+)" $sdc -> period]} {
+            error "no create_clock for $clock in $::env(CLOCK_SDC)"
+        }
+        create_clock -name $clock -period $period -waveform [list 0 [expr {$period / 2.0}]] \
+            [get_ports $clock]
+        puts [format "%s %s period: %s %.1f ps" $mode $corner $clock $period]
+    }
+} else {
+    create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
+    create_clock -name axi_clk -period 2500 -waveform {0 1250} [get_ports axi_clk]
+}
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 60 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
@@ -91,6 +109,28 @@ if {$mode eq "netlist"} {
     set reference [read $stream]
     close $stream
     set insertion [dict get $reference insertion]
+}
+
+# Parent built for another layout
+# INSERTION_FROM names the netlist run of the layout that the parent was balanced to, and its
+# insertion replaces this layout's. The netlist keeps its own mean arrival beside it, and the
+# model is compared only with a netlist run at the same insertion.
+if {[info exists ::env(INSERTION_FROM)]} {
+    set stream [open $::env(INSERTION_FROM)]
+    set parent_insertion [dict get [read $stream] insertion]
+    close $stream
+    if {$mode eq "netlist"} {
+        set netlist_insertion $insertion
+        puts [format "%s %s mean clock arrival: clk %.1f ps, axi_clk %.1f ps" $mode $corner \
+            [dict get $netlist_insertion clk] [dict get $netlist_insertion axi_clk]]
+    } else {
+        foreach clock {clk axi_clk} {
+            if {abs([dict get $insertion $clock] - [dict get $parent_insertion $clock]) > 0.05} {
+                error "the netlist run in $work was timed at another $clock insertion than $::env(INSERTION_FROM)"
+            }
+        }
+    }
+    set insertion $parent_insertion
 }
 puts [format "%s %s insertion: clk %.1f ps, axi_clk %.1f ps" $mode $corner \
     [dict get $insertion clk] [dict get $insertion axi_clk]]
@@ -143,7 +183,11 @@ foreach {group side ports} $groups {
 }
 
 set stream [open $work/parent_${mode}_$corner.txt w]
-puts $stream [dict merge $results [dict create insertion $insertion]]
+if {[info exists netlist_insertion]} {
+    puts $stream [dict merge $results [dict create insertion $insertion netlist_insertion $netlist_insertion]]
+} else {
+    puts $stream [dict merge $results [dict create insertion $insertion]]
+}
 close $stream
 
 # Comparison
