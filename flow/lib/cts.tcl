@@ -75,29 +75,13 @@ foreach entry $macro_clock_peers {
     }
 }
 
-# Spare flops off their nets
-# A grade may keep its spare flops out of the build and hang each on the nearest ungated leaf of its
-# clock that clocks working registers, so that no leaf clocks spares alone.
-set parked_spares {}
-if {[info exists spare_leaf_join]} {
-    foreach inst [$layout getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL"} {
-            continue
-        }
-        set ports [[$clock_pin getNet] getBTerms]
-        if {[llength $ports] != 1} {
-            error "clock tree: spare flop [$inst getName] is not on a clock port's net"
-        }
-        lappend parked_spares [list $clock_pin [[lindex $ports 0] getName]]
-        $clock_pin disconnect
-    }
-}
-
 # Trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
-if {[llength $parked_spares] > 0} {
+# Spare flops onto leaves of working registers
+# A grade may take each spare flop off a leaf that clocks spares alone and hang it on the nearest
+# leaf of its clock that clocks working registers.
+if {[info exists spare_leaf_join]} {
     source flow/lib/spare_leaves.tcl
 }
 

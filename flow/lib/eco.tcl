@@ -31,12 +31,59 @@ proc eco_electrical {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
+# Threshold voltage
+# A grade may set SLVT cells whose paths keep more than a margin back to LVT. The two flavours share
+# footprints and pins, so no wire changes. Cells go one at a time, most slack first, and a swap
+# that leaves the worst setup slack more than 0.5 ps under its value before the recovery is taken
+# back.
+if {[info exists vt_recover_margin]} {
+    set candidates {}
+    foreach inst [$layout getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [regexp {^(clk|macro_clock|axi_clk_delay)} [$inst getName]]} {
+            continue
+        }
+        set lvt [[ord::get_db] findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+        if {$lvt eq "NULL"} {
+            continue
+        }
+        set slacks {}
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                lappend slacks $slack
+            }
+        }
+        if {[llength $slacks] > 0 && [tcl::mathfunc::min {*}$slacks] > $vt_recover_margin} {
+            lappend candidates [list $inst $lvt [tcl::mathfunc::min {*}$slacks]]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 2 $candidates]
+    set setup_before [worst_slack -max]
+    set swapped 0
+    foreach entry $candidates {
+        lassign $entry inst lvt
+        set master [$inst getMaster]
+        $inst swapMaster $lvt
+        if {[worst_slack -max] < $setup_before - 0.5} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+    set vt_report [format "vt recovery: %d of %d SLVT cells with over %.0f ps of setup slack back to LVT, setup %.1f ps before, %.1f ps after" \
+        $swapped [llength $candidates] $vt_recover_margin $setup_before [worst_slack -max]]
+}
+
 # What fails
 set before [eco_cells]
 set setup_failing [eco_failing max $eco_setup_margin]
 set hold_failing [eco_failing min $eco_hold_margin]
 set electrical [eco_electrical]
 set stream [open $reports/eco.rpt w]
+if {[info exists vt_report]} {
+    puts $stream $vt_report
+}
 puts $stream [format "routed: setup %.1f ps, hold %.1f ps, %d setup ends and %d hold ends under margin, %d electrical" \
     [worst_slack -max] [worst_slack -min] [llength $setup_failing] [llength $hold_failing] $electrical]
 

@@ -1,7 +1,8 @@
 # Spare flops onto leaves of working registers, a few at most on each leaf
-# A spare flop takes the nearest ungated leaf of its clock within reach, and else the nearest leaf
-# of its clock behind any gate, such as a bank pair's in a channel, where no ungated register lies
-# near. The report names the gate of each.
+# A spare flop on a leaf that clocks spares alone leaves it, and the leaf's buffers go with it. The
+# flop takes the nearest ungated leaf of its clock within reach, and else the nearest leaf of its
+# clock behind any gate, such as a bank pair's in a channel, where no ungated register lies near.
+# The report names the gate of each.
 
 # Root port and first clock gate of a clock net, through tree buffers, inverters and gates
 proc leaf_root {net} {
@@ -80,11 +81,62 @@ proc nearest_leaf {port x y ungated} {
     return $best
 }
 
+# Spare flops on leaves of their own, off those leaves
+set lonely {}
+foreach inst [$layout getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    set working 0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$load getName]]
+            && [regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+            incr working
+        }
+    }
+    if {$working > 0} {
+        continue
+    }
+    set root [leaf_root $net]
+    if {[llength $root] != 2} {
+        error "clock tree: no clock port above [$inst getName]"
+    }
+    lappend lonely [list $clock_pin [lindex $root 0] $net]
+}
+set removed 0
+foreach entry $lonely {
+    [lindex $entry 0] disconnect
+}
+foreach name [lsort -unique [lmap entry $lonely {[lindex $entry 2] getName}]] {
+    set net [$layout findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [net_driver $net]
+        if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upper
+    }
+}
+puts "clock tree: [llength $lonely] spare flops off leaves of their own, $removed tree buffers removed"
+
 set joined [dict create]
 set reach [$layout micronsToDbu $spare_leaf_reach]
 set stream [open $reports/spare_leaves.rpt w]
 puts $stream "# spare flop, clock, leaf net, its clock gate (- for none), um to the leaf's nearest register"
-foreach entry $parked_spares {
+foreach entry $lonely {
     lassign $entry clock_pin port
     set name [[$clock_pin getInst] getName]
     if {![dict exists $leaves $port]} {
@@ -105,4 +157,4 @@ foreach entry $parked_spares {
         [$layout dbuToMicrons $distance]]
 }
 close $stream
-puts "clock tree: [llength $parked_spares] spare flops on [dict size $joined] leaves of working registers"
+puts "clock tree: [llength $lonely] spare flops on [dict size $joined] leaves of working registers"

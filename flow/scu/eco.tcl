@@ -5,6 +5,9 @@
 # both corners, which reads port paths up to 0.65 ps better than sign-off's sessions of one corner
 # each (route-05), so hold gets 1 ps.
 set eco_setup_margin 0
+if {[info exists grade_eco_setup_margin]} {
+    set eco_setup_margin $grade_eco_setup_margin
+}
 set eco_hold_margin 1
 if {[info exists grade_eco_hold_margin]} {
     set eco_hold_margin $grade_eco_hold_margin

@@ -35,8 +35,20 @@ set macro_lead_after_balance 1
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # On the routed wires the repair pads no end that meets its margin. The margin covers the 5 ps of
-# hold that sign-off must find at FF and the 1.2 ps by which the extracted parasitics read the
-# port endpoints worse than the router's estimate, at the median (g22-01). The ECO on the routed
-# database mends every end below the same margin.
-set grt_hold_margin 6
-set grade_eco_hold_margin 6
+# hold that sign-off must find at FF, the 1.2 ps by which the extracted parasitics read the port
+# endpoints worse than the router's estimate at the median (g22-01), and the 0.9 ps by which
+# sign-off read the worst end below the flow at a margin of 6 ps (g22-02), with 1 ps to spare. The
+# ECO on the routed database mends every end below the same margin.
+set grt_hold_margin 8
+set grade_eco_hold_margin 8
+
+# Setup
+# The grade's setup margin at SS is 30 ps, and near-identical runs ended the divider's paths
+# between +29.0 and +31.6 ps on the extracted parasitics (g22-02). The ECO on the routed
+# database repairs setup to 33 ps there.
+set grade_eco_setup_margin 33
+
+# Logic
+# SLVT cells whose paths keep more than 100 ps of setup slack go back to LVT on the routed
+# database, which changes no wire.
+set vt_recover_margin 100
