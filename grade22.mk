@@ -50,7 +50,8 @@ g22-checks: g22-layout
 	$(G22_MAKE) -k check-floorplan || status=1; \
 	$(G22_MAKE) -k scan-sim check-targets loop-report check-views parent-timing check-lef-pins \
 	    CHECK_DB=$(G22_RESULTS)/final.odb CHECKS_DIR=$(G22_CHECKS) SCAN_MAP=$(G22_RESULTS)/scan_chains.map \
-	    LOOP_SPEF_SLOW=$(G22_RESULTS)/$(BLOCK).spef LOOP_SPEF_FAST=$(G22_RESULTS)/$(BLOCK).spef || status=1; \
+	    LOOP_SPEF_SLOW=$(G22_RESULTS)/$(BLOCK).spef LOOP_SPEF_FAST=$(G22_RESULTS)/$(BLOCK).spef \
+	    PARENT_CLOCK_SDC=constraints/scu_900_func.sdc || status=1; \
 	exit $$status
 
 # Crossings and clock pins 50 ps apart on sign-off's parasitics of 2.2, beside the 1.0 layout,

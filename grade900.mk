@@ -4,7 +4,8 @@
 G900_BUILD = build/scu900
 G900_RESULTS = $(G900_BUILD)/$(BLOCK)
 G900_CHECKS = $(G900_BUILD)/checks
-G900_SIGNOFF = $(SIGNOFF_OUT)/$(BLOCK)_900
+# Releases 2.0 and 2.1 are signed off with the 2.1 configuration, into a folder of their own.
+G900_SIGNOFF = $(SIGNOFF_OUT)/$(BLOCK)_900_21
 G900_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G900_BUILD) SDC_SET=scu_900 \
     GRADE_SETTINGS=flow/scu/grade_900.tcl GRADE_INPUTS="flow/lib/spares.tcl flow/scu/pins_release12.txt"
 
