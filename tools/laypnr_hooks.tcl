@@ -18,7 +18,20 @@ proc router_stage_done {stage reports} {
 # Routed timing
 # laypnr's own repair extracts the routed wires, repairs setup and hold on them and routes the
 # changed nets again, taking a round back where it loses.
+# Where a grade sets hold_pad_none, the repair keeps nothing in hand at ends that meet the hold
+# margin (-hold_missed_only): without it, laypnr pads every end that meets hold narrowly.
 proc router_routed {reports} {
+    set hold_args {}
+    if {[info exists ::hold_pad_none]} {
+        set hold_args [list -hold_args [list -hold_missed_only]]
+    }
     repair_routed_timing -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-        -hold_margin $::routed_hold_margin -route_args [list -output_drc $reports/route_drc.rpt]
+        -hold_margin $::routed_hold_margin -route_args [list -output_drc $reports/route_drc.rpt] \
+        {*}$hold_args
+}
+
+# Hold repair at global route that pads no end meeting the margin, for a grade that sets
+# hold_pad_none
+proc router_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
 }
