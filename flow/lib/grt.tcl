@@ -13,11 +13,16 @@ repair_timing -setup
 if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
 }
-# A grade may set a margin of its own on the routed wires, and then pads no end that meets it.
+# A grade may set a margin of its own on the routed wires, and with hold_pad_none the router's
+# hook pads no end that meets it.
+set grt_margin $hold_margin
 if {[info exists grt_hold_margin]} {
-    repair_timing -hold -hold_margin $grt_hold_margin -hold_missed_only
+    set grt_margin $grt_hold_margin
+}
+if {[info exists hold_pad_none]} {
+    router_hold_repair $grt_margin
 } else {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $grt_margin
 }
 if {[info exists hold_delay_cells]} {
     set_dont_use [get_lib_cells $hold_delay_cells]

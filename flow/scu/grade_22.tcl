@@ -42,6 +42,12 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set grt_hold_margin 8
 set grade_eco_hold_margin 8
 
+# The repair on the routed wires before the ECO aims at the same margin. Neither repair pads an
+# end that meets its margin: at the 2.0 settings the repair at global route padded 1,032 such ends
+# (g22-01), and the repair on the routed wires 620 where 4 ends missed (g22-03).
+set routed_hold_margin 8
+set hold_pad_none 1
+
 # Setup
 # The grade's setup margin at SS is 30 ps, and near-identical runs ended the divider's paths
 # between +29.0 and +31.6 ps on the extracted parasitics (g22-02). The ECO on the routed
