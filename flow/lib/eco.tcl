@@ -33,9 +33,24 @@ proc eco_electrical {} {
 
 # Threshold voltage
 # A grade may set SLVT cells whose paths keep more than a margin back to LVT. The two flavours share
-# footprints and pins, so no wire changes. Cells go one at a time, most slack first, and a swap
-# that leaves the worst setup slack more than 0.5 ps under its value before the recovery is taken
-# back.
+# footprints and pins, so no wire changes. Cells go one at a time, most slack first. A swap is
+# taken back when the cell's own paths then keep the margin no longer, so that swaps along one
+# path cannot together eat its slack (they had taken the accumulate loop from +93.1 to +37.4 ps
+# at SS in g22-03), or when the worst setup slack falls more than 0.5 ps under its value before.
+proc vt_slack {inst} {
+    set slacks {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            lappend slacks $slack
+        }
+    }
+    if {[llength $slacks] == 0} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
 if {[info exists vt_recover_margin]} {
     set candidates {}
     foreach inst [$layout getInsts] {
@@ -47,15 +62,9 @@ if {[info exists vt_recover_margin]} {
         if {$lvt eq "NULL"} {
             continue
         }
-        set slacks {}
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-            set slack [get_property $pin slack_max]
-            if {[string is double -strict $slack]} {
-                lappend slacks $slack
-            }
-        }
-        if {[llength $slacks] > 0 && [tcl::mathfunc::min {*}$slacks] > $vt_recover_margin} {
-            lappend candidates [list $inst $lvt [tcl::mathfunc::min {*}$slacks]]
+        set slack [vt_slack $inst]
+        if {$slack ne "" && $slack > $vt_recover_margin} {
+            lappend candidates [list $inst $lvt $slack]
         }
     }
     set candidates [lsort -real -decreasing -index 2 $candidates]
@@ -65,7 +74,8 @@ if {[info exists vt_recover_margin]} {
         lassign $entry inst lvt
         set master [$inst getMaster]
         $inst swapMaster $lvt
-        if {[worst_slack -max] < $setup_before - 0.5} {
+        set slack [vt_slack $inst]
+        if {$slack eq "" || $slack <= $vt_recover_margin || [worst_slack -max] < $setup_before - 0.5} {
             $inst swapMaster $master
         } else {
             incr swapped
