@@ -6,9 +6,9 @@ G22_BUILD = build/scu22
 G22_RESULTS = $(G22_BUILD)/$(BLOCK)
 G22_CHECKS = $(G22_BUILD)/checks
 G22_SETTINGS ?= flow/scu/grade_22.tcl
+G22_INPUTS = flow/lib/spares.tcl flow/scu/pins_release12.txt flow/scu/grade_900.tcl
 G22_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G22_BUILD) SDC_SET=scu_900 RTL_LIST=rtl/files.f \
-    GRADE_SETTINGS=$(G22_SETTINGS) \
-    GRADE_INPUTS="flow/lib/spares.tcl flow/scu/pins_release12.txt flow/scu/grade_900.tcl"
+    GRADE_SETTINGS=$(G22_SETTINGS) GRADE_INPUTS="$(G22_INPUTS)"
 
 G22_BASE_BUILD = build/scu22-base
 G22_BASE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G22_BASE_BUILD) SDC_SET=scu_900 RTL_LIST=$(RTL21)/files.f \
@@ -32,7 +32,7 @@ G22_SUM = eco/scu22.sha256
 # is written by g22-sum once a layout is released, and checked here from then on.
 g22-layout:
 	@$(G22_MAKE) $(G22_RESULTS)/$(BLOCK).gds $(G22_RESULTS)/$(BLOCK).spef
-	@if [ -f $(G22_SUM) ]; then \
+	@if [ -n "$(G22_SUM)" ] && [ -f "$(G22_SUM)" ]; then \
 	    echo "$$(cut -d' ' -f1 $(G22_SUM))  $(G22_RESULTS)/final.def" | sha256sum --check --quiet \
 	        || { echo "g22: $(G22_RESULTS)/final.def is not the 2.2 layout of $(G22_SUM)"; exit 1; }; \
 	    echo "release 2.2: $$(cut -c1-16 $(G22_SUM))..., the 2.2 layout"; \
@@ -70,6 +70,16 @@ g22-power:
 g22-hold:
 	@$(MAKE) --no-print-directory hold-classes hold-goals HOLD_DB=$(G22_RESULTS)/final.odb \
 	    HOLD_SPEF=$(G22_SIGNOFF)/parasitics/FF.spef HOLD_OUT=$(G22_CHECKS)/hold
+
+# A second near-identical run of 2.2, for the spread of the hold-cell count: the same flow with the
+# placement density one point higher, into a folder of its own, counted on the flow's parasitics
+G22_NEAR_BUILD = build/scu22-near
+.PHONY: g22-near
+g22-near:
+	@$(MAKE) --no-print-directory g22-layout G22_BUILD=$(G22_NEAR_BUILD) G22_SETTINGS=flow/scu/grade_22_near.tcl \
+	    G22_INPUTS="$(G22_INPUTS) flow/scu/grade_22.tcl" G22_SUM=
+	@$(MAKE) --no-print-directory hold-classes hold-goals HOLD_DB=$(G22_NEAR_BUILD)/$(BLOCK)/final.odb \
+	    HOLD_SPEF=$(G22_NEAR_BUILD)/$(BLOCK)/$(BLOCK).spef HOLD_OUT=$(G22_NEAR_BUILD)/checks/hold
 
 # Picture of the 2.2 layout with the spare cells in blue (committed as doc/img/g22.png)
 g22-picture:
