@@ -1,7 +1,7 @@
 # Power of a signed-off layout by class, unit and macro clock edge, and the clock gating report
 
 POWER21_LIMITS = signoff/scu_900.limits.toml
-POWER21_SIGNOFF ?= build/signoff21
+POWER21_SIGNOFF ?= build/signoff/scu_900_21
 POWER21_DEF ?= build/eco21/scu/final.def
 POWER21_OUT ?= build/power21
 POWER21_LABEL = sign-off's power table of the 2.1 layout, run signoff-22

@@ -10,7 +10,7 @@ import tomllib
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|macro_clock|axi_clk_delay)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|macro_clock|macro_lead|axi_clk_delay)")
 HOLD_NAMES = re.compile(r"^(hold|eco_|eco12_hold)")
 DELAY_CELLS = re.compile(r"^HB\d+xp67")
 PHYSICAL_CELLS = ("FILLER", "TAPCELL", "DECAP")
