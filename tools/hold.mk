@@ -9,7 +9,7 @@ HOLD_REFERENCE = checks/reference/hold_release21.json
 
 # Release 2.1: the metal-only ECO's layout with sign-off's parasitics at FF
 HOLD21_DB = build/eco21/scu/final.odb
-HOLD21_SPEF = build/signoff21/parasitics/FF.spef
+HOLD21_SPEF = build/signoff/scu_900_21/parasitics/FF.spef
 HOLD21_OUT = build/hold21
 
 # Goals of release 2.2. The macro and other classes may not grow past the reference. GOALS names a
