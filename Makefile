@@ -68,7 +68,8 @@ STAMP_cts = $(RESULTS)/detail_place.odb $(FLOW_SETUP) flow/lib/cts.tcl flow/lib/
     flow/lib/spare_leaves.tcl flow/lib/scan_reorder.tcl flow/$(BLOCK)/clock.tcl $(TIMING_REPORTS)
 STAMP_grt = $(RESULTS)/cts.odb $(FLOW_SETUP) flow/lib/grt.tcl $(TIMING_REPORTS)
 STAMP_route = $(RESULTS)/grt.odb $(FLOW_SETUP) flow/lib/route.tcl
-STAMP_eco = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/rcx.tcl
+STAMP_eco = $(RESULTS)/route.odb $(FLOW_SETUP) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl flow/lib/rcx.tcl \
+    flow/lib/port_skew.tcl flow/lib/clock_report.tcl
 STAMP_final = $(RESULTS)/eco.odb $(FLOW_SETUP) flow/lib/final.tcl
 STAMP_extract = $(RESULTS)/final.odb $(FLOW_SETUP) flow/lib/extract.tcl flow/lib/rcx.tcl \
     flow/lib/buffer_report.tcl $(TIMING_REPORTS)

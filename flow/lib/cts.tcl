@@ -154,6 +154,7 @@ if {[info exists macro_clock_lead] && [info exists macro_lead_after_balance]} {
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints_strictly $sdc_func
+crossing_hold
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 

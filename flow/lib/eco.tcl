@@ -7,6 +7,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
 read_constraints_strictly $sdc_func
+crossing_hold
 unset_case_analysis [get_ports scan_en]
 
 proc eco_cells {} {
@@ -87,6 +88,38 @@ if {[info exists vt_recover_margin]} {
 
 # What fails
 set before [eco_cells]
+set skew_resized {}
+if {[info exists port_skew_limit]} {
+    source flow/lib/port_skew.tcl
+}
+
+# Cells spread
+# A grade may pad the logic cells in boxes where the grid is weakest, each {x1 y1 x2 y2} in um with
+# the sites of padding on each side, so that the legalisation below spreads them along their rows
+# and their nets are routed again. Registers, clock gates and the tree stay where they are.
+set spread_cells {}
+if {[info exists spread_boxes]} {
+    foreach {box sites} $spread_boxes {
+        lassign $box x1 y1 x2 y2
+        set names {}
+        foreach inst [$layout getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|TAP)} $master]
+                    || [regexp {^(clk|macro_|axi_clk_delay|spare_)} [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x >= $x1 * $dbu && $x < $x2 * $dbu && $y >= $y1 * $dbu && $y < $y2 * $dbu} {
+                lappend spread_cells $inst
+                lappend names [$inst getName]
+            }
+        }
+        if {[llength $names] > 0} {
+            set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+        }
+        lappend spread_lines "spread: [llength $names] cells padded by $sites sites in {$box}"
+    }
+}
 set setup_failing [eco_failing max $eco_setup_margin]
 set hold_failing [eco_failing min $eco_hold_margin]
 set electrical [eco_electrical]
@@ -94,12 +127,19 @@ set stream [open $reports/eco.rpt w]
 if {[info exists vt_report]} {
     puts $stream $vt_report
 }
+if {[info exists skew_lines]} {
+    puts $stream [join $skew_lines \n]
+}
+if {[info exists spread_lines]} {
+    puts $stream [join $spread_lines \n]
+}
 puts $stream [format "routed: setup %.1f ps, hold %.1f ps, %d setup ends and %d hold ends under margin, %d electrical" \
     [worst_slack -max] [worst_slack -min] [llength $setup_failing] [llength $hold_failing] $electrical]
 
 # Repair
 set changed_nets {}
-if {[llength $setup_failing] + [llength $hold_failing] + $electrical > 0} {
+if {[llength $setup_failing] + [llength $hold_failing] + $electrical + [llength $skew_resized]
+        + [llength $spread_cells] > 0} {
     if {$electrical > 0} {
         repair_design
     }
@@ -126,7 +166,8 @@ if {[llength $setup_failing] + [llength $hold_failing] + $electrical > 0} {
     set moved {}
     foreach inst [$layout getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
+                || $inst in $spread_cells} {
             lappend moved $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -56,6 +56,20 @@ if {$previous eq ""} {
     require_constrained_endpoints
 }
 
+# Hold at the crossings
+# A grade may have the repairs keep more hold at the crossings than elsewhere, by a larger
+# inter-clock hold uncertainty in the stages that repair. The other stages, the views and
+# sign-off read the constraints as written.
+proc crossing_hold {} {
+    if {[info exists ::crossing_hold_uncertainty] && $::stage in {cts grt route eco}} {
+        foreach {from to} {clk axi_clk axi_clk clk} {
+            set_clock_uncertainty -hold $::crossing_hold_uncertainty -from [get_clocks $from] \
+                -to [get_clocks $to]
+        }
+    }
+}
+crossing_hold
+
 # Router hooks
 if {[info exists ::env(ROUTER_HOOKS)]} {
     source $::env(ROUTER_HOOKS)

@@ -48,6 +48,11 @@ set grade_eco_hold_margin 8
 set routed_hold_margin 8
 set hold_pad_none 1
 
+# The crossings must keep 15 ps of hold with their clock pins 50 ps apart, which the constraints'
+# 58 ps of inter-clock hold uncertainty and the 8 ps margin leave at about 9 ps (g22-03). The
+# repairs take 9 ps more at the crossings alone.
+set crossing_hold_uncertainty 67
+
 # Setup
 # The grade's setup margin at SS is 30 ps, and near-identical runs ended the divider's paths
 # between +29.0 and +31.6 ps on the extracted parasitics (g22-02). The ECO on the routed
@@ -58,3 +63,19 @@ set grade_eco_setup_margin 33
 # SLVT cells whose paths keep more than 100 ps of setup slack go back to LVT on the routed
 # database, which changes no wire.
 set vt_recover_margin 100
+
+# Static drop
+# The worst VDD drop (1.70% in g22-03, goal 1.58%) lay in the south-west corner of the west
+# column, under 14 buffers and inverters after the raw bus's first stage, packed into the bottom
+# rows where the bank row cuts them off, the farthest corner from the M8 and M9 straps. Padding
+# those cells at placement took the drop to 1.16% but moved the whole placement and the clock
+# tree's mean arrival 12 ps later (g22-04), so the ECO spreads them instead, with four sites of
+# padding on each side, on the routed layout.
+set spread_boxes {{10.0 2.16 16.1 4.5} 4}
+
+# Port skew
+# A chip times every port from the mean clock arrival, and the goal is 15 ps at SS. The ECO takes
+# port registers more than 12 ps late to a larger leaf buffer: in g22-03 a scan chain's last flop
+# behind a bank's sum gate and a leaf of the raw bus in the south-west corner were 19.8 and about
+# 16 ps late.
+set port_skew_limit 12
