@@ -331,3 +331,130 @@ the stream alone, the spare flops hang on the ungated ``clk`` tree and ``clk``
 chains, one cluster can build CLIPPED's next state from inputs that have only
 QN, a wrap of ADC_CLIPS cannot hide the sticky flag, the flag paths to the pins
 have 531 ps, and routing on M2 and M4 reaches the east M4 pins without V5.
+
+Power recovery review
+---------------------
+
+The plan of release 2.2, a new base-layer layout of the 900 MHz grade that recovers power and area
+with the function, outline, pins and margins of release 2.1, was reviewed in the same way. A
+reviewer who had no part in it was given the requirements, the plan and the design as built, and
+looked for faults against the budgets: power, hold and delay cells, timing margins, clock balance,
+static drop and build time. The review gave five cases, and the plan carries each fix. The fix
+column describes it as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A goal on logic power alone (7.74 mW) needs 0.86 mW off release 2.1's 8.60 mW. All three
+       causes that the plan named are hold buffers, which draw 0.41 mW together, and taking about
+       900 of them away saves about 0.12 mW. The bank pairs and readout stages are gated on their
+       own enables already. The macro views (24.22 mW) charge 1.345 pJ on every clock edge
+       whatever ``ce_in`` does, and the noise map's read and write clocks are the ungated ``clk``
+       and ``axi_clk``, about 3.6 mW, which a goal on logic power cannot count.
+     - high
+     - The goal is on block power without the macro allowance, at most 29.8 mW against 2.1's
+       32.82 mW, and no class of the breakdown and no macro view may draw more than in 2.1. Before
+       any change, 2.1's sign-off power was broken down by class, unit and macro clock edge. It put
+       3.766 mW in the noise map's view, at about 1.35 pJ an edge. The map's read and write clocks
+       now each pass a ``scu_clock_gate`` (``u_noise_map.u_read_gate``, enabled in the cycles that
+       read the map, and ``u_write_gate`` in those that write it), and ``scan_en`` on the test
+       enable keeps both running in scan. The locked bench, the probe bench and the X-check run
+       pass unchanged, and sign-off's mutants cover the new enables. The hold recovery (P3) and
+       the logic recovery come after the gates.
+     - power-01 (``make power-breakdown-21``), ``make g22-power`` (2.2's sign-off power against
+       2.1's, class by class and macro by macro, failing where one is higher by more than
+       0.005 mW), and the 2.2 sign-off run with two fault patches: a read gate open only for even
+       addresses must fail ``workload``, and a write gate open only for even addresses must fail
+       ``tworuns``. In g22-03 the noise map's view fell from 3.766 to 0.300 mW, with ``rclk``
+       running on 6.22% and ``wclk`` on 0.78% of the core clock edges.
+   * - P2
+     - Judging a recovery at placement or global route against sign-off's 8.60 mW compares unlike
+       figures. Placement has no clock tree or hold cells, global route's parasitics differ from
+       the extracted ones (run g900-02: +22.0 ps at global route and +32.4 ps extracted on one
+       layout), and a netlist without activity of its own gets default toggle rates. Stage and
+       report alone move the figure as much as the 0.86 mW being judged.
+     - high
+     - The baseline is run g22-01, the 2.0 flow with the 2.0 settings on release 2.1's RTL
+       (``make g22base-final`` into ``build/scu22-base``). Every run takes its activity from one
+       source, ``make grt-power``, which simulates the locked bench's workload on the run's own
+       global-route netlist with registers and memories starting at zero, and prices it at TT with
+       the global-route parasitics. The baseline reads 32.898 mW there. Each recovery is judged by
+       its difference from it at global route, and the goals only on sign-off's figures of a
+       routed run.
+     - g22-01 (the baseline), g22-02 (each recovery's difference: noise-map gates -3.346 mW,
+       delay cells -0.389 mW, no padding -0.017 mW, and spare flops kept out of the tree build
+       rejected because the mean arrival moved 9 ps on ``clk`` and 19 ps on ``axi_clk``), and
+       sign-off of the routed layouts from g22-03 on
+   * - P3
+     - A total of 2,200 hold cells needs 927 fewer than 2.1's 3,127. A crossing endpoint needs 50
+       to 70 ps with 58 ps of inter-clock hold uncertainty, which one 34 ps delay cell does not
+       give, so the crossings fall from about 477 to between 190 and 290, not to 95, and the port
+       class gives at most about 250. Each saving is smaller than the 250 to 370 cells by which the
+       count moved between near-identical runs, and an RTL change made after the physical
+       recoveries moves it again.
+     - medium
+     - Goals by class: crossing endpoints at most 290, input ports at most 800, and macro inputs
+       and the others no more than 2.1's 601 and 1,001, counted on the final netlist with a second
+       near-identical run beside it (placement density 0.61 for 0.60, since a thread count of 4
+       for 8 gave the identical layout). The delay cells ``HB1xp67`` to ``HB4xp67`` are allowed
+       for hold repair only. The don't-use list had barred them only through its ``*xp*``
+       pattern, which keeps the fractional drives out for pin access. The repair on the routed
+       wires aims at 8 ps and pads no end that meets it. The 8 ps is the 5 ps goal, 1.2 ps by
+       which extraction reads the port endpoints worse than the router's estimate at the median
+       (g22-01), 0.9 ps by which sign-off read the worst end below the flow at 6 ps (g22-02) and
+       1 ps to spare. At the 2.0 settings global route had added 1,032 padding buffers and the
+       repair on the routed wires padded 620 ends.
+     - The delay-cell trial (r4 of g22-02, ``make delay-cells``): 0 routing violations at their
+       pins in the channels, the strip and the side columns, and a worst slew at SS of 233.5 ps
+       against 320 ps. ``make g22-hold`` on g22-03: 155, 546, 416 and 395 cells (crossing, port,
+       macro, other), 1,512 in all, with a median hold slack at FF of 20.7, 17.3, 20.6 and 16.7 ps
+       (2.1: 38.3, 19.1, 21.4 and 23.1 ps). ``make g22-near`` gave 156, 490, 429 and 376 (1,451).
+       The final layout's count will be in the README and its run record.
+   * - P4
+     - The macro lead is bounded because the bank clock pins sit about 100 um below their pair
+       gates. A branch that reaches 40 ps must leave the tree ahead of the pair gate, and it then
+       clocks the banks in every cycle that the gate stops today, about 0.19 mW for each 1% of
+       such cycles over eight banks. 2.1's worst VSS drop, 1.58%, already lies at a macro clock
+       buffer in pair 2's channel.
+     - medium
+     - No macro branch leaves the tree ahead of a pair gate. The noise map's gates are taken with
+       the macro: a gate whose only load is its macro stays with it outside the tree build, is
+       swapped for an ``ICGx5``, and a ``BUFx4`` ahead of it climbs the branch. The write clock's
+       lead is taken after the chain that balances the AXI tree. In a trial run (g22-02) the
+       leads at FF were 40.7 ps on ``rclk`` and 35.4 ps on ``wclk`` (2.1: 20.6 and 10.4 ps).
+     - The clock report of the 2.2 layout, the macro-input hold count (416 in g22-03 against
+       2.1's 601), and sign-off's static drop with its worst node. In g22-03 the worst VSS node is
+       ``clkbuf_0__07248_``, the buffer behind pair 3's gate at (221.1, 94.5) um, at 1.26%. The
+       worst VDD node, 1.70%, lies at raw-bus buffers in the south-west corner of the west column
+       and is still open.
+   * - P5
+     - Every port budget is taken at the mean clock arrival, and the chip balances its registers
+       to it. A tree that is 20 ps earlier takes 20 ps from the chip's side of every input budget
+       at SS and 20 ps of hold from every output path at FF, while the block's own sign-off reads
+       the new arrival from the SDC and passes. A gate moved toward the root also shortens its own
+       enable path by the branch that it now drives.
+     - medium
+     - Goals: the mean arrival of ``clk`` and ``axi_clk`` within 10 ps of 2.1's at SS and FF (2.1:
+       ``clk`` 243.8 and 149.6 ps, ``axi_clk`` 245.0 and 145.4 ps), and port-register skew at most
+       15 ps. The noise map's gates are the only gates that moved, and they moved toward the
+       macro, not the root. The parent timing check of 2.2 takes the grade's periods from its
+       constraints. The checks of 2.0 and 2.1 timed the 900 MHz views at the 800 MHz periods,
+       which was a weakness of those checks.
+     - Sign-off's clock figures (the ``clock_arrival`` goals of the grade's configuration), ``make
+       parent-timing-21`` (a parent balanced for 2.1, with 2.1's insertion, timed with the 2.2
+       views at the grade's periods) and the gating checks in sign-off's slack report. In g22-03
+       the arrivals were 238.5 and 146.8 ps on ``clk`` and 240.3 and 143.0 ps on ``axi_clk``,
+       each within 10 ps of 2.1's. The port skew of 19.8 ps missed its goal, at the last flop of
+       scan chain 1, behind two gates, and at a raw-bus leaf in the south-west corner.
+
+The reviewer found these parts sound: block power without the allowance and the macro views'
+share can be formed from sign-off's ``power_mw`` and ``macro_power_mw`` (24.22 + 27.56 =
+51.78 mW of macro power), sign-off reports the static drop of each rail, and the hold and delay
+cells can be counted with the classes of the power breakdown.

@@ -752,6 +752,17 @@ pipe is not gated. Each gate's enable is the caller's enable ORed with its
 domain's reset, and ``scan_en`` drives all test enables, so that all registers
 shift in scan mode.
 
+From release 2.2 the noise map has two gates of its own inside
+``scu_noise_map_ram``. ``u_read_gate`` passes ``clk`` to the macro's ``rclk``
+only in cycles that read the map, and ``u_write_gate`` passes ``axi_clk`` to
+``wclk`` only in cycles that write it. Each is enabled by the registered port
+enable that the macro samples on the same edge (``ren`` or ``wen``), so the
+macro sees the same accesses as before. The gates are there for power, because
+the macro's views charge about 1.35 pJ on every clock edge whether the macro is
+enabled or not. They clock nothing but the macro, which has no reset, so their
+enables carry no reset term. ``scan_en`` drives their test enables like all the
+others. Up to release 2.1 the map hangs on the ungated roots.
+
 All flops are scan flops. The 16 chains are split by clock domain, so that each
 chain holds flops of one clock only, and they are stitched by location after the
 first global placement. Once the clock tree is built, each chain is reordered so
@@ -1511,3 +1522,170 @@ above it, against the 2.0 layout.
 
 The 2.0 figures are from signoff-19. Power and drop rest on typical-only macro
 views and are estimates.
+
+Power and area recovery (release 2.2)
+=====================================
+
+Release 2.2 is a new base-layer layout of the 900 MHz grade, made from the head's RTL, that draws
+less power and holds fewer cells than release 2.1. The function, outline, pins
+(``flow/scu/pins_release12.txt``), constraints and margins are those of release 2.1, so a chip
+takes its GDS on the same site with no change at the pins or in its clock balance, and the records
+keep FORMAT 1. The flow is that of release 2.0 with the settings of ``flow/scu/grade_22.tcl`` read
+over the grade's own, and make builds it with the ``g22-*`` targets. The 800 MHz grade stays at
+release 1.2.
+
+We started from where release 2.1 draws its power (run power-01). On the workload at TT it draws
+32.82 mW without the macro allowance, and 24.22 mW of that is in the macro views. The views charge
+about 1.35 pJ on every edge of a macro's clock pin whether the macro is enabled or not, so a
+macro's power follows its clock edges, not its accesses. Each bank draws about 2.56 mW behind a
+pair gate that is open in 99.75% of core cycles on the workload, and the noise map drew 3.77 mW on
+clocks that never stopped. The logic draws 8.60 mW, of which the clock tree takes 2.05 mW, the
+clock gates 0.13 mW, the registers 3.45 mW, the 3,127 hold buffers 0.41 mW and the other logic
+2.56 mW.
+
+Each recovery was judged at global route by its difference from a baseline, the 2.0 flow on
+release 2.1's RTL (run g22-01). Every run takes its activity from the same source, the locked
+bench's workload simulated on the run's own global-route netlist (``make grt-power``). The goals
+below are judged only on sign-off's figures of a routed layout.
+
+Noise-map clocks
+----------------
+
+The noise map's read and write clocks each pass a gate that opens only in the cycles that access
+the map (section `Clock gating and scan`_). The map is read only in the readout sweep and written
+only by register writes, so on release 2.1 the ``rclk`` edges outside the readout cycles came to
+about 2.11 mW and the ``wclk`` edges outside the write cycles to about 1.19 mW (run power-01).
+That is what the gates save. The bank clocks stay behind their pair gates, which already stop them
+in IDLE. The gates' enable checks are timed after the clock tree and read in sign-off's slack
+report.
+
+Clock tree
+----------
+
+The tree is built as in release 2.0 (sections `Clock trees`_ and `Layout of the grade`_), with the
+changes below.
+
+No macro branch leaves the tree ahead of a pair gate. A bank's clock pin sits about 100 um below
+its pair gate, so a branch that gave the banks more lead would have to leave before the gate. It
+would then clock both banks in every cycle that the gate stops, about 0.19 mW for each 1% of such
+cycles over the eight banks. The banks therefore keep the lead that the climb of release 2.0 gives
+them.
+
+The noise map's gates are taken with the macro. A gate whose only load is its macro's clock pin
+stays out of the tree build together with the macro. An ``ICGx1`` drove that pin and its wire,
+about 25 fF, with 140 ps of slew and about 60 ps more delay than a buffer, so the gate is swapped
+for an ``ICGx5``. A ``BUFx4`` ahead of the gate then climbs the branch, as a macro's own clock
+buffer does in release 2.0. A buffer of the root's size loaded the AXI branch so much that the
+registers' own branch came 3.5 ps later, which is more than a climb may cost.
+
+The write clock hangs on the AXI tree, which has only two levels ahead of the chain of buffers that
+balances it against the core tree (section `Clock trees`_). Its lead is therefore taken once that
+chain is in, so that its branch can leave the tree inside the chain.
+
+The noise map's gates are the only gates that move, and they move toward the macro, not toward the
+root. No enable path is shortened by a branch that its gate now drives.
+
+Spare cells are those of release 2.0 (36 clusters), and each of the four clusters nearest the
+register port also gets an ``SDFHx1`` on ``axi_clk``. Nearness is measured from (42.4, 210.1) um,
+the mean position of the register port's flops in the 2.0 placement. The tree is built with every
+spare flop in it, as in release 2.0. Afterwards a spare flop on a leaf without working registers
+is moved to the nearest leaf of working registers on its clock, an ungated leaf within 30 um
+first, and at most three to a leaf. Tree buffers left without a load are removed, and
+``reports/spare_leaves.rpt`` gives the leaf and gate of every spare flop. Building the tree
+without the spare flops and hanging them on afterwards was tried and moved the mean arrival of
+``clk`` by 9 ps and that of ``axi_clk`` by 19 ps (run g22-02), too far for the chip's clock
+balance.
+
+Hold repair
+-----------
+
+Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, and no other step may. The
+don't-use list bars every fractional drive (``*xp*``) for pin access, and the delay cells fell
+under it with them. On a trial layout the router reached their pins in the channels, the strip
+and the side columns without a violation, and their worst slew at SS was 233.5 ps against the
+limit of 320 ps (run g22-02). A crossing endpoint needs 50 to 70 ps of hold, which two delay cells
+give, or one and two buffers, where release 2.0 used five to nine buffers of about 10 ps.
+
+The repairs at global route, on the routed wires and in the ECO on the routed database all aim at
+8 ps of hold at FF. That margin covers the 5 ps that sign-off must find, the 1.2 ps by which the
+extracted parasitics read the port endpoints worse than the router's estimate at the median (run
+g22-01), the 0.9 ps by which sign-off read the worst end below the flow at a margin of 6 ps (run
+g22-02), and about 1 ps to spare. None of these repairs pads an end that already meets the margin.
+At the settings of release 2.0, global route added 1,032 padding buffers (run g22-01) and the
+repair on the routed wires padded 620 ends (run g22-03), which left the port endpoints with more
+hold than they need.
+
+The crossings must keep 15 ps of hold at FF with the clock pins 50 ps apart. The constraints time
+that case with 58 ps of inter-clock hold uncertainty (section `Clock pin skew`_), so a crossing
+repaired to the 8 ps margin keeps only about 8 ps when the pins are 50 ps apart. The stages that
+repair hold (clock tree, global route, routing and the ECO) therefore use 67 ps of inter-clock
+hold uncertainty on the crossings in both directions, 9 ps more than the constraints. Extraction,
+the views and sign-off read the constraints as written.
+
+Logic recovery
+--------------
+
+On the routed database the ECO sets SLVT cells back to LVT, which changes no wire. A cell is a
+candidate when its paths keep more than 100 ps of setup slack, and the cells are swapped one at a
+time. A swap is taken back when the cell's own paths drop under 100 ps or the block's worst setup
+slack falls by more than 0.5 ps. The check on the cell's own paths is needed because swaps along
+one path add up, and without it the accumulate loop fell under its margin (run g22-03). The
+router's own power recovery was tried at global route and resized nothing, because it took every
+move back (run g22-02). Cells that repair sized up are not sized down.
+
+Goals of release 2.2
+--------------------
+
+Power is taken on the workload at TT without the macro allowance of 27.5625 mW, and the hold and
+delay cells are counted by class on the final netlist with sign-off's parasitics at FF. The release
+2.1 figures are from its sign-off (run signoff-22) and its breakdown (run power-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Goal
+     - Release 2.1
+   * - block power without the allowance
+     - at most 29.8 mW
+     - 32.82 mW
+   * - each class of the breakdown and each macro view
+     - no higher than in 2.1
+     - clock tree 2.054, gates 0.131, registers 3.453, hold and delay cells 0.409, other logic
+       2.555, each bank 2.556 to 2.558, noise map 3.766 mW
+   * - setup at SS, hold at FF
+     - at least +30 ps, +5 ps
+     - +32.7 ps, +8.0 ps
+   * - accumulate loop at SS, FF
+     - at least +50 ps, +20 ps
+     - +62.4 ps, +28.7 ps
+   * - crossing hold at FF, clock pins 50 ps apart
+     - at least +15 ps
+     - +22.7 ps
+   * - mean arrival of ``clk`` at SS, FF
+     - within 10 ps of 2.1's
+     - 243.8 ps, 149.6 ps
+   * - mean arrival of ``axi_clk`` at SS, FF
+     - within 10 ps of 2.1's
+     - 245.0 ps, 145.4 ps
+   * - port-register skew
+     - at most 15 ps
+     - 11.6 ps
+   * - static drop, VDD and VSS
+     - at most 1.53% and 1.58%
+     - 1.53%, 1.58%
+   * - SLVT share
+     - at most 32%
+     - 8.7%
+   * - hold and delay cells at crossings, behind input ports, at macro inputs, others
+     - at most 290, 800, 601, 1,001
+     - 479, 1,046, 601, 1,001
+
+The spread of the hold-cell count is measured on a second near-identical run (``make g22-near``).
+The README and the run records give the measured figures.
+
+From release 2.2 ``rtl/`` holds the 2.2 design, and releases 2.1 and older are built from patched
+copies of it. ``make signoff`` signs off releases 1.2 and 2.2, and ``make signoff-21`` rebuilds and
+signs off release 2.1 (ECOs on the released layouts, section Releases 2.0 and 2.1 after release
+2.2).

@@ -9,12 +9,13 @@ the layout of the release before it, rebuilt by make and checked against its che
 The base
 --------
 
-At the head, ``rtl/`` holds the release 2.1 RTL. ``rtl20.patch`` gives back the RTL of releases
-1.2 and 2.0, which are the same: ``make rtl20`` copies ``rtl/`` to ``build/rtl20`` and applies it,
-and the 800 MHz flow, the 1.2 ECO and the 900 MHz grade's 2.0 flow read that copy. The 1.0 layout,
-on which the first two ECOs stand, is built from the RTL of release 1.1, which ``base_rtl.patch``
-then gives back: ``make base-rtl`` copies ``rtl/`` to ``build/base/rtl`` and applies both patches,
-which take the 2.1 and the 1.2 changes out again. ``make
+At the head, ``rtl/`` holds the release 2.2 RTL. ``rtl21.patch`` gives back the RTL of release
+2.1, and ``rtl20.patch`` after it the RTL of releases 1.2 and 2.0, which are the same. ``make
+rtl20`` copies ``rtl/`` to ``build/rtl20`` and applies both, and the 800 MHz flow, the 1.2 ECO and
+the 900 MHz grade's 2.0 flow read that copy. The 1.0 layout, on which the first two ECOs stand, is
+built from the RTL of release 1.1, which ``base_rtl.patch`` then gives back: ``make base-rtl``
+copies ``rtl/`` to ``build/base/rtl`` and applies all three patches, which take the 2.2, 2.1 and
+1.2 changes out again. ``make
 base-layout`` then runs the unchanged 1.0 flow on that copy into ``build/base/scu``, the release 1.1
 ECO on it into ``build/base/eco/scu``, and checks the 1.1 layout's ``final.def`` against
 ``base.sha256`` (the checksum of the signed-off 1.1 layout). We keep the old RTL as a patch rather
@@ -192,11 +193,11 @@ stays at release 1.2, whose spare flops have no clock and sit on no chain.
 How it is built
 ~~~~~~~~~~~~~~~
 
-``make eco21-synth`` synthesizes the head's RTL with the grade's constraints into
-``build/scu21/scu/synth.v``, the netlist that sign-off's equivalence holds the ECO to. ``make
-g900-layout`` rebuilds the 2.0 layout and checks its ``final.def`` against ``eco20.sha256``. ``make
-eco21-layout`` then runs four steps into ``build/eco21/scu`` and checks the result against
-``eco21.sha256``:
+``make eco21-synth`` synthesizes the release 2.1 RTL (``build/rtl21``, below) with the grade's
+constraints into ``build/scu21/scu/synth.v``, the netlist that sign-off's equivalence holds the
+ECO to. ``make g900-layout`` rebuilds the 2.0 layout and checks its ``final.def`` against
+``eco20.sha256``. ``make eco21-layout`` then runs four steps into ``build/eco21/scu`` and checks
+the result against ``eco21.sha256``:
 
 ``flags_edit.tcl``
   rewires the cells that ``flags_settings.tcl`` lists, one line a pin, on the 2.0 database. It
@@ -252,7 +253,7 @@ held ``pk_tdata[120]`` low, which would otherwise drive nothing and count as rem
 Checks of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/scu_900.toml`` is the release 2.1 configuration. Its frozen table holds the 2.1 layout
+``signoff/scu_900_21.toml`` is the release 2.1 configuration. Its frozen table holds the 2.1 layout
 to the 2.0 layout's base layers (cells and fill), ports, pins, pin order, outline and clock tree,
 and to its wires and vias on V5 and every layer above. Goals keep ``cells_added``,
 ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and record ``nets_rerouted``. ``make
@@ -263,3 +264,30 @@ draws the layout with the used spares in red and the changed nets' wires in oran
 The 1.2 configuration, ``signoff/scu.toml``, reads the RTL copy in ``build/rtl20``, so its faults
 are the head's patches with their paths moved there (``make release12-faults`` writes
 ``tests/faults/release12/``), and its testbench runs with ``RECORD_FORMAT`` 0.
+
+Releases 2.0 and 2.1 after release 2.2
+--------------------------------------
+
+Release 2.2 is a new layout of the 900 MHz grade, not an ECO (specification, section Power and
+area recovery). It changes the RTL and ``make signoff``, so the older releases are now rebuilt in
+their own way. ``rtl/`` holds the 2.2 RTL with the noise map's clock gates.
+Release 2.1 reads the head's RTL with ``rtl21.patch`` applied (``make rtl21``, into
+``build/rtl21``), and releases 2.0 and 1.2 the copy with ``rtl20.patch`` applied after it
+(``build/rtl20``). A copy is rewritten only where its content changes, so the builds that read it
+keep their checksums.
+
+``make signoff`` builds and signs off the newest release of each grade. It rebuilds 1.0, 1.1 and
+1.2 in turn, checked against ``start.sha256``, ``base.sha256`` and ``eco12.sha256``, and then the
+2.2 layout, which is checked against ``scu22.sha256`` once release 2.2 is made (``make g22-sum``
+writes it). Releases 2.0 and 2.1 are no longer part of it.
+
+``make signoff-21`` rebuilds those two. It rebuilds the 2.0 layout and the 2.1 ECO on it, checked
+against ``eco20.sha256`` and ``eco21.sha256``, and runs the 2.1 layout's own checks. It signs 2.1
+off with its configuration as released, ``signoff/scu_900_21.toml``, into
+``build/signoff/scu_900_21``, and runs the crossing report, the pin-skew run and the power
+breakdown on it. Last, it times a parent built for 2.1 with the views of 2.2 (``make
+parent-timing-21``, which builds the 2.2 views if ``make signoff`` has not), so that a chip's side
+of the new release shows too. Every step runs even when one before it fails.
+
+``make eco21-layout`` alone rebuilds 2.0 and 2.1 to their checksums, with no sign-off and no
+checks.
