@@ -66,10 +66,13 @@ g22-crossing:
 g22-power:
 	@$(MAKE) --no-print-directory power-against-21 AGAINST21_SIGNOFF=$(G22_SIGNOFF) POWER21_OUT=$(G22_CHECKS)
 
-# Hold and delay cells of the final netlist by class, on sign-off's FF parasitics, against the goals
+# Hold and delay cells of the final netlist by class, on sign-off's FF parasitics, against the
+# goals, and the slew at the delay cells' pins on its SS parasitics
 g22-hold:
 	@$(MAKE) --no-print-directory hold-classes hold-goals HOLD_DB=$(G22_RESULTS)/final.odb \
 	    HOLD_SPEF=$(G22_SIGNOFF)/parasitics/FF.spef HOLD_OUT=$(G22_CHECKS)/hold
+	@$(MAKE) --no-print-directory delay-cells DELAY_DB=$(G22_RESULTS)/final.odb \
+	    DELAY_SPEF=$(G22_SIGNOFF)/parasitics/SS.spef
 
 # A second near-identical run of 2.2, for the spread of the hold-cell count: the same flow with the
 # placement density one point higher, into a folder of its own, counted on the flow's parasitics

@@ -405,3 +405,51 @@ and fillers.
      - n/a
      - 0
      - 32,299 cells (52.8%)
+   * - `power-01 <power-01.rst>`_
+     - sign-off's power of release 2.1 by class, unit and macro clock edge (signoff-22's table)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32.820 mW without the allowance
+   * - `g22-01 <g22-01.rst>`_
+     - baseline of 2.2: the 2.0 flow on release 2.1's RTL, routed
+     - +39.2
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 32.898 mW at global route, 3,252 hold buffers
+   * - `g22-02 <g22-02.rst>`_
+     - the recoveries one at a time at global route (r1 to r6), and sign-off's reading of r4
+     - +31.65 (r4, sign-off)
+     - 0
+     - +5.13 (r4, sign-off)
+     - 0
+     - 0
+     - 29.552 to 28.906 mW at global route
+   * - `g22-03 <g22-03.rst>`_
+     - first routed 2.2 layout with every recovery, full sign-off: goals missed (port skew, drop), crossings at +9.4 ps
+     - +36.9
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 30,881 cells, 1,512 hold and delay cells, 28.842 mW
+   * - `g22-04 <g22-04.rst>`_
+     - crossings, port skew and static drop: six trials; f is the 2.2 layout
+     - +37.2 (f)
+     - 0
+     - +8.0 (f, FF)
+     - 0
+     - 0
+     - 30,937 cells, 1,565 hold and delay cells
+   * - `signoff-25 <signoff-25.rst>`_
+     - sign-off of release 2.2 with --record: SIGNOFF OPEN, the port skew goal (15.8 ps for 15) pending
+     - +37.2
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 30,937 cells (52.5%), 28.870 mW
