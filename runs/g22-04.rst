@@ -99,3 +99,6 @@ reading, later because the larger input loads the pair branch). y met it in the 
 (12.2 ps) only by moving the whole placement, which broke the clock balance. The next step would
 be to end scan chain 1 on an ungated register, which changes the chain's order. The goal stands
 in ``tb/pending``; the limit of 55.6 ps is met.
+
+Power at global route of the 2.2 layout (``make grt-power`` on f's ``grt.odb``): 29.032 mW, against
+32.898 mW for the baseline g22-01 and 29.025 mW for g22-03.

@@ -12,45 +12,84 @@ up each run and the noise map over AXI4-Lite. The block is flat on ASAP7 with ni
 macros.
 
 It comes in two grades with the same ports, outline and pins, so a chip places either
-on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.1 at 900 MHz (3.6 GS/s). Release
-2.1 is the 900 MHz layout of release 2.0 with the run's quality flags added to every peak record
-(FORMAT 1 in the top byte, with SHORT, FRAMING, STOPPED and CLIPPED) and STATUS.CLIPPED, made as a
-metal-only ECO from the spare cells that 2.0 placed. Release 1.2 sends FORMAT 0, with the top byte
-zero.
+on the same site: release 1.2 at 800 MHz (3.2 GS/s) and release 2.2 at 900 MHz (3.6 GS/s). Release
+2.2 is a new base-layer layout of the 900 MHz grade with the function of release 2.1 (the run's
+quality flags in every peak record, FORMAT 1) that draws 12% less power on the workload and holds
+half the hold cells. Its only RTL change gates the noise map's read and write clocks. Release 1.2
+sends FORMAT 0, with the top byte zero.
 
-![Layout of release 2.1](doc/img/eco21.png)
+![Layout of release 2.2](doc/img/g22.png)
 
-The picture (made by `make eco21-picture` from the layout of eco21-01) shows the placed cells of the
-900 MHz grade: the eight banks stand in one row on the south edge, two to a pair around the channel
-that holds the pair's lane logic, with the readout pipeline in the strip above and the noise map at
-its west end. The 36 clusters of spare cells are blue. The 17 spare cells that release 2.1 uses
-are red, next to the run controller, by the register port and along the strip, and the wires that
-it routed are orange, from the flag registers in the west to the stream pins on the east edge.
-`doc/img/g900.png` is the 2.0 layout and `doc/img/eco12.png` the layout of release 1.2.
+The picture (made by `make g22-picture` from the layout of g22-04, trial f) shows the placed cells
+of release 2.2: the eight banks stand in one row on the south edge, two to a pair around the
+channel that holds the pair's lane logic, with the readout pipeline in the strip above and the
+noise map at its west end. The 36 clusters of spare cells are blue. `doc/img/eco21.png` is the
+layout of release 2.1, `doc/img/g900.png` that of 2.0 and `doc/img/eco12.png` that of release 1.2.
 
-**Status: release 2.1 (900 MHz) at commit `c63572e`, signed off as a metal-only ECO of release
-2.0; release 1.2 (800 MHz) at commit `728c09a` is still built and signed off from the head.**
-`signoff run signoff/scu_900.toml` gives SIGNOFF PASS on the 2.1 layout with its frozen table:
-no cell added, removed, moved or resized, and no change of the base layers, pins, outline, clock
-tree or any layer from V5 up against the 2.0 layout (signoff-22). From a clean checkout of
-`c63572e`, `make signoff` rebuilds the 1.0, 1.1, 1.2 and 2.0 layouts bit for bit, gives SIGNOFF
-PASS on `signoff/scu.toml` (release 1.2), builds the 2.1 ECO to its checksum and gives SIGNOFF PASS
-on `signoff/scu_900.toml`, and every own check of both passes (signoff-23);
-`signoff run signoff/scu_900.toml --release` from a checkout of `c63572e` passes the release bars
-on the build of signoff-22, whose layouts have the same checksums (signoff-24). Nothing is pending, so there is no `signoff/pending`. Release 2.0 is at commit
-`719db0b` (signoff-19 to signoff-21), release 1.2 at `728c09a` (signoff-16 to signoff-18),
-release 1.1 at `e3619a1` (signoff-14, signoff-15) and release 1.0 at `078fb2d` (signoff-11,
-signoff-12). The commits after `c63572e` add the run records and this status. The release notes
-are in [doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 2.2 (900 MHz) is signed off with one goal open; release 1.2 (800 MHz) at commit
+`728c09a` is still built and signed off from the head.** `signoff run signoff/scu_900.toml` gives
+SIGNOFF OPEN on the 2.2 layout (signoff-25): every check and every limit of the grade passes, and
+of the release's own goals all but one are met. The port skew is 15.8 ps at SS against the goal of
+15 ps (the limit is 55.6 ps), after three attempts (g22-04), and stands in `tb/pending`. The frozen
+table keeps ports, pins, pin order and outline against the 1.2 layout. Release 2.1 is at commit
+`c63572e` (signoff-22 to signoff-24), release 2.0 at `719db0b` (signoff-19 to signoff-21), release
+1.2 at `728c09a` (signoff-16 to signoff-18), release 1.1 at `e3619a1` (signoff-14, signoff-15) and
+release 1.0 at `078fb2d` (signoff-11, signoff-12). Every one of them rebuilds bit for bit from the
+head. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures of the 900 MHz grade come from the layout of eco21-01, signed off in signoff-22 and
-rebuilt identically from a clean checkout of `c63572e` (signoff-23), unless the row
-names another run. The RTL was frozen at commit `8dfb3a7`, changed at `a19795b` and `2ca68ce` for
-a case of the second design review (R11) and a STOP defect, at `32ea95d` for ADC_CLIPS and at
-`bcd4b14` for the run-quality flags. `eco/rtl20.patch` gives back the RTL of releases 1.2 and 2.0,
-which the builds of those releases read. The runs are recorded in [runs/](runs/table.rst).
+The figures of the 900 MHz grade come from the layout of g22-04 (trial f), signed off in
+signoff-25, unless the row names another run. The RTL was frozen at commit `8dfb3a7`, changed at
+`a19795b` and `2ca68ce` for a case of the second design review (R11) and a STOP defect, at
+`32ea95d` for ADC_CLIPS, at `bcd4b14` for the run-quality flags and at `81043f2` for the noise
+map's clock gates. `eco/rtl21.patch` gives back the RTL of release 2.1, and `eco/rtl20.patch` on top
+of it that of releases 1.2 and 2.0, which the builds of those releases read. The runs are recorded
+in [runs/](runs/table.rst).
+
+## Targets and results, 900 MHz grade (release 2.2)
+
+| Target | Specification or goal | Measured | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns), at least +30 ps | setup slack +37.2 ps (2.1: +32.7 ps) | signoff-25 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-25 |
+| Hold at FF, 8 ps uncertainty | met, at least +5 ps | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-25 |
+| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes; at least +15 ps of hold | crossings +23.6 ps hold at FF and +210.4 ps setup at SS with the pins 50 ps apart (2.1: +22.7 ps); the 1.0 layout fails by 29.3 ps | signoff-25 (`make g22-crossing`) |
+| Block power on the workload at TT without the macro allowance | at most 29.8 mW, no class or macro above 2.1's | 28.870 mW (`power_mw` 56.433 mW; 2.1: 32.820 mW); every class and macro view at or below 2.1's | signoff-25 (`make g22-power`) |
+| Mean clock arrival, `clk` and `axi_clk`, SS and FF | within 10 ps of 2.1's (243.8/149.6, 245.0/145.4 ps) | 237.9/146.5 ps and 240.4/143.0 ps | signoff-25 |
+| Port budgets from the mean clock arrival, port-register skew | as the specification lists; skew at most 15 ps (limit 55.6 ps) | sdc, constrained and clocks checks pass; **port skew 15.8 ps, goal open** (`tb/pending`) | signoff-25, g22-04 |
+| Hold and delay cells by class: crossing, input port, macro input, other | at most 290, 800, 601, 1,001 | 184, 563, 417, 401 (1,565; 2.1: 3,127); a near-identical run gave 168, 492, 416, 380 | signoff-25 (`make g22-hold`), `make g22-near` |
+| Delay cells, slew at SS | within 320 ps | 1,466 delay cells, worst slew 315.7 ps at a delay cell's input | signoff-25 |
+| Accumulate loop at SS and FF | at least +50 ps and +20 ps | +89.9 ps, +25.8 ps (2.1: +62.4, +28.7 ps) | g22-04 (loop report of the 2.2 layout) |
+| Static IR drop per rail | 2%; goal 1.53% VDD, 1.58% VSS | 1.28% VDD, 1.24% VSS at TT with the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-25 |
+| SLVT share of cells | at most 32% | 7.6% of 30,937 cells | g22-04 (`make g22-checks`) |
+| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um; no change of ports, pins, pin order or outline | signoff-25 |
+| Peak record format | FORMAT 1 and the run's flags, as release 2.1 | the locked bench passes unchanged, and gate simulation of the routed netlist passes every run | signoff-25 |
+| Scan shift | 100 MHz | 16 chains of 447, 448 and 149 flops shift back in simulation; timed in the shift mode by sign-off | g22-04 (`make g22-checks`), signoff-25 |
+| Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | g22-04 |
+| Utilization | about 53% | 52.5% | signoff-25 |
+| Views and parent timing | GDS, LEF, netlist, Liberty at SS, TT, FF, SPEF, SDC per mode | read back; models within 0.2 ps of the netlist at a parent; LEF's 852 pin shapes match the GDS; a parent built for 2.1 meets every port group with the 2.2 models (worst +53.4, +33.5, +20.5 ps at SS, TT, FF) | g22-04 (`make g22-checks`, `make parent-timing-21`) |
+| Cells | at most 50,000 | 26,045 at synthesis, 30,937 placed and routed (2.1: 32,299) | signoff-25 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed (drc-22) | signoff-25, drc-22 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the port skew goal is open | signoff-25 |
+
+## Power and hold recovery by cause, 900 MHz grade
+
+Each recovery was judged at global route against the baseline g22-01 (the 2.0 flow on release
+2.1's RTL) with the workload simulated on each run's own netlist (`make grt-power`), and the
+result on sign-off's figures of the routed layout.
+
+| Cause | Recovery | At global route | At sign-off, 2.2 against 2.1 | Run |
+|---|---|---|---|---|
+| Noise map clocked on every edge (the views charge about 1.35 pJ an edge) | read and write clocks behind clock gates that open for a read or a write (RTL) | -3.346 mW | noise map's view 3.766 to 0.300 mW | power-01, g22-02, signoff-25 |
+| Crossing endpoints served by 10 to 14 ps buffers | delay cells allowed for hold repair | -0.389 mW; 2,027 to 1,049 cells added after the tree | crossing class 477 to 184 cells | g22-02, signoff-25 |
+| Port endpoints padded at global route | the repairs pad no end that meets the margin, and the margin on the routed wires is set from the extraction's difference (8 ps) | -0.017 mW; 1,032 padding buffers gone at global route, 620 on the routed wires | port class 1,053 to 563 cells | g22-01, g22-02, g22-03, signoff-25 |
+| Macro clock lead | the noise map's gates taken with the macro, with their own lead; no branch ahead of a pair gate | | macro class 601 to 417 cells | g22-02, signoff-25 |
+| SLVT cells on paths with slack | set back to LVT on the routed database where their paths keep 100 ps | | 971 cells; leakage 1.242 to 1.232 mW, SLVT 8.7% to 7.6% | g22-04, signoff-25 |
+| In all | | 32.898 to 29.032 mW (the 2.2 layout's global route) | 32.820 to 28.870 mW; hold and delay cells 0.409 to 0.283 mW, clock tree 2.054 to 1.875 mW | signoff-25 |
 
 ## Targets and results, 900 MHz grade (release 2.1)
+
+These are the figures of release 2.1 as released, from the layout of eco21-01 signed off in
+signoff-22 and rebuilt identically from a clean checkout of `c63572e` (signoff-23, signoff-24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -115,8 +154,8 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and cases and the run-controller proof; lock, design, bench, coverage and mutants of the head's RTL (release 2.1) at the 900 MHz clocks; the release 1.2 bench on that release's RTL; the 800 MHz flow through placement, equivalence, the early constraint check of the 1.2 configuration and the floorplan check; the 900 MHz grade's flow through placement, its floorplan check and the early check of its configuration |
-| `make rtl20` | the RTL of releases 1.2 and 2.0, which `eco/rtl20.patch` gives back from the head's, into `build/rtl20` (every build of those releases reads it) |
+| `make ci` | the test command: model tests and cases and the run-controller proof; lock, design, bench, coverage and mutants of the head's RTL (release 2.2) at the 900 MHz clocks; the release 1.2 and 2.1 benches on those releases' RTL; the 800 MHz flow through placement, equivalence, the early constraint check of the 1.2 configuration and the floorplan check; the 2.2 flow of the 900 MHz grade through placement, its floorplan check and the early check of its configuration |
+| `make rtl21`, `make rtl20` | the RTL of release 2.1, which `eco/rtl21.patch` gives back from the head's, into `build/rtl21`, and that of releases 1.2 and 2.0 (`eco/rtl20.patch` on top) into `build/rtl20`; every build of those releases reads them |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the 800 MHz flow stage by stage, into `build/flow/scu/`: synthesis of the 1.2 RTL (the netlist that sign-off compares the 1.2 layout with), and a new layout of it, as the next base-layer release would be made |
 | `make base-layout` | the 1.0 layout and the release 1.1 ECO from the 1.1 RTL (the head's with `eco/rtl20.patch` and `eco/base_rtl.patch`), into `build/base/`, checked against the 1.1 layout's checksum |
 | `make clip-layout`, `make clip-final`, `make clip-views`, `make clip-checks` | the release 1.2 ECO on the 1.1 layout, into `build/eco12/scu/`, then its GDS and SPEF, its views and its own checks |
@@ -124,7 +163,12 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make views`, `make check-views`, `make parent-timing`, `make check-lef-pins` | the hand-off views (GDS, abstract LEF, netlists with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode) of a layout folder, their read-back, their port timing at a parent against the routed netlist, and the LEF's pins against the GDS |
 | `make crossing-report`, `make pin-skew` | the crossing endpoints of the 1.0 and 1.2 layouts by direction and unit, and both timed with the clock pins 50 ps apart (after sign-off, on its parasitics) |
 | `make power-breakdown` | sign-off's power by clock tree, registers, hold buffers, other logic, macro views and macro allowance |
-| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown of release 1.2; then the 2.0 layout checked against its checksum, and the release 2.1 ECO with its views, own checks, `signoff run signoff/scu_900.toml`, crossing report, pin-skew run and power breakdown |
+| `make signoff` | the base, both ECOs, the 1.2 views, the own checks, `signoff run signoff/scu.toml`, the crossing report, the pin-skew run and the power breakdown of release 1.2; then the 2.2 layout checked against `eco/scu22.sha256`, its views and own checks, `signoff run signoff/scu_900.toml`, its crossing report and pin-skew run, its power against 2.1's and its hold and delay cells by class |
+| `make signoff-21` | the 2.0 and 2.1 layouts to their checksums, the 2.1 views and own checks, `signoff run signoff/scu_900_21.toml` (release 2.1 as released) into `build/signoff/scu_900_21`, its crossing report and power breakdown, and then a parent built for 2.1 timed with the 2.2 views (`make parent-timing-21`) |
+| `make g22-synth`, `make g22-place`, ... `make g22-final`, `make g22-views`, `make g22-layout` | the 2.2 layout stage by stage into `build/scu22/scu/`, with the grade's constraints and the settings of `flow/scu/grade_22.tcl`; `g22-layout` checks `final.def` against `eco/scu22.sha256` |
+| `make g22-checks`, `make g22-crossing`, `make g22-power`, `make g22-hold`, `make g22-picture` | the own checks of the 2.2 layout (floorplan, scan shift, SLVT share and raw bus, loop report, views, parent timing at the grade's periods, LEF pins); on sign-off's parasitics its crossings with the pins 50 ps apart, its power against release 2.1's class by class, its hold and delay cells by class against the goals and the delay cells' slew; the picture (committed) |
+| `make g22base-final`, `make g22-near`, `make grt-power POWER_DB=...` | the baseline run (the 2.0 flow on release 2.1's RTL, into `build/scu22-base`), a second near-identical 2.2 run for the spread of the hold count, and the workload's power at global route of any layout |
+| `make power-breakdown-21`, `make power-against-21 AGAINST21_SIGNOFF=...`, `make power-selftest`, `make hold-classes`, `make delay-cells` | release 2.1's power by class, unit and macro clock edge (from its sign-off folder), any sign-off folder against it, the damaged inputs that the power scripts must reject, and hold and delay cells by class and their slew |
 | `make g900-layout`, `make eco21-synth`, `make eco21-layout`, `make eco21-final`, `make eco21-views` | the 2.0 layout checked against `eco/eco20.sha256`; the head's RTL synthesized for the grade into `build/scu21/` (the netlist that sign-off compares 2.1 with); the release 2.1 ECO on the 2.0 layout into `build/eco21/scu/`, checked against `eco/eco21.sha256`; its GDS and SPEF; its views |
 | `make eco21-checks`, `make eco21-crossing`, `make eco21-power`, `make eco21-picture` | the own checks of the 2.1 layout, its crossing report and pin-skew run on sign-off's parasitics, its power breakdown, and its layout picture (committed) |
 | `make release12-faults`, `make run-ctrl-proof` | the 1.2 configuration's fault patches on its RTL copy (committed), and the proof of the run controller's counter, sticky flag and lock |
@@ -146,6 +190,26 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [Integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst)
 - [Design review](doc/design_review.rst) and [model checking](doc/model_checking.rst)
 - [Runs](runs/table.rst) and the [own checks](checks/README.rst)
+
+## Closed in release 2.2
+
+- The 900 MHz grade draws 28.870 mW on the workload without the macro allowance, against 32.820 mW
+  in release 2.1, with no class of the breakdown and no macro view above 2.1's (signoff-25). The
+  noise map's clocks are gated (3.766 to 0.300 mW), and every recovery was measured at global
+  route against a baseline before it was kept (power-01, g22-01 to g22-04).
+- Hold and delay cells fall from 3,127 to 1,565, each class within its goal: delay cells serve the
+  crossings, no repair pads an end that meets its margin, and the macros keep their lead.
+- The crossings keep +23.6 ps of hold with the clock pins 50 ps apart, from the repairs' own
+  inter-clock margin rather than from over-repair.
+- The static drop falls to 1.28% VDD and 1.24% VSS: the ECO spreads the cells packed into the
+  south-west corner of the west column, which is the farthest corner from the mesh.
+- The mean clock arrival stays within 6 ps of release 2.1's at SS and FF, and a parent built for
+  2.1 meets every port group with the 2.2 views at the grade's periods.
+- Spare flops on `axi_clk` sit beside the register port, and no clock leaf clocks spare flops alone.
+- The parent timing check takes the grade's periods from its constraints (it timed the 900 MHz
+  views at 800 MHz before).
+- Releases 1.0 to 2.1 still rebuild bit for bit from the head (`make signoff`, `make
+  signoff-21`).
 
 ## Closed in release 2.1
 
@@ -206,9 +270,28 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 ## Open and weak points
 
-The points of the 900 MHz grade come first. Those after them were found on release 1.2 and hold
-for both grades unless they name the 1.2 ECO.
+The points of the 900 MHz grade come first, for release 2.2 unless they name another release.
+Those after them were found on release 1.2 and hold for both grades unless they name the 1.2 ECO.
 
+- The port skew of release 2.2 is 15.8 ps at SS against the release's goal of 15 ps (the limit is
+  55.6 ps), so sign-off gives SIGNOFF OPEN, with the goal in `tb/pending`. The late register is
+  the last flop of scan chain 1, behind a pair gate and a bank's sum gate, with its leaf buffer at
+  the largest size; three attempts are in g22-04. Ending chain 1 on an ungated register is the
+  next step. A chip sees its port registers up to 15.8 ps from the mean arrival at SS.
+- The worst slew at SS is 315.7 ps against the limit of 320 ps, at the input of a delay cell that
+  another delay cell drives (signoff-25).
+- The ECO's port-skew step reads the latest port register up to 8 ps later than sign-off after
+  it swaps a buffer, so its rounds are only a guide (g22-04).
+- The clock tree's mean arrival moves with any change of the placement: a density cap, padding
+  at placement and an extra M8 strap each moved one of the two means by 12 to 24 ps (g22-04), so
+  2.2's recoveries after placement work on the routed layout.
+- The run controller keeps 403 ungated registers that change in 0.4% of cycles (0.456 mW in
+  2.1). Finer gating there was not done, since the power goal was met with 0.9 mW to spare and
+  the controller's proof is on the ungated RTL. The router's power recovery at global route
+  resized nothing (g22-02).
+- The own parent timing checks of releases 2.0 and 2.1 (`make g900-checks`, `make eco21-checks`)
+  still time the 900 MHz views at the 800 MHz periods; only 2.2's checks pass the grade's
+  constraints.
 - Sign-off's DRC runs its deck on a sample of windows. Its default draw and two more covered 246
   of the 672 windows and 88% of the 2.1 ECO's changed wire, with every spare cell that it uses
   and both branch taps (drc-21). The rest of the die, and 161 um of the long flag runs, were
@@ -222,24 +305,20 @@ for both grades unless they name the 1.2 ECO.
   sign-off's equivalence and RTL checks prove it (eco21-01, `tools/README.rst`).
 - FRAMING never shows alone in a record, since the strobe that makes a framing error always cuts
   the open record short and sets SHORT too, so the bench has FRAMING only with SHORT.
-- The grade's setup margin is +32.7 ps at SS, in the divider, and the loop's +62.4 ps
-  (signoff-22, loop-paths-04).
-- The grade's static drop is 1.58%, above the plan's 1.4%, at a macro clock buffer in a channel and
-  a repair buffer in the south-west corner (signoff-19, the same in signoff-22).
-- The grade's hold buffer count moves by a few hundred between near-identical runs, and about 450
-  buffers of 10 to 14 ps serve the crossing endpoints, where delay cells, which the flow's
-  don't-use list bars, would take fewer (g900-02).
-- The macro clock lead is bounded by the tree's geometry: 11.6 to 29.7 ps of the 40 ps set
-  at the banks (g900-02).
-- 5 of the 25 clock leaves that clock the grade's spare flops clock nothing else, and every spare
-  flop is on `clk`, so a change in the AXI logic has no spare flop of its own clock. Cluster
-  `spare_2` has only an OAI21 and its tie left, and `spare_3` a NOR2, AOI21, AO22, BUFx2 and its
-  flop.
+- The grade's setup margin is +37.2 ps at SS, and the loop's +89.9 ps (signoff-25, g22-04).
+- The hold cell count moves between near-identical runs: 1,565 in the 2.2 layout and 1,456 with
+  the placement density one point higher, most of it at the input ports (563 and 492).
+- The banks' clock lead is bounded by the tree's geometry (11.6 to 29.7 ps of the 40 ps set in
+  2.0), since no branch may leave ahead of a pair gate.
+- In release 2.1, 5 of the 25 clock leaves that clock spare flops clock nothing else, and every
+  spare flop is on `clk`. Cluster `spare_2` has only an OAI21 and its tie left, and `spare_3` a
+  NOR2, AOI21, AO22, BUFx2 and its flop. Release 2.2 has fresh spares, and those of 2.1 are not
+  carried over.
 - The macros have typical-only views, so paths through them, their power and the static drop are
   estimates.
 - The crossings between the clock domains lie inside the block and do not show in its timing
-  models. With the pins 50 ps apart they keep 3.0 ps of hold at FF in release 1.2 and 22.8 ps in
-  the 900 MHz grade, so the chip must keep
+  models. With the pins 50 ps apart they keep 3.0 ps of hold at FF in release 1.2 and 23.6 ps in
+  release 2.2, so the chip must keep
   the two clock pins within 50 ps of each other itself (integration notes). The skew is modelled
   as one figure for both edges of a path.
 - The 1.2 ECO's setup margin is thinner than the 1.1 layout's: the new counter's carry path from the
