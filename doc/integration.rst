@@ -16,7 +16,9 @@ between the two clock domains and moves or changes no other cell, pin or wire
 of the clock trees (run eco-02). Release 1.2 is an ECO on the 1.1 layout that
 adds the clipped-sample counter and spare cells and moves no cell (run eco-03),
 signed off in signoff-16. The figures of route-06 therefore hold for releases
-1.1 and 1.2 too, except where this document gives a figure of its own.
+1.1 and 1.2 too, except where this document gives a figure of its own. Releases
+2.0 and 2.2 of the 900 MHz grade are layouts of their own, and their sections
+give their own figures.
 
 Pins
 ====
@@ -740,3 +742,167 @@ own clock arrivals; the 2.0 shift SDC kept it. ``make eco21-checks`` reads the
 views back, times them at a parent against the routed netlist (the models
 within 0.2 ps at SS, TT and FF) and matches the LEF's pins to the GDS. The flags change only while no record is on offer, so the
 receiver takes the top byte at a transfer, like the rest of the record.
+
+Release 2.2
+===========
+
+Release 2.2 is a new base-layer layout of the 900 MHz grade that draws less power and holds fewer
+cells than release 2.1. Its RTL adds clock gates on the noise map's read and write clocks and
+changes nothing else (Hessite-SCU specification, section Power and area recovery (release 2.2)).
+The function and the register map are those of release 2.1, and the records keep FORMAT 1 and the
+flags of section `Release 2.1`_. The outline, pins, constraints and port budgets are those of
+release 2.1 too, and the supply grid is built with the same settings. Sign-off's frozen table
+found no change of ports, pins, pin order or outline against the 1.2 layout, whose pins 2.0 and 2.1
+share. A chip that carries release 2.1 therefore takes 2.2 on the same site with the same wiring to
+its pins. What it must change is the GDS and every other view, and its clock balance moves by the
+few picoseconds given below. The 800 MHz grade stays at release 1.2.
+
+The figures of 2.2 in this section are from signoff-25, the sign-off of the 2.2 layout, unless
+another run is named. Those of 2.1 are from signoff-22 and from its power breakdown in power-01.
+
+The periods, uncertainties and port budgets are those of section `900 MHz grade`_. ``axi_clk`` is
+still ``clk`` divided by two, and the two pins may still be up to 50 ps apart. The clock tree of
+2.2 reaches the registers 2.4 to 5.9 ps earlier than that of 2.1, within the 10 ps that the release
+allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Mean arrival at SS (2.1, 2.2)
+     - Mean arrival at TT (2.2)
+     - Mean arrival at FF (2.1, 2.2)
+   * - ``clk``
+     - 243.8 ps, 237.9 ps
+     - 179.4 ps
+     - 149.6 ps, 146.5 ps
+   * - ``axi_clk``
+     - 245.0 ps, 240.4 ps
+     - 178.9 ps
+     - 145.4 ps, 143.0 ps
+
+A chip balanced to the arrivals of 2.1 can keep its balance. Our registers then see their edge
+up to 5.9 ps before the chip's at SS and 3.1 ps before at FF. That takes up to 5.9 ps from the
+chip's side of each input budget at SS and up to 3.1 ps of hold from each output path at FF, and
+the parent timing below includes it.
+
+The port registers are less tightly balanced than in 2.1. At SS the latest one lies 15.8 ps after
+the mean of ``clk``, against 11.6 ps in 2.1. It is ``sum_q[33]`` of bank 7
+(``g_pair[3].u_bank_pair.g_bank[1].sum_q[33]``), the last flop of scan chain 1, which drives
+``scan_out[1]`` and sees its clock at 253.7 ps against the mean of 237.9 ps because it sits behind
+the pair gate and the bank's sum gate. At FF the spread is 9.3 ps, and the ``axi_clk`` port
+registers lie within 4.3 ps of their mean. The release aimed at 15 ps and missed it after three
+attempts (run g22-04), so the goal stays open. The specification's limit of 55.6 ps is met. For a
+chip, this means that a port register can see its edge up to 15.8 ps from the mean at SS. The
+timing models follow the routed netlist, so a parent that times with them sees each register where
+it is.
+
+With the clock pins 50 ps apart the crossings keep +26.9 ps of hold at FF with ``axi_clk`` late
+and +23.6 ps with it early, and +296.1 ps and +210.4 ps of setup at SS (``make g22-crossing`` on
+the parasitics of signoff-25). Release 2.1 kept +22.7 ps and +253.9 ps. The 50 ps that the chip
+must meet is unchanged, and the 1.0 layout still fails by 29.3 ps.
+
+``make parent-timing-21`` builds the pass-through parent for 2.1, at the grade's periods and at the
+clock insertion that 2.1's netlist measured, and times it with 2.2's models in place of 2.1's.
+Every port group meets setup and hold at SS, TT and FF. The worst slack is +53.4 ps at SS,
++33.5 ps at TT and +20.5 ps at FF, in each case the hold of the register port's inputs. The setup
+slack of five groups moves by more than 30 ps at SS, as the table gives. Every hold slack at SS
+lies within -13.0 ps and +10.4 ps of its value with 2.1's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports, setup at SS
+     - Slack with 2.1's models
+     - Slack with 2.2's models
+   * - ``adc_*``, ``raw_in`` (in)
+     - +445.9 ps
+     - +347.4 ps
+   * - ``pk_tready`` (in)
+     - +160.8 ps
+     - +265.0 ps
+   * - ``s_axi_*`` (in)
+     - +641.1 ps
+     - +564.2 ps
+   * - ``raw_out`` (out)
+     - +335.8 ps
+     - +368.9 ps
+   * - ``rst_n``, ``axi_rst_n``
+     - +439.3 ps
+     - +407.4 ps
+
+The block draws 28.870 mW on the workload at TT without the macro allowance, 3.950 mW less than
+2.1. Most of it (3.466 mW) is the noise map's view, whose clocks now stop outside its reads and
+writes. No class of the logic and no macro view draws more than in 2.1, and every bank's view is
+within 0.001 mW of its 2.1 figure. The table gives the breakdown (``make g22-power``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Release 2.1
+     - Release 2.2
+   * - clock tree buffers and inverters
+     - 2.054 mW
+     - 1.875 mW
+   * - clock gates
+     - 0.131 mW
+     - 0.127 mW
+   * - registers
+     - 3.453 mW
+     - 3.386 mW
+   * - hold and delay cells
+     - 0.409 mW
+     - 0.283 mW
+   * - other logic
+     - 2.555 mW
+     - 2.446 mW
+   * - logic in all
+     - 8.601 mW
+     - 8.117 mW
+   * - each bank's view
+     - 2.556 to 2.558 mW
+     - 2.556 to 2.558 mW
+   * - the eight banks' views
+     - 20.452 mW
+     - 20.453 mW
+   * - noise map's view
+     - 3.766 mW
+     - 0.300 mW
+   * - macro views in all
+     - 24.219 mW
+     - 20.753 mW
+   * - block power (logic and macro views)
+     - 32.820 mW
+     - 28.870 mW
+   * - macro allowance, scaled to 900 MHz
+     - 27.563 mW
+     - 27.563 mW
+   * - total that the drop was judged with
+     - 60.382 mW
+     - 56.433 mW
+
+Leakage is 1.232 mW (2.1: 1.242 mW). The static drop at TT is 1.28% on ``VDD`` (8.93 mV at
+``rebuffer313``, at 15.7, 3.5 um in the south-west corner) and 1.24% on ``VSS`` (8.69 mV at
+``clkbuf_0__07248_``, the clock buffer behind pair 3's gate, at 221.1, 94.5 um), against 1.53% and
+1.58% in 2.1. Both are within the block's 2%, which the block still takes from the chip's budget
+as section `Power and IR drop`_ says. Power and drop rest on typical-only macro views and are
+estimates.
+
+The spare cells are those of release 2.0, and each of the four clusters nearest the register port
+also holds an ``SDFHx1`` on ``axi_clk``, 364 cells in all. A metal-only change of the AXI logic
+therefore has flops of its own clock near the register port. Every spare flop hangs on a clock leaf
+that also clocks working registers. The flow moved 13 of them off leaves of their own onto leaves
+behind clock gates, and ``reports/spare_leaves.rpt`` of the build names each with its leaf and
+gate. A metal-only change that uses one of these 13 gets a clock that stops with that gate.
+
+``make g22-views`` builds the views of 2.2 into ``build/scu22/scu/views/``, with the contents of
+section `Hand-off views`_. As in 2.1, neither SDC file carries the 50 ps between the clock pins.
+``make g22-checks`` reads the views back and times them at a parent against the routed netlist at
+the grade's periods, where the models lie within 0.2 ps of the netlist at SS and TT and within
+0.1 ps at FF. It also matches all 852 pin shapes of the LEF to the GDS. Only these checks time the
+models at the grade's periods. The parent timing of ``make g900-checks`` and ``make eco21-checks``
+still runs at the 800 MHz periods.

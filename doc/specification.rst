@@ -1588,13 +1588,13 @@ root. No enable path is shortened by a branch that its gate now drives.
 Spare cells are those of release 2.0 (36 clusters), and each of the four clusters nearest the
 register port also gets an ``SDFHx1`` on ``axi_clk``. Nearness is measured from (42.4, 210.1) um,
 the mean position of the register port's flops in the 2.0 placement. The tree is built with every
-spare flop in it, as in release 2.0. Afterwards a spare flop on a leaf without working registers
-is moved to the nearest leaf of working registers on its clock, an ungated leaf within 30 um
-first, and at most three to a leaf. Tree buffers left without a load are removed, and
-``reports/spare_leaves.rpt`` gives the leaf and gate of every spare flop. Building the tree
-without the spare flops and hanging them on afterwards was tried and moved the mean arrival of
-``clk`` by 9 ps and that of ``axi_clk`` by 19 ps (run g22-02), too far for the chip's clock
-balance.
+spare flop in it, as in release 2.0. Afterwards a spare flop on a leaf without working registers is
+moved to the nearest leaf of working registers on its clock, an ungated leaf within 30 um first,
+and at most three to a leaf. Tree buffers left without a load are removed, and
+``reports/spare_leaves.rpt`` gives the new leaf and gate of every spare flop that moved. Building
+the tree without the spare flops and hanging them on afterwards was tried and moved the mean
+arrival of ``clk`` by 9 ps and that of ``axi_clk`` by 19 ps (run g22-02), too far for the chip's
+clock balance.
 
 Hold repair
 -----------
