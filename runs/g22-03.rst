@@ -84,7 +84,7 @@ Sign-off
    * - hold and delay cells: crossing, port, macro, other (``make g22-hold``)
      - 290, 800, 601, 1,001
      - 155, 546, 416, 395 (1,512)
-     - 477, 1,053, 601, 1,001 (3,127 with the rest)
+     - 479, 1,046, 601, 1,001 (``checks/reference/hold_release21.json``)
    * - accumulate loop at SS, FF (loop report)
      - +50 ps, +20 ps
      - +93.2 ps, +28.6 ps

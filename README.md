@@ -80,8 +80,8 @@ result on sign-off's figures of the routed layout.
 | Cause | Recovery | At global route | At sign-off, 2.2 against 2.1 | Run |
 |---|---|---|---|---|
 | Noise map clocked on every edge (the views charge about 1.35 pJ an edge) | read and write clocks behind clock gates that open for a read or a write (RTL) | -3.346 mW | noise map's view 3.766 to 0.300 mW | power-01, g22-02, signoff-25 |
-| Crossing endpoints served by 10 to 14 ps buffers | delay cells allowed for hold repair | -0.389 mW; 2,027 to 1,049 cells added after the tree | crossing class 477 to 184 cells | g22-02, signoff-25 |
-| Port endpoints padded at global route | the repairs pad no end that meets the margin, and the margin on the routed wires is set from the extraction's difference (8 ps) | -0.017 mW; 1,032 padding buffers gone at global route, 620 on the routed wires | port class 1,053 to 563 cells | g22-01, g22-02, g22-03, signoff-25 |
+| Crossing endpoints served by 10 to 14 ps buffers | delay cells allowed for hold repair | -0.389 mW; 2,027 to 1,049 cells added after the tree | crossing class 479 to 184 cells (the same count on 2.1) | g22-02, signoff-25 |
+| Port endpoints padded at global route | the repairs pad no end that meets the margin, and the margin on the routed wires is set from the extraction's difference (8 ps) | -0.017 mW; 1,032 padding buffers gone at global route, 620 on the routed wires | port class 1,046 to 563 cells | g22-01, g22-02, g22-03, signoff-25 |
 | Macro clock lead | the noise map's gates taken with the macro, with their own lead; no branch ahead of a pair gate | | macro class 601 to 417 cells | g22-02, signoff-25 |
 | SLVT cells on paths with slack | set back to LVT on the routed database where their paths keep 100 ps | | 971 cells; leakage 1.242 to 1.232 mW, SLVT 8.7% to 7.6% | g22-04, signoff-25 |
 | In all | | 32.898 to 29.032 mW (the 2.2 layout's global route) | 32.820 to 28.870 mW; hold and delay cells 0.409 to 0.283 mW, clock tree 2.054 to 1.875 mW | signoff-25 |
