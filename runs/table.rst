@@ -453,3 +453,11 @@ and fillers.
      - n/a
      - 0
      - 30,937 cells (52.5%), 28.870 mW
+   * - `drc-22 <drc-22.rst>`_
+     - two more draws of sign-off's DRC windows on the 2.2 layout; with signoff-25's, 245 of 672 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -292,9 +292,9 @@ Those after them were found on release 1.2 and hold for both grades unless they 
 - The own parent timing checks of releases 2.0 and 2.1 (`make g900-checks`, `make eco21-checks`)
   still time the 900 MHz views at the 800 MHz periods; only 2.2's checks pass the grade's
   constraints.
-- Sign-off's DRC runs its deck on a sample of windows. Its default draw and two more covered 246
-  of the 672 windows and 88% of the 2.1 ECO's changed wire, with every spare cell that it uses
-  and both branch taps (drc-21). The rest of the die, and 161 um of the long flag runs, were
+- Sign-off's DRC runs its deck on a sample of windows. On the 2.2 layout its default draw and two
+  more covered 245 of the 672 windows, the spread south-west corner among them (drc-22); on the
+  2.1 layout 246 windows and 88% of the ECO's changed wire (drc-21). The rest of the die was
   checked by the router and sign-off's routing check, not by the deck.
 - The `map_lock` mutant (stuck at 1 in the lock grant) survives every draw. The proof of the run
   controller shows that the acknowledge never meets DRAINING without the lock, so no port can
