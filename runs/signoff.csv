@@ -25,6 +25,19 @@ scu_900,setup_slack_ns,0.037222
 scu_900,synth_cells,26045
 scu_900,timed_endpoints,29480
 scu_900,wire_length_um,299091
+scu_900_21,bench_readout_cycles,4085
+scu_900_21,cell_area_um2,5047.26
+scu_900_21,core_area_um2,61971.1
+scu_900_21,die_area_um2,64149.4
+scu_900_21,excepted_endpoints,0
+scu_900_21,exceptions,2
+scu_900_21,hold_slack_ns,0.008032
+scu_900_21,period_ns,1.111
+scu_900_21,power_mw,60.3824
+scu_900_21,setup_slack_ns,0.03269
+scu_900_21,synth_cells,26093
+scu_900_21,timed_endpoints,29466
+scu_900_21,wire_length_um,299200
 scu_eco,bench_readout_cycles,4085
 scu_eco,cell_area_um2,4970.54
 scu_eco,core_area_um2,61971.1

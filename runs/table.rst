@@ -461,3 +461,27 @@ and fillers.
      - n/a
      - 0
      - n/a
+   * - `signoff-26 <signoff-26.rst>`_
+     - make signoff from a clean checkout of ``12c2aab``: 1.0, 1.1, 1.2 and 2.2 to their checksums, SIGNOFF PASS of 1.2, SIGNOFF OPEN of 2.2 (port skew goal)
+     - +35.7 (1.2), +37.2 (2.2)
+     - 0
+     - +3.2, +8.0 (FF)
+     - n/a
+     - 0
+     - 32,640 and 30,937 cells
+   * - `signoff-27 <signoff-27.rst>`_
+     - release run of 2.2 at ``12c2aab``: SIGNOFF FAIL on the open port skew goal alone
+     - +37.2
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 30,937 cells
+   * - `signoff-28 <signoff-28.rst>`_
+     - make signoff-21 from the head: 2.0 and 2.1 to their checksums; 2.1 as released with --record, SIGNOFF PASS
+     - +32.7
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 32,299 cells
