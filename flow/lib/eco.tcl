@@ -138,8 +138,9 @@ puts $stream [format "routed: setup %.1f ps, hold %.1f ps, %d setup ends and %d 
 
 # Repair
 set changed_nets {}
+set skew_rehung [expr {[info exists skew_rehung] ? $skew_rehung : {}}]
 if {[llength $setup_failing] + [llength $hold_failing] + $electrical + [llength $skew_resized]
-        + [llength $spread_cells] > 0} {
+        + [llength $spread_cells] + [llength $skew_rehung] > 0} {
     if {$electrical > 0} {
         repair_design
     }
@@ -167,7 +168,7 @@ if {[llength $setup_failing] + [llength $hold_failing] + $electrical + [llength 
     foreach inst [$layout getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
-                || $inst in $spread_cells} {
+                || $inst in $spread_cells || $inst in $skew_rehung} {
             lappend moved $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

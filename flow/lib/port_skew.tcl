@@ -1,7 +1,8 @@
 # Port registers late on the tree
 # A port register whose clock arrives more than port_skew_limit after the mean of its clock's
 # registers at the slow corner gets the buffer that drives its clock pin one size up, for up to
-# three rounds. The parent times every port from the mean arrival. After a swap the rounds here
+# four rounds, and where that buffer is at the largest size, the register moves to the net ahead
+# of it. The parent times every port from the mean arrival. After a swap the rounds here
 # read the latest register up to 8 ps later than sign-off does (g22-04), so only sign-off's
 # figure is reported.
 
@@ -16,8 +17,10 @@ set port_registers [path_registers [concat [all_paths 1 -from [all_inputs -no_cl
                                             [all_paths 100 -to [all_outputs]]]]
 set skew_resized {}
 set skew_lines {}
-for {set round 1} {$round <= 3} {incr round} {
+set skew_rehung {}
+for {set round 1} {$round <= 4} {incr round} {
     set late_drivers {}
+    set late_pins [dict create]
     set worst 0.0
     dict for {clock pins} $port_registers {
         set members {}
@@ -33,6 +36,7 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$late > $port_skew_limit} {
                 set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
                 lappend late_drivers $driver
+                dict lappend late_pins $driver [sta::sta_to_db_pin $pin]
             }
         }
     }
@@ -44,7 +48,19 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach driver [lsort -unique $late_drivers] {
         set index [lsearch -exact $skew_sizes [[$driver getMaster] getName]]
         if {$index < 0 || $index == [llength $skew_sizes] - 1} {
-            lappend skew_lines "  [$driver getName] ([[$driver getMaster] getName]) cannot go up"
+            # A leaf buffer at the largest size hands its late port registers to the net that
+            # drives it, one level up the branch.
+            set input [$driver findITerm A]
+            if {$index < 0 || $input eq "NULL" || [$input getNet] eq "NULL"} {
+                lappend skew_lines "  [$driver getName] ([[$driver getMaster] getName]) cannot go up"
+                continue
+            }
+            foreach clock_pin [dict get $late_pins $driver] {
+                $clock_pin disconnect
+                $clock_pin connect [$input getNet]
+                lappend skew_rehung [$clock_pin getInst]
+                lappend skew_lines "  [[$clock_pin getInst] getName] from [$driver getName] to [[$input getNet] getName]"
+            }
             continue
         }
         set bigger [lindex $skew_sizes [expr {$index + 1}]]

@@ -75,7 +75,8 @@ set spread_boxes {{10.0 2.16 16.1 4.5} 4}
 
 # Port skew
 # A chip times every port from the mean clock arrival, and the goal is 15 ps at SS. The ECO takes
-# port registers more than 12 ps late to a larger leaf buffer: in g22-03 a scan chain's last flop
+# port registers more than 12 ps late to a larger leaf buffer, and where that buffer is at the
+# largest size moves the register to the net ahead of it: in g22-03 a scan chain's last flop
 # behind a bank's sum gate and a leaf of the raw bus in the south-west corner were 19.8 and about
-# 16 ps late.
+# 16 ps late (g22-04).
 set port_skew_limit 12
