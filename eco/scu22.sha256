@@ -1,1 +1,1 @@
-0e2b9e94571b6506ba58a8860047d9a1cc10374ca5f9a6d1143d4d4da6441fe2  final.def of release 2.2
+5f79a02ae38c9bac4b3a70dfead68acf4b577a6889e7b43caec3bb6272abcf3a  final.def of release 2.2

@@ -52,7 +52,7 @@ clock report and, where it decided something, with sign-off (``--only power,ir,c
      - 237.9, 240.4 ps
      - 15.8 ps
      - 1.28%
-     - yes, the 2.2 layout
+     - yes, replaced by g
    * - f2
      - f, with two more rounds of the port-skew step, which then takes the buffer ahead of the
        sum gate up to ``BUFx10``
@@ -60,6 +60,13 @@ clock report and, where it decided something, with sign-off (``--only power,ir,c
      - 20.4 ps (flow)
      -
      - no: later
+   * - g
+     - f, with a fourth round in which a late port register whose leaf buffer is at the largest
+       size moves to the net ahead of that buffer
+     - 237.9, 240.4 ps
+     - 7.5 ps (flow)
+     - as f
+     - yes, the 2.2 layout
 
 Crossings (x). The constraints carry 58 ps of inter-clock hold uncertainty (8 ps and the 50 ps of
 pin skew), and every repair aims at 8 ps over it, so g22-03's crossings ended near +9 ps. The
@@ -88,17 +95,21 @@ the channels). Padding the corner's cells at placement (z2) spread them and took
 straps (w) should have left placement and routing alone, since M8 carries no signal, but the vias
 down to M7 changed the routing and the tree. f spreads the same cells in the ECO instead, on the
 routed layout with every other cell locked, and routes their nets again.
+
 Sign-off read f at 1.28% VDD (``rebuffer313`` at 15.7, 3.5 um, 8.9 mV) and 1.24% VSS, with the
 clock means of z1, so the spread changed nothing in the tree. ``make g22-layout`` gives f's
-``final.def`` (``0e2b9e94...``) from the committed settings, and it is the 2.2 layout.
+``final.def`` (``0e2b9e94...``) from the settings of commit ``12c2aab``, whose 2.2 layout it was.
 
-What stays open. The port skew of 15.8 ps misses the 15 ps goal after three attempts: the
-flow as it was (19.8 ps), the leaf buffers taken up (15.8 ps, with ``sum_q[33]``'s leaf at the
-largest size) and the buffer ahead of its sum gate taken up as well (f2, 20.4 ps in the flow's
-reading, later because the larger input loads the pair branch). y met it in the flow's reading
-(12.2 ps) only by moving the whole placement, which broke the clock balance. The next step would
-be to end scan chain 1 on an ungated register, which changes the chain's order. The goal stands
-in ``tb/pending``; the limit of 55.6 ps is met.
+The fourth attempt (g). After f, the register still late was ``sum_q[33]``, the last flop of
+scan chain 1, on a leaf buffer at the largest size behind the bank's sum gate. The port-skew
+step's fourth round now moves such a register's clock pin to the net ahead of its leaf buffer,
+here the sum gate's output (``_07255_``), so it skips one buffer of the branch; the ECO routes both
+clock nets again. The flow's clock report then puts the latest ``clk`` port register 7.5 ps after
+the mean at SS and 8.9 ps at FF, with setup +37.1 ps and hold +8.0 ps in the flow, and the same
+means as f. Sign-off's reading is in signoff-29, and g's
+``final.def`` (``5f79a02a...``) is the 2.2 layout.
 
-Power at global route of the 2.2 layout (``make grt-power`` on f's ``grt.odb``): 29.032 mW, against
-32.898 mW for the baseline g22-01 and 29.025 mW for g22-03.
+Before g, f2's reading and the three attempts above (the flow as it was, 19.8 ps; the leaf buffers
+taken up, 15.8 ps; the buffer ahead of the sum gate taken up as well, 20.4 ps in the flow) had left
+the goal open, and release commit ``12c2aab`` was signed off with it in ``tb/pending`` (signoff-25
+to signoff-27).

@@ -20,11 +20,11 @@ scu_900,excepted_endpoints,0
 scu_900,exceptions,2
 scu_900,hold_slack_ns,0.008003
 scu_900,period_ns,1.111
-scu_900,power_mw,56.4329
+scu_900,power_mw,56.4312
 scu_900,setup_slack_ns,0.037222
 scu_900,synth_cells,26045
 scu_900,timed_endpoints,29480
-scu_900,wire_length_um,299091
+scu_900,wire_length_um,299112
 scu_900_21,bench_readout_cycles,4085
 scu_900_21,cell_area_um2,5047.26
 scu_900_21,core_area_um2,61971.1

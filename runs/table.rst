@@ -485,3 +485,11 @@ and fillers.
      - n/a
      - 0
      - 32,299 cells
+   * - `signoff-29 <signoff-29.rst>`_
+     - sign-off of release 2.2 (g22-04 trial g) with --record, SIGNOFF PASS, port skew 8.9 ps
+     - +37.2
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 30,937 cells (52.5%), 28.869 mW
