@@ -451,8 +451,10 @@ column describes it as built.
        parent-timing-21`` (a parent balanced for 2.1, with 2.1's insertion, timed with the 2.2
        views at the grade's periods) and the gating checks in sign-off's slack report. In g22-03
        the arrivals were 238.5 and 146.8 ps on ``clk`` and 240.3 and 143.0 ps on ``axi_clk``,
-       each within 10 ps of 2.1's. The port skew of 19.8 ps missed its goal, at the last flop of
-       scan chain 1, behind two gates, and at a raw-bus leaf in the south-west corner.
+       each within 10 ps of 2.1's. The port skew of 19.8 ps missed its goal there, at the last
+       flop of scan chain 1, behind two gates, and at a raw-bus leaf in the south-west corner.
+       The ECO of g22-04 takes late leaf buffers up and hangs that flop ahead of its leaf, and
+       signoff-29 reads 237.9/146.5 and 240.4/143.0 ps and a port skew of 8.9 ps.
 
 The reviewer found these parts sound: block power without the allowance and the macro views'
 share can be formed from sign-off's ``power_mw`` and ``macro_power_mw`` (24.22 + 27.56 =

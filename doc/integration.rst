@@ -757,7 +757,7 @@ share. A chip that carries release 2.1 therefore takes 2.2 on the same site with
 its pins. What it must change is the GDS and every other view, and its clock balance moves by the
 few picoseconds given below. The 800 MHz grade stays at release 1.2.
 
-The figures of 2.2 in this section are from signoff-25, the sign-off of the 2.2 layout, unless
+The figures of 2.2 in this section are from signoff-29, the sign-off of the 2.2 layout, unless
 another run is named. Those of 2.1 are from signoff-22 and from its power breakdown in power-01.
 
 The periods, uncertainties and port budgets are those of section `900 MHz grade`_. ``axi_clk`` is
@@ -787,20 +787,16 @@ up to 5.9 ps before the chip's at SS and 3.1 ps before at FF. That takes up to 5
 chip's side of each input budget at SS and up to 3.1 ps of hold from each output path at FF, and
 the parent timing below includes it.
 
-The port registers are less tightly balanced than in 2.1. At SS the latest one lies 15.8 ps after
-the mean of ``clk``, against 11.6 ps in 2.1. It is ``sum_q[33]`` of bank 7
-(``g_pair[3].u_bank_pair.g_bank[1].sum_q[33]``), the last flop of scan chain 1, which drives
-``scan_out[1]`` and sees its clock at 253.7 ps against the mean of 237.9 ps because it sits behind
-the pair gate and the bank's sum gate. At FF the spread is 9.3 ps, and the ``axi_clk`` port
-registers lie within 4.3 ps of their mean. The release aimed at 15 ps and missed it after three
-attempts (run g22-04), so the goal stays open. The specification's limit of 55.6 ps is met. For a
-chip, this means that a port register can see its edge up to 15.8 ps from the mean at SS. The
-timing models follow the routed netlist, so a parent that times with them sees each register where
-it is.
+The port registers lie within 7.5 ps of the mean of ``clk`` at SS and 8.9 ps at FF (2.1: 11.6 ps),
+and the ``axi_clk`` port registers within 4.3 ps of theirs. The latest is ``raw_west[79]`` of the
+raw bus. The last flop of scan chain 1, ``sum_q[33]`` of bank 7, which drives ``scan_out[1]``,
+sits behind the pair gate and the bank's sum gate and came 15.8 ps late, so the ECO hangs it on the
+sum gate's output ahead of its leaf buffer (run g22-04). The timing models follow the routed
+netlist, so a parent that times with them sees each register where it is.
 
 With the clock pins 50 ps apart the crossings keep +26.9 ps of hold at FF with ``axi_clk`` late
-and +23.6 ps with it early, and +296.1 ps and +210.4 ps of setup at SS (``make g22-crossing`` on
-the parasitics of signoff-25). Release 2.1 kept +22.7 ps and +253.9 ps. The 50 ps that the chip
+and +23.6 ps with it early, and +296.1 ps and +210.3 ps of setup at SS (``make g22-crossing`` on
+the parasitics of signoff-29). Release 2.1 kept +22.7 ps and +253.9 ps. The 50 ps that the chip
 must meet is unchanged, and the 1.0 layout still fails by 29.3 ps.
 
 ``make parent-timing-21`` builds the pass-through parent for 2.1, at the grade's periods and at the
@@ -833,7 +829,7 @@ lies within -13.0 ps and +10.4 ps of its value with 2.1's models.
      - +439.3 ps
      - +407.4 ps
 
-The block draws 28.870 mW on the workload at TT without the macro allowance, 3.950 mW less than
+The block draws 28.869 mW on the workload at TT without the macro allowance, 3.951 mW less than
 2.1. Most of it (3.466 mW) is the noise map's view, whose clocks now stop outside its reads and
 writes. No class of the logic and no macro view draws more than in 2.1, and every bank's view is
 within 0.001 mW of its 2.1 figure. The table gives the breakdown (``make g22-power``).
@@ -847,46 +843,46 @@ within 0.001 mW of its 2.1 figure. The table gives the breakdown (``make g22-pow
      - Release 2.2
    * - clock tree buffers and inverters
      - 2.054 mW
-     - 1.875 mW
+     - 1.874 mW
    * - clock gates
      - 0.131 mW
-     - 0.127 mW
+     - 0.128 mW
    * - registers
      - 3.453 mW
-     - 3.386 mW
+     - 3.385 mW
    * - hold and delay cells
      - 0.409 mW
-     - 0.283 mW
+     - 0.282 mW
    * - other logic
      - 2.555 mW
      - 2.446 mW
    * - logic in all
      - 8.601 mW
-     - 8.117 mW
+     - 8.115 mW
    * - each bank's view
      - 2.556 to 2.558 mW
      - 2.556 to 2.558 mW
    * - the eight banks' views
      - 20.452 mW
-     - 20.453 mW
+     - 20.454 mW
    * - noise map's view
      - 3.766 mW
      - 0.300 mW
    * - macro views in all
      - 24.219 mW
-     - 20.753 mW
+     - 20.754 mW
    * - block power (logic and macro views)
      - 32.820 mW
-     - 28.870 mW
+     - 28.869 mW
    * - macro allowance, scaled to 900 MHz
      - 27.563 mW
      - 27.563 mW
    * - total that the drop was judged with
      - 60.382 mW
-     - 56.433 mW
+     - 56.431 mW
 
-Leakage is 1.232 mW (2.1: 1.242 mW). The static drop at TT is 1.28% on ``VDD`` (8.93 mV at
-``rebuffer313``, at 15.7, 3.5 um in the south-west corner) and 1.24% on ``VSS`` (8.69 mV at
+Leakage is 1.232 mW (2.1: 1.242 mW). The static drop at TT is 1.27% on ``VDD`` (8.90 mV at
+``rebuffer313``, at 15.7, 3.5 um in the south-west corner) and 1.25% on ``VSS`` (8.76 mV at
 ``clkbuf_0__07248_``, the clock buffer behind pair 3's gate, at 221.1, 94.5 um), against 1.53% and
 1.58% in 2.1. Both are within the block's 2%, which the block still takes from the chip's budget
 as section `Power and IR drop`_ says. Power and drop rest on typical-only macro views and are

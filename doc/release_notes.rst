@@ -5,14 +5,13 @@ Hessite-SCU release notes
 Release 2.2
 ===========
 
-Release 2.2 is a new base-layer layout of the 900 MHz grade that draws 3.950 mW less than release
+Release 2.2 is a new base-layer layout of the 900 MHz grade that draws 3.951 mW less than release
 2.1 on the workload at TT, without the macro allowance, and holds 1,362 fewer cells. The function,
 the register map and the records (FORMAT 1 with the run's flags) are those of release 2.1, and so
 are the outline, pins, supply grid settings, constraints and port budgets. A chip therefore takes
 2.2 on the same site with the same wiring and a new GDS and views, and its clock balance moves by
-less than 6 ps. The 800 MHz grade stays at release 1.2. Release 2.2 is not signed off in full.
-Sign-off gives SIGNOFF OPEN, because the port skew of 15.8 ps misses the release's goal of 15 ps,
-while every check and every limit passes (signoff-25).
+less than 6 ps. The 800 MHz grade stays at release 1.2. Sign-off gives SIGNOFF PASS with every goal
+of the release met (signoff-29).
 
 What changed
 ------------
@@ -30,7 +29,8 @@ What changed
     that repair read 67 ps of hold uncertainty between the two clocks, so that the crossings keep
     15 ps with the pins 50 ps apart.
   * The ECO on the routed database sets SLVT cells with more than 100 ps of setup slack back to
-    LVT, takes the leaf buffer of a port register more than 12 ps late one size up, and spreads
+    LVT, takes the leaf buffer of a port register more than 12 ps late one size up (and at the
+    largest size moves the register to the net ahead of it), and spreads
     the 43 logic cells of the south-west corner to lower the static drop.
 * Spare cells: each of the four clusters nearest the register port gains an ``SDFHx1`` on
   ``axi_clk`` (364 cells in all), and every spare flop hangs on a clock leaf that also clocks
@@ -51,10 +51,10 @@ Figures
      - Release 2.2
    * - power at TT without the allowance (logic, macro views)
      - 32.820 mW (8.601, 20.452 banks, 3.766 noise map)
-     - 28.870 mW (8.117, 20.453 banks, 0.300 noise map)
+     - 28.869 mW (8.115, 20.454 banks, 0.300 noise map)
    * - power with the allowance, leakage
      - 60.382 mW, 1.242 mW
-     - 56.433 mW, 1.232 mW
+     - 56.431 mW, 1.232 mW
    * - setup at SS, hold at FF
      - +32.7 ps, +8.0 ps
      - +37.2 ps, +8.0 ps
@@ -63,7 +63,7 @@ Figures
      - +89.9 ps, +25.8 ps
    * - crossings with the pins 50 ps apart (hold at FF, setup at SS)
      - +22.7 ps, +253.9 ps
-     - +23.6 ps, +210.4 ps
+     - +23.6 ps, +210.3 ps
    * - mean arrival of ``clk`` at SS, FF
      - 243.8 ps, 149.6 ps
      - 237.9 ps, 146.5 ps
@@ -72,10 +72,10 @@ Figures
      - 240.4 ps, 143.0 ps
    * - port-register skew at SS (goal 15 ps, limit 55.6 ps)
      - 11.6 ps
-     - 15.8 ps
+     - 7.5 ps (8.9 ps at FF)
    * - static drop VDD, VSS
      - 1.53%, 1.58%
-     - 1.28%, 1.24%
+     - 1.27%, 1.25%
    * - cells at synthesis, placed and routed
      - 26,093, 32,299
      - 26,045, 30,937
@@ -87,16 +87,16 @@ Figures
      - 184, 563, 417, 401 (1,565)
    * - worst slew at SS (limit 320 ps)
      - 248.5 ps
-     - 315.7 ps
+     - 261.3 ps
    * - spare cells
      - 360, 17 used by the 2.1 ECO
      - 364, none used
 
 The 2.1 figures are from signoff-22, with its power breakdown from power-01. The 2.2 figures are
-from signoff-25 and from ``make g22-power``, ``make g22-hold`` and ``make g22-crossing`` on its
+from signoff-29 and from ``make g22-power``, ``make g22-hold`` and ``make g22-crossing`` on its
 parasitics. 1,466 of the 2.2 hold and delay cells are delay cells. A second near-identical run
 (``make g22-near``, placement density 0.61) counts 168, 492, 416 and 380 hold and delay cells by
-class (1,456) on its own flow parasitics. In signoff-25 the mutants score 100% (control 95%), the
+class (1,456) on its own flow parasitics. In signoff-29 the mutants score 100% (control 95%), the
 coverage 99.4% of lines and 99.1% of branches, all 8 faults are caught, and the router leaves no
 violation. DRC and LVS pass. Power and drop rest on typical-only macro views and are estimates.
 
@@ -111,17 +111,11 @@ every own check (``make g22-checks``, ``g22-crossing``, ``g22-power`` and ``g22-
 ``make signoff-21`` rebuilds 2.0 and 2.1 to their checksums and signs off 2.1 with
 ``signoff/scu_900_21.toml``, then times a parent built for 2.1 with the 2.2 views (ECOs on the
 released layouts, section Releases 2.0 and 2.1 after release 2.2). Sign-off of the 2.2 layout
-gave SIGNOFF OPEN with 29 checks passed and the port skew goal open (signoff-25).
+gave SIGNOFF PASS with 30 checks passed (signoff-29).
 
 What stays open
 ---------------
 
-* The port skew is 15.8 ps at SS against the goal of 15 ps, after three attempts (g22-04). The
-  latest port register is ``sum_q[33]`` of bank 7, the last flop of scan chain 1, behind the pair
-  gate and the bank's sum gate. The goal stands in ``tb/pending``, and the limit of 55.6 ps is
-  met. Ending chain 1 on an ungated register would be the next step.
-* The worst slew at SS is 315.7 ps at the input of a delay cell (``hold6419/A``), close to the
-  limit of 320 ps.
 * The macros have typical-only views, so the power and the static drop are estimates.
 * Sign-off's DRC runs its deck on a sample of the windows, 135 of the 672 in the default draw.
   Two more draws, with seeds 2 and 3, are in drc-22.

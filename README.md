@@ -20,25 +20,27 @@ sends FORMAT 0, with the top byte zero.
 
 ![Layout of release 2.2](doc/img/g22.png)
 
-The picture (made by `make g22-picture` from the layout of g22-04, trial f) shows the placed cells
+The picture (made by `make g22-picture` from the layout of g22-04, trial g) shows the placed cells
 of release 2.2: the eight banks stand in one row on the south edge, two to a pair around the
 channel that holds the pair's lane logic, with the readout pipeline in the strip above and the
 noise map at its west end. The 36 clusters of spare cells are blue. `doc/img/eco21.png` is the
 layout of release 2.1, `doc/img/g900.png` that of 2.0 and `doc/img/eco12.png` that of release 1.2.
 
-**Status: release 2.2 (900 MHz) is signed off with one goal open; release 1.2 (800 MHz) at commit
-`728c09a` is still built and signed off from the head.** `signoff run signoff/scu_900.toml` gives
-SIGNOFF OPEN on the 2.2 layout (signoff-25): every check and every limit of the grade passes, and
-of the release's own goals all but one are met. The port skew is 15.8 ps at SS against the goal of
-15 ps (the limit is 55.6 ps), after three attempts (g22-04), and stands in `tb/pending`. The frozen
-table keeps ports, pins, pin order and outline against the 1.2 layout. Release 2.1 is at commit
+**Status: release 2.2 (900 MHz) signed off; release 1.2 (800 MHz) at
+commit `728c09a` is still built and signed off from the head.** `signoff run signoff/scu_900.toml`
+gives SIGNOFF PASS on the 2.2 layout with every goal of the release met (signoff-29), and the
+frozen table keeps ports, pins, pin order and outline against the 1.2 layout.
+`make signoff-21` rebuilds 2.0 and 2.1 to their checksums from the head and signs off 2.1 with its
+configuration as released (signoff-28). An earlier candidate, commit `12c2aab`, missed the port
+skew goal by 0.8 ps and failed its release run on it (signoff-25 to signoff-27); the fourth attempt
+of g22-04 met it. Release 2.1 is at commit
 `c63572e` (signoff-22 to signoff-24), release 2.0 at `719db0b` (signoff-19 to signoff-21), release
 1.2 at `728c09a` (signoff-16 to signoff-18), release 1.1 at `e3619a1` (signoff-14, signoff-15) and
 release 1.0 at `078fb2d` (signoff-11, signoff-12). Every one of them rebuilds bit for bit from the
 head. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-The figures of the 900 MHz grade come from the layout of g22-04 (trial f), signed off in
-signoff-25, unless the row names another run. The RTL was frozen at commit `8dfb3a7`, changed at
+The figures of the 900 MHz grade come from the layout of g22-04 (trial g), signed off in
+signoff-29, unless the row names another run. The RTL was frozen at commit `8dfb3a7`, changed at
 `a19795b` and `2ca68ce` for a case of the second design review (R11) and a STOP defect, at
 `32ea95d` for ADC_CLIPS, at `bcd4b14` for the run-quality flags and at `81043f2` for the noise
 map's clock gates. `eco/rtl21.patch` gives back the RTL of release 2.1, and `eco/rtl20.patch` on top
@@ -49,27 +51,27 @@ in [runs/](runs/table.rst).
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns), at least +30 ps | setup slack +37.2 ps (2.1: +32.7 ps) | signoff-25 |
-| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-25 |
-| Hold at FF, 8 ps uncertainty | met, at least +5 ps | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-25 |
-| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes; at least +15 ps of hold | crossings +23.6 ps hold at FF and +210.4 ps setup at SS with the pins 50 ps apart (2.1: +22.7 ps); the 1.0 layout fails by 29.3 ps | signoff-25 (`make g22-crossing`) |
-| Block power on the workload at TT without the macro allowance | at most 29.8 mW, no class or macro above 2.1's | 28.870 mW (`power_mw` 56.433 mW; 2.1: 32.820 mW); every class and macro view at or below 2.1's | signoff-25 (`make g22-power`) |
-| Mean clock arrival, `clk` and `axi_clk`, SS and FF | within 10 ps of 2.1's (243.8/149.6, 245.0/145.4 ps) | 237.9/146.5 ps and 240.4/143.0 ps | signoff-25 |
-| Port budgets from the mean clock arrival, port-register skew | as the specification lists; skew at most 15 ps (limit 55.6 ps) | sdc, constrained and clocks checks pass; **port skew 15.8 ps, goal open** (`tb/pending`) | signoff-25, g22-04 |
-| Hold and delay cells by class: crossing, input port, macro input, other | at most 290, 800, 601, 1,001 | 184, 563, 417, 401 (1,565; 2.1: 3,127); a near-identical run gave 168, 492, 416, 380 | signoff-25 (`make g22-hold`), `make g22-near` |
-| Delay cells, slew at SS | within 320 ps | 1,466 delay cells, worst slew 315.7 ps at a delay cell's input | signoff-25 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns), at least +30 ps | setup slack +37.2 ps (2.1: +32.7 ps) | signoff-29 |
+| AXI clock, divided from the core clock, 60 ps uncertainty | 450 MHz (2.222 ns) | met within the same worst setup slack | signoff-29 |
+| Hold at FF, 8 ps uncertainty | met, at least +5 ps | +8.0 ps (func and shift), with the 50 ps between the clock pins in the constraints | signoff-29 |
+| Clock pin skew that the crossings allow | 50 ps either way, SS and FF, both modes; at least +15 ps of hold | crossings +23.6 ps hold at FF and +210.3 ps setup at SS with the pins 50 ps apart (2.1: +22.7 ps); the 1.0 layout fails by 29.3 ps | signoff-29 (`make g22-crossing`) |
+| Block power on the workload at TT without the macro allowance | at most 29.8 mW, no class or macro above 2.1's | 28.869 mW (`power_mw` 56.431 mW; 2.1: 32.820 mW); every class and macro view at or below 2.1's | signoff-29 (`make g22-power`) |
+| Mean clock arrival, `clk` and `axi_clk`, SS and FF | within 10 ps of 2.1's (243.8/149.6, 245.0/145.4 ps) | 237.9/146.5 ps and 240.4/143.0 ps | signoff-29 |
+| Port budgets from the mean clock arrival, port-register skew | as the specification lists; skew at most 15 ps (limit 55.6 ps) | sdc, constrained and clocks checks pass; port skew 7.5 ps at SS and 8.9 ps at FF (2.1: 11.6 ps) | signoff-29, g22-04 |
+| Hold and delay cells by class: crossing, input port, macro input, other | at most 290, 800, 601, 1,001 | 184, 563, 417, 401 (1,565; 2.1: 3,127); a near-identical run gave 168, 492, 416, 380 | signoff-29 (`make g22-hold`), `make g22-near` |
+| Delay cells, slew at SS | within 320 ps | 1,466 delay cells; the worst slew of the block, 261.3 ps, is at a delay cell's input | signoff-29 |
 | Accumulate loop at SS and FF | at least +50 ps and +20 ps | +89.9 ps, +25.8 ps (2.1: +62.4, +28.7 ps) | g22-04 (loop report of the 2.2 layout) |
-| Static IR drop per rail | 2%; goal 1.53% VDD, 1.58% VSS | 1.28% VDD, 1.24% VSS at TT with the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-25 |
+| Static IR drop per rail | 2%; goal 1.53% VDD, 1.58% VSS | 1.27% VDD, 1.25% VSS at TT with the 27.56 mW macro allowance (estimate: typical-only macro views) | signoff-29 |
 | SLVT share of cells | at most 32% | 7.6% of 30,937 cells | g22-04 (`make g22-checks`) |
-| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um; no change of ports, pins, pin order or outline | signoff-25 |
-| Peak record format | FORMAT 1 and the run's flags, as release 2.1 | the locked bench passes unchanged, and gate simulation of the routed netlist passes every run | signoff-25 |
-| Scan shift | 100 MHz | 16 chains of 447, 448 and 149 flops shift back in simulation; timed in the shift mode by sign-off | g22-04 (`make g22-checks`), signoff-25 |
+| Outline, pins | those of release 1.2 | die 276.912 x 231.660 um; no change of ports, pins, pin order or outline | signoff-29 |
+| Peak record format | FORMAT 1 and the run's flags, as release 2.1 | the locked bench passes unchanged, and gate simulation of the routed netlist passes every run | signoff-29 |
+| Scan shift | 100 MHz | 16 chains of 447, 448 and 149 flops shift back in simulation; timed in the shift mode by sign-off | g22-04 (`make g22-checks`), signoff-29 |
 | Raw bus | two stages inside, at most 3 cycles pin to pin | two clk flops per bit, 2 cycles | g22-04 |
-| Utilization | about 53% | 52.5% | signoff-25 |
+| Utilization | about 53% | 52.5% | signoff-29 |
 | Views and parent timing | GDS, LEF, netlist, Liberty at SS, TT, FF, SPEF, SDC per mode | read back; models within 0.2 ps of the netlist at a parent; LEF's 852 pin shapes match the GDS; a parent built for 2.1 meets every port group with the 2.2 models (worst +53.4, +33.5, +20.5 ps at SS, TT, FF) | g22-04 (`make g22-checks`, `make parent-timing-21`) |
-| Cells | at most 50,000 | 26,045 at synthesis, 30,937 placed and routed (2.1: 32,299) | signoff-25 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed (drc-22) | signoff-25, drc-22 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the port skew goal is open | signoff-25 |
+| Cells | at most 50,000 | 26,045 at synthesis, 30,937 placed and routed (2.1: 32,299) | signoff-29 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed (drc-22) | signoff-29, drc-22 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the goals, the frozen table and the record | signoff-29 |
 
 ## Power and hold recovery by cause, 900 MHz grade
 
@@ -79,12 +81,12 @@ result on sign-off's figures of the routed layout.
 
 | Cause | Recovery | At global route | At sign-off, 2.2 against 2.1 | Run |
 |---|---|---|---|---|
-| Noise map clocked on every edge (the views charge about 1.35 pJ an edge) | read and write clocks behind clock gates that open for a read or a write (RTL) | -3.346 mW | noise map's view 3.766 to 0.300 mW | power-01, g22-02, signoff-25 |
-| Crossing endpoints served by 10 to 14 ps buffers | delay cells allowed for hold repair | -0.389 mW; 2,027 to 1,049 cells added after the tree | crossing class 479 to 184 cells (the same count on 2.1) | g22-02, signoff-25 |
-| Port endpoints padded at global route | the repairs pad no end that meets the margin, and the margin on the routed wires is set from the extraction's difference (8 ps) | -0.017 mW; 1,032 padding buffers gone at global route, 620 on the routed wires | port class 1,046 to 563 cells | g22-01, g22-02, g22-03, signoff-25 |
-| Macro clock lead | the noise map's gates taken with the macro, with their own lead; no branch ahead of a pair gate | | macro class 601 to 417 cells | g22-02, signoff-25 |
-| SLVT cells on paths with slack | set back to LVT on the routed database where their paths keep 100 ps | | 971 cells; leakage 1.242 to 1.232 mW, SLVT 8.7% to 7.6% | g22-04, signoff-25 |
-| In all | | 32.898 to 29.032 mW (the 2.2 layout's global route) | 32.820 to 28.870 mW; hold and delay cells 0.409 to 0.283 mW, clock tree 2.054 to 1.875 mW | signoff-25 |
+| Noise map clocked on every edge (the views charge about 1.35 pJ an edge) | read and write clocks behind clock gates that open for a read or a write (RTL) | -3.346 mW | noise map's view 3.766 to 0.300 mW | power-01, g22-02, signoff-29 |
+| Crossing endpoints served by 10 to 14 ps buffers | delay cells allowed for hold repair | -0.389 mW; 2,027 to 1,049 cells added after the tree | crossing class 479 to 184 cells (the same count on 2.1) | g22-02, signoff-29 |
+| Port endpoints padded at global route | the repairs pad no end that meets the margin, and the margin on the routed wires is set from the extraction's difference (8 ps) | -0.017 mW; 1,032 padding buffers gone at global route, 620 on the routed wires | port class 1,046 to 563 cells | g22-01, g22-02, g22-03, signoff-29 |
+| Macro clock lead | the noise map's gates taken with the macro, with their own lead; no branch ahead of a pair gate | | macro class 601 to 417 cells | g22-02, signoff-29 |
+| SLVT cells on paths with slack | set back to LVT on the routed database where their paths keep 100 ps | | 971 cells; leakage 1.242 to 1.232 mW, SLVT 8.7% to 7.6% | g22-04, signoff-29 |
+| In all | | 32.898 to 29.032 mW (the 2.2 layout's global route) | 32.820 to 28.869 mW; hold and delay cells 0.409 to 0.282 mW, clock tree 2.054 to 1.874 mW | signoff-29 |
 
 ## Targets and results, 900 MHz grade (release 2.1)
 
@@ -193,18 +195,20 @@ A stage is redone when the content of its inputs changes, not their dates.
 
 ## Closed in release 2.2
 
-- The 900 MHz grade draws 28.870 mW on the workload without the macro allowance, against 32.820 mW
-  in release 2.1, with no class of the breakdown and no macro view above 2.1's (signoff-25). The
+- The 900 MHz grade draws 28.869 mW on the workload without the macro allowance, against 32.820 mW
+  in release 2.1, with no class of the breakdown and no macro view above 2.1's (signoff-29). The
   noise map's clocks are gated (3.766 to 0.300 mW), and every recovery was measured at global
   route against a baseline before it was kept (power-01, g22-01 to g22-04).
 - Hold and delay cells fall from 3,127 to 1,565, each class within its goal: delay cells serve the
   crossings, no repair pads an end that meets its margin, and the macros keep their lead.
 - The crossings keep +23.6 ps of hold with the clock pins 50 ps apart, from the repairs' own
   inter-clock margin rather than from over-repair.
-- The static drop falls to 1.28% VDD and 1.24% VSS: the ECO spreads the cells packed into the
+- The static drop falls to 1.27% VDD and 1.25% VSS: the ECO spreads the cells packed into the
   south-west corner of the west column, which is the farthest corner from the mesh.
-- The mean clock arrival stays within 6 ps of release 2.1's at SS and FF, and a parent built for
-  2.1 meets every port group with the 2.2 views at the grade's periods.
+- The mean clock arrival stays within 6 ps of release 2.1's at SS and FF, the port registers lie
+  within 8.9 ps of it, and a parent built for 2.1 meets every port group with the 2.2 views at the
+  grade's periods. The ECO takes a late port register's leaf buffer up, and at the largest size
+  moves the register one level up its branch (g22-04).
 - Spare flops on `axi_clk` sit beside the register port, and no clock leaf clocks spare flops alone.
 - The parent timing check takes the grade's periods from its constraints (it timed the 900 MHz
   views at 800 MHz before).
@@ -273,13 +277,6 @@ A stage is redone when the content of its inputs changes, not their dates.
 The points of the 900 MHz grade come first, for release 2.2 unless they name another release.
 Those after them were found on release 1.2 and hold for both grades unless they name the 1.2 ECO.
 
-- The port skew of release 2.2 is 15.8 ps at SS against the release's goal of 15 ps (the limit is
-  55.6 ps), so sign-off gives SIGNOFF OPEN, with the goal in `tb/pending`. The late register is
-  the last flop of scan chain 1, behind a pair gate and a bank's sum gate, with its leaf buffer at
-  the largest size; three attempts are in g22-04. Ending chain 1 on an ungated register is the
-  next step. A chip sees its port registers up to 15.8 ps from the mean arrival at SS.
-- The worst slew at SS is 315.7 ps against the limit of 320 ps, at the input of a delay cell that
-  another delay cell drives (signoff-25).
 - The ECO's port-skew step reads the latest port register up to 8 ps later than sign-off after
   it swaps a buffer, so its rounds are only a guide (g22-04).
 - The clock tree's mean arrival moves with any change of the placement: a density cap, padding
@@ -305,7 +302,7 @@ Those after them were found on release 1.2 and hold for both grades unless they 
   sign-off's equivalence and RTL checks prove it (eco21-01, `tools/README.rst`).
 - FRAMING never shows alone in a record, since the strobe that makes a framing error always cuts
   the open record short and sets SHORT too, so the bench has FRAMING only with SHORT.
-- The grade's setup margin is +37.2 ps at SS, and the loop's +89.9 ps (signoff-25, g22-04).
+- The grade's setup margin is +37.2 ps at SS, and the loop's +89.9 ps (signoff-29, g22-04).
 - The hold cell count moves between near-identical runs: 1,565 in the 2.2 layout and 1,456 with
   the placement density one point higher, most of it at the input ports (563 and 492).
 - The banks' clock lead is bounded by the tree's geometry (11.6 to 29.7 ps of the 40 ps set in
