@@ -111,7 +111,9 @@ every own check (``make g22-checks``, ``g22-crossing``, ``g22-power`` and ``g22-
 ``make signoff-21`` rebuilds 2.0 and 2.1 to their checksums and signs off 2.1 with
 ``signoff/scu_900_21.toml``, then times a parent built for 2.1 with the 2.2 views (ECOs on the
 released layouts, section Releases 2.0 and 2.1 after release 2.2). Sign-off of the 2.2 layout
-gave SIGNOFF PASS with 30 checks passed (signoff-29).
+gave SIGNOFF PASS with 30 checks passed (signoff-29). From a clean checkout of ``673a9ff``,
+``make signoff`` gave SIGNOFF PASS on both configurations with every own check in 56 minutes
+(signoff-30), and the release run passed the release bars (signoff-31).
 
 What stays open
 ---------------

@@ -493,3 +493,19 @@ and fillers.
      - n/a
      - 0
      - 30,937 cells (52.5%), 28.869 mW
+   * - `signoff-30 <signoff-30.rst>`_
+     - make signoff from a clean checkout of ``673a9ff``: 1.0, 1.1, 1.2 and 2.2 to their checksums, SIGNOFF PASS of both
+     - +35.7 (1.2), +37.2 (2.2)
+     - 0
+     - +3.2, +8.0 (FF)
+     - n/a
+     - 0
+     - 32,640 and 30,937 cells
+   * - `signoff-31 <signoff-31.rst>`_
+     - release run of 2.2 at ``673a9ff`` on signoff-29's build, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 30,937 cells (52.5%)

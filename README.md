@@ -26,15 +26,20 @@ channel that holds the pair's lane logic, with the readout pipeline in the strip
 noise map at its west end. The 36 clusters of spare cells are blue. `doc/img/eco21.png` is the
 layout of release 2.1, `doc/img/g900.png` that of 2.0 and `doc/img/eco12.png` that of release 1.2.
 
-**Status: release 2.2 (900 MHz) signed off; release 1.2 (800 MHz) at
-commit `728c09a` is still built and signed off from the head.** `signoff run signoff/scu_900.toml`
-gives SIGNOFF PASS on the 2.2 layout with every goal of the release met (signoff-29), and the
-frozen table keeps ports, pins, pin order and outline against the 1.2 layout.
-`make signoff-21` rebuilds 2.0 and 2.1 to their checksums from the head and signs off 2.1 with its
-configuration as released (signoff-28). An earlier candidate, commit `12c2aab`, missed the port
+**Status: release 2.2 (900 MHz) at commit `673a9ff`, signed off; release 1.2 (800 MHz) at commit
+`728c09a` is still built and signed off from the head.** `signoff run signoff/scu_900.toml` gives
+SIGNOFF PASS on the 2.2 layout with every goal of the release met (signoff-29), and the frozen
+table keeps ports, pins, pin order and outline against the 1.2 layout. From a clean checkout of
+`673a9ff`, `make signoff` rebuilds the 1.0, 1.1 and 1.2 layouts bit for bit and gives SIGNOFF PASS
+on `signoff/scu.toml` (release 1.2), builds the 2.2 layout to its checksum and gives SIGNOFF PASS
+on `signoff/scu_900.toml` with the same figures, and every own check of both passes, in 56 minutes
+at eight threads (signoff-30). `signoff run signoff/scu_900.toml --release` at `673a9ff` passes
+the release bars on the build of signoff-29, whose layout has the same checksum (signoff-31).
+`make signoff-21` rebuilds 2.0 and 2.1 to their checksums from the head and signs off 2.1 with
+its configuration as released (signoff-28). An earlier candidate, commit `12c2aab`, missed the port
 skew goal by 0.8 ps and failed its release run on it (signoff-25 to signoff-27); the fourth attempt
-of g22-04 met it. Release 2.1 is at commit
-`c63572e` (signoff-22 to signoff-24), release 2.0 at `719db0b` (signoff-19 to signoff-21), release
+of g22-04 met it. The commits after `673a9ff` add the run records and this status. Release 2.1
+is at commit `c63572e` (signoff-22 to signoff-24), release 2.0 at `719db0b` (signoff-19 to signoff-21), release
 1.2 at `728c09a` (signoff-16 to signoff-18), release 1.1 at `e3619a1` (signoff-14, signoff-15) and
 release 1.0 at `078fb2d` (signoff-11, signoff-12). Every one of them rebuilds bit for bit from the
 head. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
@@ -71,7 +76,7 @@ in [runs/](runs/table.rst).
 | Views and parent timing | GDS, LEF, netlist, Liberty at SS, TT, FF, SPEF, SDC per mode | read back; models within 0.2 ps of the netlist at a parent; LEF's 852 pin shapes match the GDS; a parent built for 2.1 meets every port group with the 2.2 models (worst +53.4, +33.5, +20.5 ps at SS, TT, FF) | g22-04 (`make g22-checks`, `make parent-timing-21`) |
 | Cells | at most 50,000 | 26,045 at synthesis, 30,937 placed and routed (2.1: 32,299) | signoff-29 |
 | DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed (drc-22) | signoff-29, drc-22 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the goals, the frozen table and the record | signoff-29 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the goals, the frozen table and the record; from a clean checkout with every own check, and at the release bars | signoff-29, signoff-30, signoff-31 |
 
 ## Power and hold recovery by cause, 900 MHz grade
 
