@@ -120,7 +120,8 @@ What stays open
 
 * The macros have typical-only views, so the power and the static drop are estimates.
 * Sign-off's DRC runs its deck on a sample of the windows, 135 of the 672 in the default draw.
-  Two more draws, with seeds 2 and 3, are in drc-22.
+  Two more draws, with seeds 2 and 3, passed on the released layout, 244 windows together
+  (drc-23).
 * The parent timing of the 2.0 and 2.1 checks (``make g900-checks``, ``make eco21-checks``) still
   times the 900 MHz views at the 800 MHz periods. Only the checks of 2.2 use the grade's periods.
 * The run controller's 403 registers on the ungated ``clk`` root change in 0.4% of cycles and draw

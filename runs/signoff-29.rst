@@ -61,4 +61,4 @@ worst +53.4, +33.5 and +20.5 ps at SS, TT and FF. ``make g22-near`` with these s
 492, 416 and 380 cells on its own flow parasitics. ``runs/signoff.csv`` took the scu_900 figures.
 DRC ran on the default draw. drc-22's two further draws were on trial f, whose placement and tree
 g keeps; g's ECO moved the clock pin of ``sum_q[33]`` and routed 163 nets again where f's routed
-159, so those draws do not cover g's changed wires.
+159, so those draws do not cover g's changed wires. drc-23 draws them again on g.

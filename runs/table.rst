@@ -509,3 +509,11 @@ and fillers.
      - n/a
      - 0
      - 30,937 cells (52.5%)
+   * - `drc-23 <drc-23.rst>`_
+     - two more draws of sign-off's DRC windows on the released 2.2 layout; with signoff-29's, 244 of 672 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -75,7 +75,7 @@ in [runs/](runs/table.rst).
 | Utilization | about 53% | 52.5% | signoff-29 |
 | Views and parent timing | GDS, LEF, netlist, Liberty at SS, TT, FF, SPEF, SDC per mode | read back; models within 0.2 ps of the netlist at a parent; LEF's 852 pin shapes match the GDS; a parent built for 2.1 meets every port group with the 2.2 models (worst +53.4, +33.5, +20.5 ps at SS, TT, FF) | g22-04 (`make g22-checks`, `make parent-timing-21`) |
 | Cells | at most 50,000 | 26,045 at synthesis, 30,937 placed and routed (2.1: 32,299) | signoff-29 |
-| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed (drc-22) | signoff-29, drc-22 |
+| DRC, LVS, router violations | clean | drc and lvs pass, 0 router violations; the deck runs on 135 of 672 windows a draw, and two more draws passed, 244 windows together (drc-23) | signoff-29, drc-23 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the goals, the frozen table and the record; from a clean checkout with every own check, and at the release bars | signoff-29, signoff-30, signoff-31 |
 
 ## Power and hold recovery by cause, 900 MHz grade
@@ -295,7 +295,7 @@ Those after them were found on release 1.2 and hold for both grades unless they 
   still time the 900 MHz views at the 800 MHz periods; only 2.2's checks pass the grade's
   constraints.
 - Sign-off's DRC runs its deck on a sample of windows. On the 2.2 layout its default draw and two
-  more covered 245 of the 672 windows, the spread south-west corner among them (drc-22); on the
+  more covered 244 of the 672 windows, the spread south-west corner among them (drc-23); on the
   2.1 layout 246 windows and 88% of the ECO's changed wire (drc-21). The rest of the die was
   checked by the router and sign-off's routing check, not by the deck.
 - The `map_lock` mutant (stuck at 1 in the lock grant) survives every draw. The proof of the run
