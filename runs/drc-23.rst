@@ -1,7 +1,7 @@
 drc-23: three draws of sign-off's DRC windows on the released 2.2 layout
 =========================================================================
 
-drc-22 drew two more windows sets on trial f of g22-04. The released layout is trial g, whose ECO
+drc-22 drew two more sets of windows on trial f of g22-04. The released layout is trial g, whose ECO
 also moved the clock pin of ``sum_q[33]`` and routed 163 nets again, so both draws were run again
 on it: ``signoff run signoff/scu_900.toml --only drc --seed 2`` and ``--seed 3``, each with its own
 ``--out`` (``build/signoff/drc23-2``, ``build/signoff/drc23-3``), 4 cores each, on the GDS of
