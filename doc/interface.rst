@@ -253,7 +253,7 @@ Each ``clk`` cycle carries four consecutive bins, lane 0 first. A cycle with
 the next four bins, until the next strobe. Samples are unsigned codes from 0 to
 1,023, and a summed sample at either end code counts in ADC_CLIPS and sets
 STATUS.CLIPPED. The port is ignored while no run is summing, and strobes that
-start no summed record count in IGNORED_RECORDS (section `Register map`_). The
+the run does not take (section `Counters`_) count in IGNORED_RECORDS. The
 rules for record length, framing and truncation are in the specification,
 section Framing and parity alignment.
 
@@ -371,7 +371,7 @@ each at a time.
   applies to the 32-bit value that the register would hold after the write.
   START and STOP are in byte 0, so a CONTROL write without ``s_axi_wstrb[0]``
   sends no command. A write to a writable register with no strobe set answers
-  OKAY and changes nothing.
+  OKAY and changes nothing, except a noise-map write in the lock.
 * Responses. Writes and reads outside the cases listed in the register map
   answer SLVERR and change nothing, and a read that answers SLVERR returns 0.
 * Effect. A write takes effect at its handshake (a register is updated, a
@@ -406,7 +406,9 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
    * - STOP, write handshake at edge ``w``
      - STOPPED, strobes sampled from this edge on start no record
      - ``w+2``
-   * - the same, with no record open
+   * - the same, with no record open (a record whose ending cycle, cycle
+       ``2 x LENGTH`` or a strobe, is sampled at ``w+2`` is still open, and
+       SUMMING ends at ``w+4``)
      - end of SUMMING
      - ``w+3``
    * - ADC cycle sampled at edge ``t`` (a strobe, or cycle ``2 x LENGTH`` of a
@@ -423,6 +425,11 @@ change when its ``s_axi_arready`` edge comes after the edge that makes it.
    * - transfer on the peak stream at edge ``t``
      - PEAKS_SENT
      - ``t+1``, at least one edge before DONE
+   * - last transfer of a readout at edge ``t``
+     - DONE set and NO_PEAKS written, STATE IDLE, MAP_LOCKED clear
+     - ``t+2``. In a readout with no record, 4,124 + S or 4,125 + S edges
+       after READOUT is entered (S as in the specification, section Pipeline,
+       1 for three and five taps, 2 for seven and nine)
    * - ``rst_n`` first sampled high again at edge ``t``
      - accesses to core-owned registers taken again
      - ``t+2``
@@ -513,13 +520,14 @@ Addresses are byte addresses.
      - FRAMING_ERRORS
      - R
      - 0
-     - strobes within ``2 x LENGTH`` cycles of the last accepted strobe in this
-       run, wrapping. Core-owned.
+     - strobes within ``2 x LENGTH`` cycles of the last accepted strobe while
+       the run takes records, wrapping. Core-owned.
    * - 0x01C
      - IGNORED_RECORDS
      - R
      - 0
-     - strobes that started no summed record, wrapping. Core-owned.
+     - strobes that the run does not take (section `Counters`_), wrapping.
+       Core-owned.
    * - 0x020
      - TRUNCATED_RECORDS
      - R
@@ -574,7 +582,8 @@ These accesses answer SLVERR. All others answer OKAY.
      - none, read data 0
    * - read at 0x800 to 0xBFC (noise-map window)
      - read data 0
-   * - noise-map write whose handshake falls on an AXI edge that sees ``map_lock``
+   * - noise-map write, with or without byte strobes, whose handshake falls on
+       an AXI edge that sees ``map_lock``
      - write dropped
 
 CONTROL
@@ -645,13 +654,15 @@ Counters
 --------
 
 RECORDS_SUMMED counts each record when its strobe is accepted. IGNORED_RECORDS
-counts strobes that start no summed record while the core is out of reset. These
-are strobes in IDLE, CLEARING, DRAINING and READOUT, and strobes in SUMMING after
-the last record of the run has been accepted or STOP has been seen. A strobe in
-the cycle in which ``rst_n`` is first sampled high again still meets the reset
-and is not counted. IGNORED_RECORDS counts between runs too and clears at the
-next START. FRAMING_ERRORS and TRUNCATED_RECORDS follow the rules of the
-specification, section Framing and parity alignment.
+counts the strobes that the run does not take while the core is out of reset.
+These are strobes in IDLE, CLEARING, DRAINING and READOUT, and strobes in
+SUMMING after the last record of the run has been accepted or STOP has been
+seen. A strobe in the cycle in which ``rst_n`` is first sampled high again still
+meets the reset and is not counted. IGNORED_RECORDS counts between runs too and
+clears at the next START. A count due on START's own edge (``w+2``) is cleared
+with it. The strobe of a dropped record counts in FRAMING_ERRORS only.
+FRAMING_ERRORS and TRUNCATED_RECORDS follow the rules of the specification,
+section Framing and parity alignment.
 
 ADC_CLIPS counts the samples at code 0x000 or 0x3FF, the two ends of the
 offset-binary range, among exactly the samples that are added into the
