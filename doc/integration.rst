@@ -328,11 +328,12 @@ the next START or core reset. A read during SUMMING returns the count so far.
 Like the other counters, ADC_CLIPS is held off during a core reset, reads 0
 after it, and is left alone by an AXI reset. A sample whose true value lies on
 an end code counts as well, since the block cannot tell it from a clipped one.
-The count wraps at 2^32. At four samples a cycle that takes more than 1.3 s of
-input clipped in every lane, and only then could a clipped run read 0. The
-exact timing is in the interface specification, section Timing at the register
-port. From release 2.1 STATUS.CLIPPED and the CLIPPED bit of every peak record
-answer the same question, and no wrap can hide it (section `Release 2.1`_).
+The count wraps at 2^32. At four samples a cycle that takes more than 1.19 s at
+900 MHz (1.34 s at 800 MHz) of input clipped in every lane, and only then could
+a clipped run read 0. The exact timing is in the interface specification,
+section Timing at the register port. From release 2.1 STATUS.CLIPPED and the
+CLIPPED bit of every peak record answer the same question, and no wrap can hide
+it (section `Release 2.1`_).
 
 Scan
 ====
