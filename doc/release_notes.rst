@@ -212,8 +212,8 @@ What stays open
   run controller shows.
 * The project's own equivalence tool gave no answer on the ECO's netlist; sign-off's equivalence
   and RTL checks prove it.
-* FRAMING never shows alone in a record, because the strobe that makes a framing error always
-  cuts the open record short and sets SHORT too.
+* FRAMING never shows alone in a record, because the first framing error after an accepted strobe
+  always cuts that strobe's record short and sets SHORT too.
 * The open points of release 2.0 hold for 2.1, except the views' shift SDC.
 
 Release 2.0

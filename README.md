@@ -305,8 +305,9 @@ Those after them were found on release 1.2 and hold for both grades unless they 
   where only the design's own bench counts, it survives.
 - The project's own equivalence tool gave no answer on the 2.1 ECO's netlist in four attempts;
   sign-off's equivalence and RTL checks prove it (eco21-01, `tools/README.rst`).
-- FRAMING never shows alone in a record, since the strobe that makes a framing error always cuts
-  the open record short and sets SHORT too, so the bench has FRAMING only with SHORT.
+- FRAMING never shows alone in a record, since the first framing error after an accepted strobe
+  always cuts that strobe's record short and sets SHORT too, so the bench has FRAMING only with
+  SHORT.
 - The grade's setup margin is +37.2 ps at SS, and the loop's +89.9 ps (signoff-29, g22-04).
 - The hold cell count moves between near-identical runs: 1,565 in the 2.2 layout and 1,456 with
   the placement density one point higher, most of it at the input ports (563 and 492).
